@@ -1,0 +1,340 @@
+Unit interfaces
+===============
+
+This document fixes the signals between the units of ``alghero_ec``, the
+register map and the output buffer layout. The function is in the
+specification. All units run on ``clk_core`` with the synchronized core reset
+``rst_n`` (active low, asynchronous assert), except the APB half of the bridge.
+Handshakes are valid/ready: a transfer happens on a rising edge where both are
+high, and valid never waits for ready.
+
+Top-level hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - files
+   * - ``u_regfile``
+     - ``regfile`` (``apb_bridge`` inside)
+     - ``rtl/regfile.sv``, ``rtl/apb_bridge.sv``
+   * - ``u_order``
+     - ``order``
+     - ``rtl/order.sv`` and helpers
+   * - ``u_fetch``
+     - ``fetch``
+     - ``rtl/fetch.sv`` and helpers
+   * - ``u_sequencer``
+     - ``sequencer`` (``candidate``, ``edge_cache`` inside)
+     - ``rtl/sequencer.sv``, ``rtl/candidate.sv``, ``rtl/edge_cache.sv``
+   * - ``u_window``
+     - ``window``
+     - ``rtl/window.sv``
+   * - ``u_predict``
+     - ``predict``
+     - ``rtl/predict.sv`` and helpers
+   * - ``u_chroma``
+     - ``chroma``
+     - ``rtl/chroma.sv``
+   * - ``u_spatial``
+     - ``spatial``
+     - ``rtl/spatial.sv``
+   * - ``u_output_buffer``
+     - ``output_buffer``
+     - ``rtl/output_buffer.sv``
+
+Shared wrappers: ``sram_256x64``, ``sram_256x16``, ``sram_64x64`` (each holds
+the kit macro as ``u_macro``, BIST pins tied off, ``A_DLY`` tied high),
+``clock_gate`` (``sg13g2_slgcp_1`` as ``u_cell``), ``sync_bit`` (two-stage
+synchronizer), ``reset_sync`` (two stages, bypassed by ``scan_mode``). The
+package ``alghero_pkg`` (``rtl/alghero_pkg.sv``) holds shared widths and
+constants.
+
+Macro instances, so that the floorplan can find them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - instance path of the macro
+   * - luma window, 8
+     - ``u_window.g_luma[0..7].u_bank.u_macro`` (bank = row parity * 4 + column group)
+   * - chroma window, 4
+     - ``u_window.g_chroma[0..3].u_bank.u_macro`` (bank = plane * 2 + group parity)
+   * - output buffer
+     - ``u_output_buffer.u_bank.u_macro``
+   * - edge cache
+     - ``u_sequencer.u_edge_cache.u_bank.u_macro``
+   * - status map
+     - ``u_order.u_status_map.u_macro``
+
+Register map
+------------
+
+APB3, 12-bit byte addresses, 32-bit registers. Unmapped addresses read zero,
+ignore writes and complete without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4543_0100
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - [0] ENABLE, [1] STOP
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x1
+     - [0] IDLE, [1] PICTURE_OPEN, [2] CONCEALING
+   * - 0x00C
+     - PICTURE_SIZE
+     - RW
+     - 0x0000_242D
+     - [5:0] width in macroblocks (45), [13:8] height (36)
+   * - 0x010
+     - THRESHOLD
+     - RW
+     - 0x10
+     - [7:0] cost limit a compared sample
+   * - 0x014
+     - ERROR_STATUS
+     - RW1C
+     - 0
+     - [0] DESC_INTERLEAVE, [1] DESC_RANGE, [2] DESC_SLOT, [3] EDGE_READ_ERROR,
+       [4] REFILL_READ_ERROR, [5] VECTOR_READ_ERROR, [6] WRITE_ERROR
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as ERROR_STATUS
+   * - 0x020
+     - COUNT_TEMPORAL
+     - RO
+     - 0
+     - macroblocks filled by a vector
+   * - 0x024
+     - COUNT_SPATIAL
+     - RO
+     - 0
+     - macroblocks filled spatially
+   * - 0x028
+     - COUNT_READ_ERROR
+     - RO
+     - 0
+     - read beats with an error response
+   * - 0x02C
+     - COUNT_WRITE_ERROR
+     - RO
+     - 0
+     - write bursts with an error response
+   * - 0x100 + 0x20 c
+     - LUMA_BASE[c]
+     - RW
+     - 0
+     - byte address of slot 0 luma, [3:0] ignored (read as zero)
+   * - 0x104 + 0x20 c
+     - CHROMA_BASE[c]
+     - RW
+     - 0
+     - as LUMA_BASE
+   * - 0x108 + 0x20 c
+     - VECTOR_BASE[c]
+     - RW
+     - 0
+     - as LUMA_BASE
+   * - 0x10C + 0x20 c
+     - SLOT_STRIDE[c]
+     - RW
+     - 0
+     - bytes between slots, [3:0] ignored
+   * - 0x110 + 0x20 c
+     - PAIR_STRIDE[c]
+     - RW
+     - 0
+     - bytes between tile rows, [3:0] ignored, [31:16] ignored
+   * - 0x114 + 0x20 c
+     - SLOT_COUNT[c]
+     - RW
+     - 0
+     - [3:0] slots of the channel
+
+``apb_irq`` is high while ``ERROR_STATUS & IRQ_ENABLE`` is not zero. IDLE is
+high when no picture is open or being concealed and no AXI transaction is
+outstanding. With STOP set, the block finishes the macroblock in progress,
+starts no other and accepts no descriptor. The counters wrap.
+
+Configuration buses
+-------------------
+
+``regfile`` drives, in ``clk_core``: ``enable``, ``stop``, ``picture_width[5:0]``,
+``picture_height[5:0]``, ``threshold[7:0]``, and for each channel (packed
+arrays indexed by channel) ``luma_base[7:0][31:4]``, ``chroma_base``,
+``vector_base``, ``slot_stride[7:0][31:4]``, ``pair_stride[7:0][15:4]``,
+``slot_count[7:0][3:0]``. It takes one-cycle event pulses ``error_set[6:0]``
+(bit order as ERROR_STATUS), ``count_temporal``, ``count_spatial``,
+``count_read_error``, ``count_write_error``, and the level ``busy`` (for IDLE),
+``picture_open`` and ``concealing``.
+
+order to sequencer
+------------------
+
+``mb_valid``/``mb_ready`` carries one macroblock to conceal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``mb_channel[2:0]``, ``mb_slot[3:0]``
+     - picture
+   * - ``mb_number[10:0]``, ``mb_x[5:0]``, ``mb_y[5:0]``
+     - position
+   * - ``mb_available[3:0]``
+     - neighbour available: [0] left, [1] right, [2] above, [3] below
+   * - ``mb_recovered[3:0]``
+     - that neighbour was concealed in this picture (its edges may be cached)
+   * - ``mb_adjacent``
+     - the previous macroblock handed out was a neighbour of this one
+   * - ``mb_last``
+     - last lost macroblock of the picture
+
+``done_valid``/``done_ready`` from the sequencer reports a finished macroblock
+(its write responses have arrived) with ``done_number[10:0]``,
+``done_channel[2:0]``, ``done_spatial`` and ``done_last``. The order unit
+writes its status, sends the completion and, after the last one, clears the
+maps. The order unit sends the "none" completion itself.
+
+sequencer to fetch
+------------------
+
+Read requests on ``rd_req_valid``/``rd_req_ready``, with ``rd_req_kind[1:0]``,
+``rd_req_side[1:0]`` (neighbour: 0 left, 1 right, 2 above, 3 below),
+``rd_req_channel[2:0]``, ``rd_req_slot[3:0]`` (the picture being concealed),
+``rd_req_x[5:0]`` and ``rd_req_y[5:0]`` (the macroblock being concealed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rd_req_kind``
+     - meaning
+   * - 0 VECTOR
+     - the record of the neighbour (1 beat)
+   * - 1 LUMA_EDGE
+     - the neighbour's luma samples that touch the block (2 beats above and below, 8 left and right)
+   * - 2 CHROMA_EDGE
+     - the neighbour's Cb and Cr samples that touch the block (2 beats above and below, 4 left and right)
+   * - 3 WINDOW
+     - make the window that of macroblock ``(rd_req_x, rd_req_y)``; the reference slot is derived by fetch
+
+Fetch answers VECTOR and edge requests in request order on ``rd_rsp_valid``
+(no ready; the sequencer always accepts) with ``rd_rsp_kind``, ``rd_rsp_side``,
+``rd_rsp_error`` (some beat had an error response) and ``rd_rsp_data[127:0]``:
+the record; or a luma edge, sample k in bits [8k+7:8k], samples in order of
+increasing x or y; or a chroma edge, Cb samples 0 to 7 in [63:0] and Cr
+samples 0 to 7 in [127:64]. A WINDOW request is not answered on ``rd_rsp``.
+
+Window state lives in fetch. After a WINDOW request, fetch works out what the
+new window lacks: one luma strip and one chroma strip when the new macroblock
+is adjacent to the old one in the same reference picture, nothing when it is
+the same, and the whole window otherwise. It issues the reads that overwrite
+old tiles only while the level ``window_release`` from the sequencer is high.
+The sequencer raises it once every candidate of the previous macroblock avoids
+the leaving strips, or once the previous macroblock's fill has ended, and
+holds it until the next WINDOW request has been accepted. Fetch accepts the
+next WINDOW request only when the previous one has been completely written.
+
+Residency and failed tiles are asked on ``area_valid``/``area_ready`` with
+``area_x[10:0]``, ``area_y[10:0]`` (signed picture coordinates of the
+top-left luma sample of a candidate's reference area, ``xInt-2``, ``yInt-2``),
+and answered in order on ``area_result_valid`` with ``area_resident`` (every
+luma and chroma tile of the area holds the current picture data) and
+``area_failed`` (some tile of the area has its failed bit set). The
+sequencer also passes the chroma area's top-left ``area_chroma_x[9:0]``,
+``area_chroma_y[9:0]`` (``xIntC``, ``yIntC``, 9 by 9 pairs).
+Residency counts from the strips written so far: a strip counts once all its
+beats, luma and chroma, are in the window.
+
+Write-back: ``wb_valid``/``wb_ready`` with ``wb_channel[2:0]``, ``wb_slot[3:0]``,
+``wb_number[10:0]``, ``wb_x[5:0]``, ``wb_y[5:0]`` and ``wb_record[127:0]``. Fetch
+reads output buffer words 0 to 47, writes 8 luma bursts of two tiles, 4 chroma
+bursts of two tiles and the record, and reports ``wb_done`` with
+``wb_done_error`` once all their write responses have arrived, in request
+order. ``wb_buffer_free`` pulses when fetch has read the whole output buffer.
+``wb_outstanding[1:0]`` counts write-backs accepted and not yet done; at most two
+are outstanding (``wb_ready`` low otherwise). ``fetch_busy`` is high while any
+AXI transaction is outstanding.
+
+window ports
+------------
+
+Refill writes, with priority over reads and no ready:
+
+* ``luma_write_valid``, ``luma_write_column[3:0]`` (tile column mod 16 of the
+  first tile), ``luma_write_pair[5:0]`` (row pair mod 64),
+  ``luma_write_two`` (a second tile at the next column), ``luma_write_data[255:0]``
+  (first tile in [127:0]; in each tile the even row in bytes 0 to 7).
+* ``chroma_write_valid``, ``chroma_write_column[3:0]`` (chroma tile column mod
+  16), ``chroma_write_row[5:0]`` (chroma row mod 64), ``chroma_write_data[63:0]``
+  (four CbCr pairs of one row, Cb first). One row of one tile a cycle.
+
+Reads: ``luma_read_enable[7:0]``, ``luma_read_address[7:0][7:0]`` with
+``luma_read_data[7:0][63:0]`` from the capture registers two edges later, and
+``luma_read_granted``, low in a cycle where a luma write takes the macros (the
+read is then not made). Chroma alike with four banks.
+
+predict
+-------
+
+``job_valid``/``job_ready``, ``job_commit``, ``job_index[3:0]``,
+``job_mvx[14:0]``, ``job_mvy[14:0]`` (clamped), ``job_x[5:0]``, ``job_y[5:0]``.
+Edge registers ``edge_samples[511:0]`` (above, below, left, right, 16 samples
+each, above in [127:0]) and ``edge_valid[3:0]`` (above, below, left, right)
+come from the sequencer and hold still while jobs run. Results:
+``result_valid``, ``result_index``, ``result_cost[13:0]`` for each candidate
+pass, and ``commit_done`` with ``commit_edges[511:0]`` (the block's own row 0,
+row 15, column 0, column 15) after the commit pass has written output buffer
+words 0 to 31.
+
+chroma, spatial
+---------------
+
+``chroma``: ``start``, ``mvx``, ``mvy``, ``x``, ``y``, ``done``. Writes words
+32 to 47.
+
+``spatial``: ``start``, ``edge_samples``, ``edge_valid``,
+``chroma_edge_samples[511:0]`` (Cb above, below, left, right, then Cr alike, 8
+samples each), ``chroma_edge_valid[3:0]``, ``done``, ``fill_edges[511:0]``.
+Writes words 0 to 47.
+
+Output buffer
+-------------
+
+One 64x64 macro. Word ``2r + h`` holds luma row ``r`` samples ``8h`` to
+``8h+7`` (byte k = sample 8h+k). Word ``32 + 2r + t`` holds chroma row ``r``,
+pairs ``4t`` to ``4t+3`` as Cb, Cr, Cb, Cr. Writers (predict, chroma, spatial)
+drive ``write_valid``, ``write_address[5:0]``, ``write_data[63:0]``, never two
+at once. Fetch drives ``read_valid``, ``read_address[5:0]`` and gets
+``read_data[63:0]`` two edges later. Writes and reads never overlap: the
+sequencer starts a fill only after ``wb_buffer_free`` of the previous block.
+
+Clock gating
+------------
+
+``predict``, ``chroma`` and ``spatial`` drive ``busy``, high while any job or
+pass is in their pipeline or any result is still to be delivered. The top
+clocks each of them through its own ``clock_gate``, enabled by ``busy`` or an
+incoming ``job_valid`` or ``start``, with ``scan_mode`` on the gate's test
+input. The window, output buffer and all control units run on the free clock.
