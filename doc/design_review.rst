@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second set of cases came later
+from a reading of the plan and the requirements. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for
+none) and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The commit of block n was queued behind block n+1's median, while a
+       strip could not be overwritten under a queued job. On a jump whose
+       window aliases n's, on the last block of a picture, or across an
+       adjacent move with opposing vectors, n+1's median waited on a strip
+       held by n's commit, and the in-order read channel stalled behind it.
+     - high
+     - n's commit pass and chroma copy always go before n+1's first job.
+       Strip reads are issued only once the strip may be overwritten, and a
+       move's vector and edge reads go first.
+     - ``+test=alias``
+   * - R2
+     - A winner whose reference lay in the leaving strip was read after the
+       refill had overwritten the strip.
+     - high
+     - Old tiles are overwritten only when every candidate of n avoids them
+       or n's fill has ended, so the best candidate's luma and chroma stay.
+     - ``+test=alias``
+   * - R3
+     - A picture started while its reference (the previous picture of the
+       channel) still had writes pending. A slot count of 1 made a picture its
+       own reference.
+     - high
+     - The last completion follows every write response and the next picture
+       is taken only after it. A slot count below 2 is DESC_SLOT.
+     - ``+test=pictures``
+   * - R4
+     - After a core reset alone, descriptors were taken with zero bases, and
+       AXI transactions cut by the reset were left undefined.
+     - high
+     - ENABLE, cleared by the reset, gates ``desc_ready``. The fabric resets
+       the port with ``rst_core_n``. STOP and IDLE give a clean reset.
+     - ``+test=core_reset``
+   * - R5
+     - Port register clock latency was counted inside the 4.2 ns fabric
+       budget.
+     - withdrawn
+     - Port budgets count from the mean clock arrival at the port registers;
+       their skew is held within the sign-off bound.
+     - sign-off timing, ``clocks`` check
+   * - R6
+     - Interleaved descriptors left ``desc_ready`` low for good; runs past
+       the picture end marked the next buffer or wrapped the map.
+     - medium
+     - Another channel or slot closes the open picture with DESC_INTERLEAVE.
+       Runs are clipped, out-of-picture runs dropped with DESC_RANGE, a zero
+       count marks nothing.
+     - ``+test=descriptors``
+   * - R7
+     - After a spatial fill the next block used the rejected candidate's
+       vector and edges.
+     - medium
+     - The decision sits beside the winner compare. A spatial block is intra
+       and its own outer rows and columns enter the edge registers and cache.
+     - ``+test=scenecut``
+   * - R8
+     - Error responses had no defined outcome for edges, refill beats and
+       writes.
+     - medium
+     - Failed edges are dropped, failed refill tiles make touching
+       candidates skip, write errors are counted and the block completes.
+     - ``+test=errors``
+   * - R9
+     - Refill writes and passes share single-port macros, and 32 reads in
+       flight stream only up to 59 cycles of read latency, putting a move
+       near 320 cycles.
+     - medium
+     - Refill writes take priority and passes wait. Vector and edge reads
+       land during passes. 64 reads in flight. The workload states 40 cycles
+       of read latency.
+     - ``+test=workload`` (figure ``cycles_per_mb``)
+   * - R10
+     - A 0.7 ns SRAM clock advance was not needed for reads and did not cover
+       input hold.
+     - medium
+     - SRAMs are clocked from the register tree, with delay cells on driven
+       inputs and tied masks.
+     - sign-off timing, hold at the fast corner
+   * - R11
+     - Closing the base only at 6.666 ns left every path between 6.45 and
+       6.666 ns to the ECO, most of its 5% cap.
+     - medium
+     - The flow repairs to 6.45 ns while sign-off stays at 6.666 ns, and the
+       routed base's slack at 6.45 ns is recorded.
+     - layout runs (runs table)
+   * - R12
+     - The centre column held predict and four other units at about 90%
+       local density, and the macro area was miscounted.
+     - medium
+     - Predict gets the centre alone; the other units move to the side
+       columns. Macro area is 1.290 mm2.
+     - floorplan document, placed density
+   * - R13
+     - An APB access held through a core reset could stall the chip's APB.
+     - medium
+     - During a core reset accesses complete at once with PSLVERR, zero
+       PRDATA and no effect.
+     - ``+test=core_reset``
+   * - C1
+     - A picture that closes with nothing marked sent no completion, so a
+       scheduler waiting for the last flag hung.
+     - medium
+     - One completion with macroblock 0x7FF ("none") and the last flag.
+     - ``+test=descriptors``
+   * - C2
+     - An APB reset just before the core took a write could write a partly
+       cleared address and value.
+     - medium
+     - The bridge's held address, data and direction flops have no reset and
+       load only when an access starts outside reset.
+     - ``+test=apb_reset``
+   * - C3
+     - After a core reset in mid-picture the scheduler's remaining
+       descriptors were taken as a whole picture, so blocks were reported
+       done without concealment, or no completion came.
+     - medium
+     - A core reset drops the open picture; the scheduler sends the picture
+       again from its first descriptor.
+     - ``+test=core_reset``
+   * - C4
+     - With a whole picture lost and block 0's zero vector on a failed tile,
+       no rule filled the block.
+     - medium
+     - If every candidate is skipped the block is filled spatially, with
+       mid-grey 128 where there is no edge.
+     - ``+test=errors``
+   * - C5
+     - After a spatial fill the strips reserved for the rejected best
+       candidate were never released.
+     - medium
+     - Old tiles are held only until n's fill ends, whatever its kind.
+     - ``+test=scenecut``
