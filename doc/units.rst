@@ -330,6 +330,13 @@ at once. Fetch drives ``read_valid``, ``read_address[5:0]`` and gets
 ``read_data[63:0]`` two edges later. Writes and reads never overlap: the
 sequencer starts a fill only after ``wb_buffer_free`` of the previous block.
 
+On ``output_buffer`` the writer ports are prefixed with the writer's name
+(``predict_write_valid``, ``chroma_write_address``, ``spatial_write_data`` and
+so on), and the read port keeps the names above. The merged write is
+registered beside the macro and reaches it one cycle after it is presented,
+so a read must not be issued in the cycle after a writer's last write. The
+bit mask is tied to all ones.
+
 Clock gating
 ------------
 
