@@ -1,0 +1,35 @@
+# synthesis: gatesyn
+SYNTH_THREADS ?= 8
+CLK_CORE_PERIOD ?= 6.45
+
+.PHONY: synth eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) \
+		gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ $(SLOW_LIBS) | tee $(SYNTH_DIR)/counts.txt
+
+# equivalence: eqcheck, against a reference written from the RTL
+# It refuses symbolic links and inputs in its own folder, so it runs in the
+# real build folder with every input one level below.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -40 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	python3 tools/eqcheck_job.py --top $(TOP) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
+		--findings $(EQCHECK_DIR)/in/ref.findings $(SLOW_LIBS) > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
