@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Runs each landing check in turn, keeps going after a failure, and ends
+# with the count of passes and failures.
+set -uo pipefail
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (log in $logs/$name.log)"
+        tail -n 25 "$logs/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+check design signoff run signoff/alghero_ec.toml --only lock,design,bench --out build/signoff-ci
+check layout make place
+check early make early
+check floorplan python3 scripts/check_floorplan.py
+check eqcheck make eqcheck-layout
+
+echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
+[ "$failed" -eq 0 ]
