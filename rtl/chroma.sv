@@ -39,6 +39,9 @@ module chroma (
   logic [3:0]  arrive_count;
   logic        read_taken;
 
+  logic [127:0] ring_cb;
+  logic [127:0] ring_cr;
+  logic [3:0]  ring_position [ROWS];
   logic [7:0]  row_cb [ROWS];
   logic [7:0]  row_cr [ROWS];
   logic        process_valid;
@@ -116,17 +119,20 @@ module chroma (
   // align the nine pairs
   // The two groups of a row sit in the even and odd banks of a plane, so
   // the sixteen bytes are treated as a ring and the offset picks the start.
-  logic [127:0] ring_cb;
-  logic [127:0] ring_cr;
-
   assign ring_cb = {chroma_read_data[1], chroma_read_data[0]};
   assign ring_cr = {chroma_read_data[3], chroma_read_data[2]};
+
+  always_comb begin
+    for (int k = 0; k < ROWS; k++) begin
+      ring_position[k] = 4'(k) + sample_offset;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (arrive_now) begin
       for (int k = 0; k < ROWS; k++) begin
-        row_cb[k] <= ring_cb[8 * (4'(k) + sample_offset) +: 8];
-        row_cr[k] <= ring_cr[8 * (4'(k) + sample_offset) +: 8];
+        row_cb[k] <= ring_cb[8 * ring_position[k] +: 8];
+        row_cr[k] <= ring_cr[8 * ring_position[k] +: 8];
       end
     end
   end
