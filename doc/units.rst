@@ -319,6 +319,46 @@ chroma, spatial
 samples each), ``chroma_edge_valid[3:0]``, ``done``, ``fill_edges[511:0]``.
 Writes words 0 to 47.
 
+Both units take their inputs in the cycle of ``start`` and pulse ``done`` for one
+cycle, one cycle after their last output buffer write. ``busy`` stays high up to
+and including the ``done`` cycle. A ``start`` while ``busy`` is high is not
+allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - unit
+     - meaning
+   * - ``mvx[14:0]``, ``mvy[14:0]``
+     - chroma
+     - the winner's clamped luma vector; bits 8:0 are used, which is exact
+       modulo the 64-sample window
+   * - ``x[5:0]``, ``y[5:0]``
+     - chroma
+     - macroblock column and row; bits 2:0 are used
+   * - ``chroma_read_enable[3:0]``, ``chroma_read_address[3:0][7:0]``
+     - chroma
+     - all four banks are read together, one chroma row of Cb and Cr a request
+   * - ``chroma_read_data[3:0][63:0]``, ``chroma_read_granted``
+     - chroma
+     - data two edges after a granted request; a refused request is repeated
+       in the next cycle
+   * - ``write_valid``, ``write_address[5:0]``, ``write_data[63:0]``
+     - both
+     - output buffer writes, from flops
+   * - ``edge_samples``, ``edge_valid``, ``chroma_edge_samples``, ``chroma_edge_valid``
+     - spatial
+     - must hold still from ``start`` to ``done``, because they are read
+       throughout the fill
+   * - ``fill_edges[511:0]``
+     - spatial
+     - valid from ``done`` until the next ``start``
+
+The chroma copy reads nine rows with one idle cycle after each granted read and
+takes 25 cycles from ``start`` to ``done`` when no refill write intervenes. The
+spatial fill makes two samples a cycle, luma first, and takes 197 cycles.
+
 Output buffer
 -------------
 
