@@ -40,7 +40,7 @@ Top-level hierarchy
      - ``rtl/chroma.sv``
    * - ``u_spatial``
      - ``spatial``
-     - ``rtl/spatial.sv``
+     - ``rtl/spatial.sv``, ``rtl/spatial_blend.sv``
    * - ``u_output_buffer``
      - ``output_buffer``
      - ``rtl/output_buffer.sv``
