@@ -4,8 +4,7 @@ module chroma (
 
   input  logic             start,
   // verilator lint_off UNUSEDSIGNAL
-  // The chroma window is 64 samples on a side, so only the low bits of the
-  // position and of the vector select a sample.
+  // only the low bits address the 64-sample window
   input  logic [14:0]      mvx,
   input  logic [14:0]      mvy,
   input  logic [5:0]       x,
@@ -80,8 +79,8 @@ module chroma (
   end
 
   // row reads
-  // A granted read is followed by one idle cycle, because each row is
-  // consumed in two halves and the next one must not land any earlier.
+  // a granted read is followed by an idle cycle, because each row takes two
+  // cycles to consume and the next one must not land earlier
   assign read_taken = read_active & chroma_read_granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,9 +115,7 @@ module chroma (
     end
   end
 
-  // align the nine pairs
-  // The two groups of a row sit in the even and odd banks of a plane, so
-  // the sixteen bytes are treated as a ring and the offset picks the start.
+  // align nine samples from the bank ring
   assign ring_cb = {chroma_read_data[1], chroma_read_data[0]};
   assign ring_cr = {chroma_read_data[3], chroma_read_data[2]};
 
@@ -162,8 +159,7 @@ module chroma (
   end
 
   // horizontal pass
-  // (8-f)A + fB is summed as A plus, for each bit of f, B or A at that
-  // weight, so no multiplier is needed.
+  // (8-f)A + fB is summed as A plus B or A at each bit weight of f
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic [3:0] column;

@@ -25,9 +25,8 @@ module output_buffer (
   logic [63:0] macro_data;
 
   // merge writers
-  // The writers are never active together, so each is masked by its own
-  // valid and the results are ORed. The merged write is registered beside
-  // the macro because spatial sits on the far side of the core.
+  // the merged write is registered beside the macro, because spatial sits
+  // on the far side of the core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -46,9 +45,7 @@ module output_buffer (
   end
 
   // macro
-  // Reads go to the macro without a register stage to keep the two-edge
-  // read latency. Reads and writes never meet, so the registered write
-  // simply takes the port when it is pending.
+  // reads skip the input register to keep the two-edge latency
   sram_64x64 u_bank (
     .clk        (clk),
     .enable     (write_pending | read_valid),

@@ -73,9 +73,7 @@ module spatial (
     end
   end
 
-  // select edge samples
-  // Each cycle makes two samples: two neighbouring luma columns, or the Cb
-  // and Cr samples of one chroma position.
+  // luma column pair or cb and cr
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       if (luma) begin
@@ -92,8 +90,7 @@ module spatial (
     end
   end
 
-  // A missing edge is replaced by the one facing it, which blends to that
-  // edge alone.
+  // a missing edge takes the facing one, which blends to that edge alone
   assign present = luma ? edge_valid : chroma_edge_valid;
 
   always_ff @(posedge clk) begin
@@ -128,8 +125,7 @@ module spatial (
   end
 
   // distance weights
-  // Chroma weights are doubled, so both planes use the luma scale of 32
-  // and the same rounding.
+  // chroma weights are doubled onto the luma scale of 32
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [4:0] weight_vertical;
     logic [4:0] weight_horizontal;
@@ -183,8 +179,6 @@ module spatial (
   end
 
   // assemble output words
-  // Four pairs make a word. The register shifts every cycle and is
-  // written out as it completes, so it also serves as the write data.
   always_ff @(posedge clk) begin
     if (blend_valid) begin
       write_data <= {sample[1], sample[0], write_data[63:16]};

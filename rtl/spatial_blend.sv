@@ -17,8 +17,7 @@ module spatial_blend (
   logic [9:0]  upper_sum;
   logic [12:0] total;
 
-  // (32 - w) near + w far is near plus, for each bit of w, far or near at
-  // that bit's weight, so the sum needs no multiplier.
+  // (32-w) near + w far is near plus far or near at each bit weight of w
   assign pick0 = weight[0] ? far : near;
   assign pick1 = weight[1] ? far : near;
   assign pick2 = weight[2] ? far : near;
