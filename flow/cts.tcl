@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_place
+
+# The SRAMs stay on the register tree, so their clock arrives with the
+# capture registers at their pins.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size
+set_propagated_clock [all_clocks]
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+
+# Hold into the SRAMs gets a wider margin than the registers: their input
+# hold is near a nanosecond at the slow corner.
+set sram_clocks [get_pins -of_objects [get_cells -filter "is_macro == 1" *] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clocks
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+load_stage 2_pdn
+
+# first pass without pins, to stitch the chains by location
+global_placement -skip_io -density $place_density
+stitch_scan_chains
+
+# pins again, now next to the placed logic, then the full placement
+source $flow_dir/pins.tcl
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place 1

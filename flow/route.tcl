@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $results/5_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_global_route
+save_stage 5_global_route
+
+detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+check_antennas -report_file $results/5_antenna.rpt
+save_stage 5_route

@@ -1,0 +1,63 @@
+# libraries
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set threads 8
+
+# floorplan
+set core_utilization 0.62
+set core_aspect 1.4
+set core_margin 10.0
+set north_band 150.0
+set south_band 110.0
+set pin_channel 60.0
+set pair_gap 16.0
+set macro_halo 4.0
+set status_map_channel 40.0
+set channel_density 40
+
+# power grid
+set rail_width 0.44
+set strap_metal5_width 2.0
+set strap_metal5_pitch 20.0
+set strap_top_width 2.2
+set strap_top_pitch 75.6
+
+# placement
+set place_density 0.62
+set max_placed_utilization 0.72
+
+# scan
+set scan_chains 16
+set scan_apb_chain 15
+set scan_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# clock tree and repair
+set clock_target 6.45
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set hold_margin 0.05
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*}
