@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Draw a placed or routed DEF of alghero_ec to a PNG with OpenROAD's viewer."""
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+MACROS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
+          "RM_IHPSG13_1P_64x64_c2_bm_bist")
+
+
+def lef_files():
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+    sram = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
+    return [platform / "lef" / "sg13g2_tech.lef", platform / "lef" / "sg13g2_stdcell.lef"] + \
+        [sram / f"{name}.lef" for name in MACROS]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("png", type=Path)
+    parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--routing", action="store_true", help="show signal wires as well as cells")
+    args = parser.parse_args()
+
+    lines = [f"read_lef {lef}" for lef in lef_files()]
+    lines.append(f"read_def {args.def_file.resolve()}")
+    if not args.routing:
+        lines += ["gui::set_display_controls {Layers/*} visible false",
+                  "gui::set_display_controls {Nets/*} visible false"]
+    lines += ["gui::set_display_controls {Instances/*} visible true",
+              "gui::set_display_controls {Misc/Instances/Names} visible false",
+              f"save_image -width {args.width} {args.png.resolve()}"]
+
+    environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
+                                env=environment, capture_output=True, text=True)
+    finally:
+        os.unlink(script.name)
+    if result.returncode != 0 or not args.png.exists():
+        sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
+        return 1
+    print(f"wrote {args.png}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
