@@ -1,0 +1,54 @@
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_INPUT ?= $(SYNTH_NETLIST)
+LAYOUT_TOOL ?= laypnr
+LAYOUT_HOOK ?= tools/laypnr_hook.tcl
+FLOW_HOME ?= /opt/orfs/flow
+
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+LAYOUT_NETLIST := $(LAYOUT_DIR)/6_final.v
+
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOK) $(LAYOUT_SDC) \
+	$(wildcard constraints/*.sdc)
+
+# One stage a call, each from the database that the stage before it saved.
+define run_layout
+	@mkdir -p $(LAYOUT_DIR)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_INPUT) \
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	$(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	|| { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
+	@grep -h "^stage \|^scan: \|^floorplan: " $(LAYOUT_DIR)/$(2).log || true
+endef
+
+.PHONY: layout layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
+
+layout: $(LAYOUT_DIR)/6_final.gds
+layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
+layout-place: $(PLACED_DEF)
+layout-cts: $(LAYOUT_DIR)/4_cts.odb
+layout-route: $(LAYOUT_DIR)/5_route.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_INPUT) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_layout,floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call run_layout,pdn,2_pdn)
+
+$(PLACED_DEF): $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/pins.tcl flow/scan.tcl
+	$(call run_layout,place,3_place)
+
+$(LAYOUT_DIR)/4_cts.odb: $(PLACED_DEF) flow/cts.tcl
+	$(call run_layout,cts,4_cts)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl
+	$(call run_layout,route,5_route)
+
+$(LAYOUT_DIR)/6_final.gds $(LAYOUT_NETLIST): $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/stream.py
+	$(call run_layout,finish,6_final)
+
+layout-picture: $(PLACED_DEF)
+	python3 scripts/layout_picture.py $(PLACED_DEF) $(LAYOUT_DIR)/3_place.png
+
+layout-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
