@@ -125,9 +125,7 @@ place_at $output_buffer $west [expr {$upper_y - $pin_channel - $buffer_height}] 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Close the gap between the backs of neighbouring pairs, because cells there
-# could only reach the rest of the core along the gap. Pin channels keep a
-# low density, so that the placer leaves them to the capture registers, ties
-# and hold delay cells: general logic there overflowed the channel mouths.
+# could only reach the rest of the core along the gap.
 set macros [concat $luma $chroma $edge_cache $output_buffer $status_map]
 foreach lower $macros {
   set lower_box [$lower getBBox]
@@ -136,15 +134,9 @@ foreach lower $macros {
     set gap [ord::dbu_to_microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
     set left [expr {max([$upper_box xMin], [$lower_box xMin])}]
     set right [expr {min([$upper_box xMax], [$lower_box xMax])}]
-    if {$gap <= 0 || $right <= $left || $gap > 1.5 * $pin_channel} {
-      continue
-    }
-    set region [list [ord::dbu_to_microns $left] [ord::dbu_to_microns [$lower_box yMax]] \
-      [ord::dbu_to_microns $right] [ord::dbu_to_microns [$upper_box yMin]]]
-    if {$gap < $pin_channel / 2} {
-      create_blockage -region $region
-    } else {
-      create_blockage -region $region -max_density $channel_density
+    if {$gap > 0 && $right > $left && $gap < $pin_channel / 2} {
+      create_blockage -region [list [ord::dbu_to_microns $left] [ord::dbu_to_microns [$lower_box yMax]] \
+        [ord::dbu_to_microns $right] [ord::dbu_to_microns [$upper_box yMin]]]
     }
   }
 }

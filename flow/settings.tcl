@@ -23,7 +23,6 @@ set pin_channel 60.0
 set pair_gap 16.0
 set macro_halo 4.0
 set status_map_channel 40.0
-set channel_density 40
 
 # power grid
 set rail_width 0.44
