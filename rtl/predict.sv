@@ -38,6 +38,19 @@ module predict #(
   output logic              busy
 );
 
+  // rows of the block made a step, columns of a row made a step
+  localparam int Rows = PIXELS_PER_CYCLE >= 32 ? 2 : 1;
+  localparam int Columns = PIXELS_PER_CYCLE >= 16 ? 16 : 8;
+  localparam int Sweeps = 16 / Columns;
+  localparam int Steps = Rows == 2 ? 11 : 21;
+  localparam int FirstOutputStep = Rows == 2 ? 3 : 5;
+  localparam int Groups = 16 / Rows;
+  localparam int Words = Rows * Columns / 8;
+  localparam int Span = Columns + 5;
+  localparam int HistoryRows = 4 + Rows;
+  localparam int Differences = Columns + 2 * Rows;
+  localparam int Partials = (Differences + 3) / 4;
+
   typedef enum logic [1:0] {
     SELECT_INTEGER,
     SELECT_HORIZONTAL,
@@ -48,24 +61,23 @@ module predict #(
   typedef struct packed {
     logic       commit;
     logic [3:0] index;
-    logic       phase;
-    logic       integer_right;
-    logic       integer_down;
-    logic       half_right;
-    logic       half_down;
+    logic       shift;
+    logic       down;
     select_t    first_select;
     select_t    second_select;
   } pass_t;
 
   typedef struct packed {
     pass_t      pass;
-    logic [3:0] step;
+    logic [4:0] step;
+    logic       sweep;
   } read_tag_t;
 
   typedef struct packed {
     logic       commit;
     logic [3:0] index;
-    logic [2:0] pair;
+    logic [3:0] group;
+    logic       sweep;
     select_t    first_select;
     select_t    second_select;
   } row_tag_t;
@@ -73,12 +85,9 @@ module predict #(
   typedef struct packed {
     logic       commit;
     logic [3:0] index;
-    logic [2:0] pair;
+    logic [3:0] group;
+    logic       sweep;
   } cost_tag_t;
-
-  localparam int LastStep = 10;
-  localparam int FirstOutputStep = 3;
-  localparam int CommitSpacing = 3;
 
   function automatic logic [7:0] clip_sample(input logic signed [15:0] value);
     if (value < 0)
@@ -106,14 +115,12 @@ module predict #(
   assign fraction_x = job_mvx[1:0];
   assign fraction_y = job_mvy[1:0];
 
+  // a quarter sample is the rounded mean of two picks, or one pick twice
   always_comb begin
     job_pass.commit = job_commit;
     job_pass.index = job_index;
-    job_pass.phase = origin_y[0];
-    job_pass.integer_right = fraction_x == 2'd3 && fraction_y == 2'd0;
-    job_pass.integer_down = fraction_x == 2'd0 && fraction_y == 2'd3;
-    job_pass.half_right = fraction_x == 2'd3;
-    job_pass.half_down = fraction_y == 2'd3;
+    job_pass.shift = fraction_x == 2'd3;
+    job_pass.down = fraction_y == 2'd3;
 
     if (fraction_x == 2'd0 && fraction_y == 2'd0) begin
       job_pass.first_select = SELECT_INTEGER;
@@ -148,7 +155,7 @@ module predict #(
   logic            pending_valid;
   pass_t           pending_pass;
   logic [4:0]      pending_rotation;
-  logic [5:0]      pending_pair;
+  logic [6:0]      pending_origin;
   logic [3:0][1:0] pending_columns;
 
   assign job_ready = !pending_valid;
@@ -156,16 +163,25 @@ module predict #(
   // read issue
   logic            present;
   logic [1:0]      hold;
-  logic [3:0]      step;
+  logic [4:0]      step;
+  logic            sweep;
   pass_t           issue_pass;
   logic [4:0]      issue_rotation;
-  logic [5:0]      read_pair;
+  logic [6:0]      issue_origin;
+  logic [5:0]      even_pair;
+  logic [5:0]      odd_pair;
+  logic            parity;
   logic [3:0][1:0] read_columns;
   logic            read_made;
+  logic            last_step;
   logic            start_pass;
+  logic            start_sweep;
 
   assign read_made = present && luma_read_granted;
-  assign start_pass = pending_valid && (read_made ? step == 4'(LastStep) : !present && hold == 2'd0);
+  assign last_step = step == 5'(Steps - 1);
+  assign start_pass = pending_valid && (read_made ? last_step && sweep == 1'(Sweeps - 1)
+                                                  : !present && hold == 2'd0);
+  assign start_sweep = read_made && last_step && sweep != 1'(Sweeps - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,7 +197,7 @@ module predict #(
     if (job_valid && job_ready) begin
       pending_pass <= job_pass;
       pending_rotation <= origin_x[4:0];
-      pending_pair <= origin_y[6:1];
+      pending_origin <= origin_y;
       pending_columns <= job_columns;
     end
   end
@@ -190,18 +206,24 @@ module predict #(
     if (!rst_n) begin
       present <= 1'b0;
       hold <= 2'd0;
-      step <= 4'd0;
+      step <= 5'd0;
+      sweep <= 1'b0;
     end else if (start_pass) begin
       present <= 1'b1;
-      step <= 4'd0;
+      step <= 5'd0;
+      sweep <= 1'b0;
+    end else if (start_sweep) begin
+      step <= 5'd0;
+      sweep <= 1'b1;
     end else if (read_made) begin
-      if (step == 4'(LastStep)) begin
+      if (last_step) begin
         present <= 1'b0;
       end else begin
-        step <= step + 4'd1;
-        if (issue_pass.commit && step >= 4'(FirstOutputStep)) begin
+        step <= step + 5'd1;
+        // commit steps are spaced so that the writes of one drain before the next
+        if (Words > 1 && issue_pass.commit && step >= 5'(FirstOutputStep)) begin
           present <= 1'b0;
-          hold <= 2'(CommitSpacing);
+          hold <= 2'(Words - 1);
         end
       end
     end else if (hold != 2'd0) begin
@@ -211,33 +233,53 @@ module predict #(
     end
   end
 
+  // bank addresses, one row pair or one row a step
   always_ff @(posedge clk) begin
     if (start_pass) begin
       issue_pass <= pending_pass;
       issue_rotation <= pending_rotation;
-      read_pair <= pending_pair;
+      issue_origin <= pending_origin;
       read_columns <= pending_columns;
+      parity <= pending_origin[0];
+      odd_pair <= pending_origin[6:1];
+      even_pair <= pending_origin[6:1] + 6'(Rows == 2 && pending_origin[0]);
+    end else if (start_sweep) begin
+      issue_rotation <= issue_rotation + 5'd8;
+      parity <= issue_origin[0];
+      odd_pair <= issue_origin[6:1];
+      even_pair <= issue_origin[6:1];
     end else if (read_made) begin
-      read_pair <= read_pair + 6'd1;
+      if (Rows == 2 || parity) begin
+        odd_pair <= odd_pair + 6'd1;
+        even_pair <= even_pair + 6'd1;
+      end
+      if (Rows == 1)
+        parity <= !parity;
     end
   end
 
-  assign luma_read_enable = {8{present}};
-
   for (genvar bank = 0; bank < 8; bank++) begin : g_address
-    assign luma_read_address[bank] = {read_pair, read_columns[bank % 4]};
+    if (Rows == 2) begin : g_pair
+      assign luma_read_enable[bank] = present;
+    end else begin : g_row
+      assign luma_read_enable[bank] = present && parity == 1'(bank / 4);
+    end
+    assign luma_read_address[bank] = {bank < 4 ? even_pair : odd_pair, read_columns[bank % 4]};
   end
 
   // read latency and transport
   logic            request_valid;
   read_tag_t       request_tag;
   logic [4:0]      request_rotation;
+  logic            request_parity;
   logic            returned_valid;
   read_tag_t       returned_tag;
   logic [4:0]      returned_rotation;
+  logic            returned_parity;
   logic            transport_valid;
   read_tag_t       transport_tag;
   logic [4:0]      transport_rotation;
+  logic            transport_parity;
   logic [7:0][63:0] transport_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,19 +295,22 @@ module predict #(
   end
 
   always_ff @(posedge clk) begin
-    request_tag <= '{pass: issue_pass, step: step};
+    request_tag <= '{pass: issue_pass, step: step, sweep: sweep};
     request_rotation <= issue_rotation;
+    request_parity <= parity;
     returned_tag <= request_tag;
     returned_rotation <= request_rotation;
+    returned_parity <= request_parity;
     transport_tag <= returned_tag;
     transport_rotation <= returned_rotation;
+    transport_parity <= returned_parity;
     transport_data <= luma_read_data;
   end
 
-  // byte rotator
+  // byte rotator, first row of the step from the banks of its parity
   logic            rotate_valid;
   read_tag_t       rotate_tag;
-  logic [1:0][20:0][7:0] rotate_row;
+  logic [Rows-1:0][Span-1:0][7:0] rotate_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -276,21 +321,25 @@ module predict #(
 
   always_ff @(posedge clk) begin
     rotate_tag <= transport_tag;
-    for (int row = 0; row < 2; row++)
-      rotate_row[row] <= 168'({transport_data[4*row +: 4], transport_data[4*row +: 4]} >> {transport_rotation, 3'd0});
+    for (int row = 0; row < Rows; row++) begin
+      logic [3:0][63:0] line;
+
+      line = transport_data[4 * (row ^ int'(transport_parity)) +: 4];
+      rotate_row[row] <= (8 * Span)'({line, line} >> {transport_rotation, 3'd0});
+    end
   end
 
   // horizontal half samples, unrounded
   logic            filter_valid;
   read_tag_t       filter_tag;
-  logic [1:0][16:0][7:0] filter_integer;
+  logic [Rows-1:0][Columns-1:0][7:0] filter_integer;
   logic            current_valid;
   read_tag_t       current_tag;
-  logic [1:0][16:0][7:0] current_integer;
-  logic signed [14:0] current_half [2][16];
+  logic [Rows-1:0][Columns-1:0][7:0] current_integer;
+  logic signed [14:0] current_half [Rows][Columns];
 
-  for (genvar row = 0; row < 2; row++) begin : g_horizontal_row
-    for (genvar column = 0; column < 16; column++) begin : g_horizontal
+  for (genvar row = 0; row < Rows; row++) begin : g_horizontal_row
+    for (genvar column = 0; column < Columns; column++) begin : g_horizontal
       logic [5:0][8:0] taps;
 
       for (genvar tap = 0; tap < 6; tap++) begin : g_tap
@@ -319,45 +368,47 @@ module predict #(
     end
   end
 
+  // integer samples one column to the right serve the three-quarter positions
   always_ff @(posedge clk) begin
     filter_tag <= rotate_tag;
     current_tag <= filter_tag;
-    for (int row = 0; row < 2; row++)
-      filter_integer[row] <= rotate_row[row][18:2];
+    for (int row = 0; row < Rows; row++) begin
+      if (rotate_tag.pass.shift)
+        filter_integer[row] <= rotate_row[row][Columns + 2:3];
+      else
+        filter_integer[row] <= rotate_row[row][Columns + 1:2];
+    end
     current_integer <= filter_integer;
   end
 
-  // row history, three pairs
-  logic [5:0][16:0][7:0] history_integer;
-  logic signed [14:0] history_half [6][16];
+  // row history
+  logic [HistoryRows-1:0][Columns-1:0][7:0] history_integer;
+  logic signed [14:0] history_half [HistoryRows][Columns];
 
   always_ff @(posedge clk) begin
     if (current_valid) begin
-      for (int row = 0; row < 4; row++) begin
-        history_integer[row] <= history_integer[row + 2];
-        history_half[row] <= history_half[row + 2];
+      for (int row = 0; row < HistoryRows - Rows; row++) begin
+        history_integer[row] <= history_integer[row + Rows];
+        history_half[row] <= history_half[row + Rows];
       end
-      for (int row = 0; row < 2; row++) begin
-        history_integer[4 + row] <= current_integer[row];
-        history_half[4 + row] <= current_half[row];
+      for (int row = 0; row < Rows; row++) begin
+        history_integer[HistoryRows - Rows + row] <= current_integer[row];
+        history_half[HistoryRows - Rows + row] <= current_half[row];
       end
     end
   end
 
-  // seven rows aligned to the output pair
-  logic [6:0][16:0][7:0] aligned_integer;
-  logic signed [14:0] aligned_half [7][16];
+  // rows of the filter window, oldest first
+  logic [HistoryRows:0][Columns-1:0][7:0] window_integer;
+  logic signed [14:0] window_half [HistoryRows + 1][Columns];
 
   always_comb begin
-    for (int row = 0; row < 7; row++) begin
-      if (row + int'(current_tag.pass.phase) < 6) begin
-        aligned_integer[row] = history_integer[row + int'(current_tag.pass.phase)];
-        aligned_half[row] = history_half[row + int'(current_tag.pass.phase)];
-      end else begin
-        aligned_integer[row] = current_integer[row + int'(current_tag.pass.phase) - 6];
-        aligned_half[row] = current_half[row + int'(current_tag.pass.phase) - 6];
-      end
+    for (int row = 0; row < HistoryRows; row++) begin
+      window_integer[row] = history_integer[row];
+      window_half[row] = history_half[row];
     end
+    window_integer[HistoryRows] = current_integer[0];
+    window_half[HistoryRows] = current_half[0];
   end
 
   // vertical half samples and centre samples
@@ -365,24 +416,24 @@ module predict #(
   row_tag_t        vertical_tag;
   logic            final_valid;
   row_tag_t        final_tag;
-  logic [1:0][15:0][7:0] vertical_horizontal;
-  logic [1:0][15:0][7:0] vertical_integer;
-  logic [1:0][15:0][7:0] final_horizontal;
-  logic [1:0][15:0][7:0] final_integer;
-  logic signed [14:0] final_vertical_sum [2][16];
-  logic signed [19:0] final_centre_sum [2][16];
+  logic [Rows-1:0][Columns-1:0][7:0] vertical_horizontal;
+  logic [Rows-1:0][Columns-1:0][7:0] vertical_integer;
+  logic [Rows-1:0][Columns-1:0][7:0] final_horizontal;
+  logic [Rows-1:0][Columns-1:0][7:0] final_integer;
+  logic signed [14:0] final_vertical_sum [Rows][Columns];
+  logic signed [19:0] final_centre_sum [Rows][Columns];
   logic            output_step;
 
-  assign output_step = current_valid && current_tag.step >= 4'(FirstOutputStep);
+  assign output_step = current_valid && current_tag.step >= 5'(FirstOutputStep);
 
-  for (genvar row = 0; row < 2; row++) begin : g_vertical_row
-    for (genvar column = 0; column < 16; column++) begin : g_vertical
+  for (genvar row = 0; row < Rows; row++) begin : g_vertical_row
+    for (genvar column = 0; column < Columns; column++) begin : g_vertical
       logic [5:0][8:0]  integer_taps;
       logic [5:0][14:0] half_taps;
 
       for (genvar tap = 0; tap < 6; tap++) begin : g_tap
-        assign integer_taps[tap] = {1'b0, aligned_integer[row + tap][column + int'(current_tag.pass.half_right)]};
-        assign half_taps[tap] = aligned_half[row + tap][column];
+        assign integer_taps[tap] = {1'b0, window_integer[row + tap][column]};
+        assign half_taps[tap] = window_half[row + tap][column];
       end
 
       predict_six_tap #(
@@ -420,16 +471,16 @@ module predict #(
   always_ff @(posedge clk) begin
     vertical_tag.commit <= current_tag.pass.commit;
     vertical_tag.index <= current_tag.pass.index;
-    vertical_tag.pair <= 3'(current_tag.step - 4'(FirstOutputStep));
+    vertical_tag.group <= 4'(current_tag.step - 5'(FirstOutputStep));
+    vertical_tag.sweep <= current_tag.sweep;
     vertical_tag.first_select <= current_tag.pass.first_select;
     vertical_tag.second_select <= current_tag.pass.second_select;
 
-    for (int row = 0; row < 2; row++) begin
-      for (int column = 0; column < 16; column++) begin
+    for (int row = 0; row < Rows; row++) begin
+      for (int column = 0; column < Columns; column++) begin
         vertical_horizontal[row][column] <= clip_sample(16'(
-          (aligned_half[2 + row + int'(current_tag.pass.half_down)][column] + 15'sd16) >>> 5));
-        vertical_integer[row][column] <= aligned_integer[2 + row + int'(current_tag.pass.integer_down)]
-                                                        [column + int'(current_tag.pass.integer_right)];
+          (window_half[2 + row + int'(current_tag.pass.down)][column] + 15'sd16) >>> 5));
+        vertical_integer[row][column] <= window_integer[2 + row + int'(current_tag.pass.down)][column];
       end
     end
 
@@ -441,7 +492,7 @@ module predict #(
   // quarter sample select and average
   logic            sample_valid;
   cost_tag_t       sample_tag;
-  logic [1:0][15:0][7:0] sample;
+  logic [Rows-1:0][Columns-1:0][7:0] sample;
 
   function automatic logic [7:0] pick(input select_t select, input logic [7:0] integer_sample,
                                       input logic [7:0] horizontal, input logic [7:0] vertical,
@@ -462,9 +513,10 @@ module predict #(
   end
 
   always_ff @(posedge clk) begin
-    sample_tag <= '{commit: final_tag.commit, index: final_tag.index, pair: final_tag.pair};
-    for (int row = 0; row < 2; row++) begin
-      for (int column = 0; column < 16; column++) begin
+    sample_tag <= '{commit: final_tag.commit, index: final_tag.index,
+                    group: final_tag.group, sweep: final_tag.sweep};
+    for (int row = 0; row < Rows; row++) begin
+      for (int column = 0; column < Columns; column++) begin
         logic [7:0] vertical;
         logic [7:0] centre;
         logic [7:0] first;
@@ -498,7 +550,7 @@ module predict #(
 
   logic            difference_valid;
   cost_tag_t       difference_tag;
-  logic [19:0][7:0] difference;
+  logic [Differences-1:0][7:0] difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -510,31 +562,41 @@ module predict #(
   always_ff @(posedge clk) begin
     logic top;
     logic bottom;
+    logic left;
+    logic right;
 
-    top = sample_tag.pair == 3'd0;
-    bottom = sample_tag.pair == 3'd7;
+    top = sample_tag.group == 4'd0;
+    bottom = sample_tag.group == 4'(Groups - 1);
+    left = sample_tag.sweep == 1'b0;
+    right = sample_tag.sweep == 1'(Sweeps - 1);
     difference_tag <= sample_tag;
 
-    for (int column = 0; column < 16; column++) begin
+    for (int column = 0; column < Columns; column++) begin
+      logic [3:0] position;
+
+      position = 4'(Columns * int'(sample_tag.sweep) + column);
       if ((top && edge_valid[0]) || (bottom && edge_valid[1]))
-        difference[column] <= absolute_difference(top ? sample[0][column] : sample[1][column],
-                                                  top ? edge_above[column] : edge_below[column]);
+        difference[column] <= absolute_difference(top ? sample[0][column] : sample[Rows - 1][column],
+                                                  top ? edge_above[position] : edge_below[position]);
       else
         difference[column] <= 8'd0;
     end
 
-    for (int row = 0; row < 2; row++) begin
-      difference[16 + row] <= edge_valid[2]
-          ? absolute_difference(sample[row][0], edge_left[{sample_tag.pair, 1'(row)}]) : 8'd0;
-      difference[18 + row] <= edge_valid[3]
-          ? absolute_difference(sample[row][15], edge_right[{sample_tag.pair, 1'(row)}]) : 8'd0;
+    for (int row = 0; row < Rows; row++) begin
+      logic [3:0] position;
+
+      position = 4'(Rows * int'(sample_tag.group) + row);
+      difference[Columns + row] <= left && edge_valid[2]
+          ? absolute_difference(sample[row][0], edge_left[position]) : 8'd0;
+      difference[Columns + Rows + row] <= right && edge_valid[3]
+          ? absolute_difference(sample[row][Columns - 1], edge_right[position]) : 8'd0;
     end
   end
 
-  // partial sums
+  // partial sums of four
   logic            partial_valid;
   cost_tag_t       partial_tag;
-  logic [4:0][9:0] partial;
+  logic [Partials-1:0][9:0] partial;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -545,19 +607,30 @@ module predict #(
 
   always_ff @(posedge clk) begin
     partial_tag <= difference_tag;
-    for (int group = 0; group < 5; group++) begin
-      partial[group] <= 10'(difference[4*group]) + 10'(difference[4*group + 1])
-                      + 10'(difference[4*group + 2]) + 10'(difference[4*group + 3]);
+    for (int group = 0; group < Partials; group++) begin
+      logic [9:0] total;
+
+      total = 10'd0;
+      for (int i = 4 * group; i < 4 * group + 4 && i < Differences; i++)
+        total = total + 10'(difference[i]);
+      partial[group] <= total;
     end
   end
 
   // cost accumulation
   logic [13:0] cost;
   logic [13:0] cost_next;
+  logic        pass_first;
+  logic        pass_last;
 
-  assign cost_next = (partial_tag.pair == 3'd0 ? 14'd0 : cost)
-                   + 14'(partial[0]) + 14'(partial[1]) + 14'(partial[2])
-                   + 14'(partial[3]) + 14'(partial[4]);
+  assign pass_first = partial_tag.group == 4'd0 && partial_tag.sweep == 1'b0;
+  assign pass_last = partial_tag.group == 4'(Groups - 1) && partial_tag.sweep == 1'(Sweeps - 1);
+
+  always_comb begin
+    cost_next = pass_first ? 14'd0 : cost;
+    for (int group = 0; group < Partials; group++)
+      cost_next = cost_next + 14'(partial[group]);
+  end
 
   always_ff @(posedge clk) begin
     if (partial_valid)
@@ -568,30 +641,42 @@ module predict #(
     if (!rst_n)
       result_valid <= 1'b0;
     else
-      result_valid <= partial_valid && partial_tag.pair == 3'd7 && !partial_tag.commit;
+      result_valid <= partial_valid && pass_last && !partial_tag.commit;
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid && partial_tag.pair == 3'd7) begin
+    if (partial_valid && pass_last) begin
       result_index <= partial_tag.index;
       result_cost <= cost_next;
     end
   end
 
   // commit writes, one word a cycle
-  logic [1:0]       spill_count;
-  logic [2:0][63:0] spill_words;
+  logic                   busy_spill;
+  logic [Words-1:0][63:0] commit_words;
+  logic [5:0]             commit_address;
+
+  assign commit_words = sample;
+  assign commit_address = 6'(2 * Rows * int'(sample_tag.group) + (Sweeps == 2 ? int'(sample_tag.sweep) : 0));
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      spill_count <= 2'd0;
+    if (!rst_n)
       commit_done <= 1'b0;
-    end else begin
+    else
       commit_done <= write_valid && write_address == 6'd31;
-      if (sample_valid && sample_tag.commit) begin
+  end
+
+  if (Words > 1) begin : g_spill
+    logic [1:0]             spill_count;
+    logic [Words-2:0][63:0] spill_words;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+        spill_count <= 2'd0;
+      end else if (sample_valid && sample_tag.commit) begin
         write_valid <= 1'b1;
-        spill_count <= 2'd3;
+        spill_count <= 2'(Words - 1);
       end else if (spill_count != 2'd0) begin
         write_valid <= 1'b1;
         spill_count <= spill_count - 2'd1;
@@ -599,30 +684,54 @@ module predict #(
         write_valid <= 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid && sample_tag.commit) begin
-      write_address <= {1'b0, sample_tag.pair, 2'd0};
-      write_data <= sample[0][7:0];
-      spill_words <= {sample[1][15:8], sample[1][7:0], sample[0][15:8]};
-    end else if (spill_count != 2'd0) begin
-      write_address <= write_address + 6'd1;
-      write_data <= spill_words[0];
-      spill_words[1:0] <= spill_words[2:1];
+    always_ff @(posedge clk) begin
+      if (sample_valid && sample_tag.commit) begin
+        write_address <= commit_address;
+        write_data <= commit_words[0];
+        spill_words <= commit_words[Words-1:1];
+      end else if (spill_count != 2'd0) begin
+        write_address <= write_address + 6'd1;
+        write_data <= spill_words[0];
+        for (int word = 0; word < Words - 2; word++)
+          spill_words[word] <= spill_words[word + 1];
+      end
     end
+
+    assign busy_spill = spill_count != 2'd0;
+  end else begin : g_direct
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        write_valid <= 1'b0;
+      else
+        write_valid <= sample_valid && sample_tag.commit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (sample_valid && sample_tag.commit) begin
+        write_address <= commit_address;
+        write_data <= commit_words[0];
+      end
+    end
+
+    assign busy_spill = 1'b0;
   end
 
   // outer rows and columns of the committed block
   always_ff @(posedge clk) begin
     if (sample_valid && sample_tag.commit) begin
-      if (sample_tag.pair == 3'd0)
-        commit_edges[127:0] <= sample[0];
-      if (sample_tag.pair == 3'd7)
-        commit_edges[255:128] <= sample[1];
-      for (int row = 0; row < 2; row++) begin
-        commit_edges[256 + 16*sample_tag.pair + 8*row +: 8] <= sample[row][0];
-        commit_edges[384 + 16*sample_tag.pair + 8*row +: 8] <= sample[row][15];
+      for (int row = 0; row < Rows; row++) begin
+        logic [3:0] position;
+
+        position = 4'(Rows * int'(sample_tag.group) + row);
+        if (position == 4'd0)
+          commit_edges[8 * Columns * int'(sample_tag.sweep) +: 8 * Columns] <= sample[row];
+        if (position == 4'd15)
+          commit_edges[128 + 8 * Columns * int'(sample_tag.sweep) +: 8 * Columns] <= sample[row];
+        if (sample_tag.sweep == 1'b0)
+          commit_edges[256 + 8 * position +: 8] <= sample[row][0];
+        if (sample_tag.sweep == 1'(Sweeps - 1))
+          commit_edges[384 + 8 * position +: 8] <= sample[row][Columns - 1];
       end
     end
   end
@@ -631,6 +740,6 @@ module predict #(
              || request_valid || returned_valid || transport_valid || rotate_valid
              || filter_valid || current_valid || vertical_valid || final_valid
              || sample_valid || difference_valid || partial_valid || result_valid
-             || write_valid || spill_count != 2'd0 || commit_done;
+             || write_valid || busy_spill || commit_done;
 
 endmodule
