@@ -295,6 +295,19 @@ Reads: ``luma_read_enable[7:0]``, ``luma_read_address[7:0][7:0]`` with
 ``luma_read_granted``, low in a cycle where a luma write takes the macros (the
 read is then not made). Chroma alike with four banks.
 
+A luma write of one or two tiles refuses the reads of all eight luma banks in
+its cycle, so ``luma_read_granted`` is the inverse of ``luma_write_valid``, and
+``chroma_read_granted`` is likewise the inverse of ``chroma_write_valid``. A
+refused read must be presented again. The capture registers load every cycle
+and the macro output holds the data of its last read, so read data stays
+valid until the bank is read again. The window has no reset.
+
+``sram_256x64`` has the ports ``clk``, ``enable``, ``write``, ``address[7:0]``,
+``write_data[63:0]``, ``write_mask[63:0]`` (a set bit is written) and
+``read_data[63:0]``. A cycle with ``enable`` high reads, or writes when
+``write`` is also high. ``read_data`` is the macro output itself, valid after
+the edge that takes the read, and the user registers it at the pins.
+
 predict
 -------
 
@@ -307,6 +320,55 @@ come from the sequencer and hold still while jobs run. Results:
 pass, and ``commit_done`` with ``commit_edges[511:0]`` (the block's own row 0,
 row 15, column 0, column 15) after the commit pass has written output buffer
 words 0 to 31.
+
+Of the job fields only ``job_mvx[8:0]``, ``job_mvy[8:0]``, ``job_x[2:0]`` and
+``job_y[2:0]`` are read, which is exact modulo the 128-sample window. The unit
+holds one job besides the pass that is reading, so ``job_ready`` is high while
+that register is empty and passes follow each other without a gap. A refused
+window read is repeated and delays everything behind it by one cycle. Results
+come in job order, and ``result_valid`` and ``commit_done`` are one-cycle
+pulses. A commit pass makes no result. ``edge_samples`` and ``edge_valid`` are
+sampled in the last stages of each candidate pass, so they must hold from the
+acceptance of a job until its result.
+
+The commit pass writes each of the output buffer words 0 to 31 once, at most
+one a cycle, through ``write_valid``, ``write_address[5:0]`` and
+``write_data[63:0]`` from flops (``predict_write_*`` at the output buffer).
+Words come in increasing order, except at 8 pixels a cycle, where the even
+words come first. ``commit_done`` follows the write of word 31 by one cycle,
+and ``commit_edges`` holds from then until the next commit job is accepted.
+``busy`` is high from the cycle after a job is accepted up to and including
+the cycle of the last ``result_valid`` or ``commit_done``.
+
+The window reads of a pass start two cycles after the job is accepted into an
+idle unit. With no refused read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PIXELS_PER_CYCLE``
+     - reads a pass
+     - cycles between candidate results
+     - job accepted to ``result_valid``
+     - job accepted to ``commit_done``
+   * - 32
+     - 11 (a row pair each)
+     - 11
+     - 24
+     - 47
+   * - 16
+     - 21 (a row each)
+     - 21
+     - 34
+     - 49
+   * - 8
+     - 42 (a row of the left, then of the right eight columns)
+     - 42
+     - 55
+     - 54
+
+A latency is counted from the cycle in which ``job_valid`` and ``job_ready``
+are both high to the cycle in which the output is high.
 
 chroma, spatial
 ---------------
