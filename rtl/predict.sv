@@ -38,7 +38,7 @@ module predict #(
   output logic              busy
 );
 
-  // rows of the block made a step, columns of a row made a step
+  // output rows and columns of a step
   localparam int Rows = PIXELS_PER_CYCLE >= 32 ? 2 : 1;
   localparam int Columns = PIXELS_PER_CYCLE >= 16 ? 16 : 8;
   localparam int Sweeps = 16 / Columns;
@@ -234,6 +234,8 @@ module predict #(
   end
 
   // bank addresses, one row pair or one row a step
+  // an odd first row comes from the odd banks while the even banks address the
+  // next pair, so a step always holds its two rows in picture order
   always_ff @(posedge clk) begin
     if (start_pass) begin
       issue_pass <= pending_pass;
