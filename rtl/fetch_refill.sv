@@ -1,0 +1,432 @@
+module fetch_refill (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic [5:0]         picture_width,
+  input  logic [5:0]         picture_height,
+  input  logic [7:0][31:4]   luma_base,
+  input  logic [7:0][31:4]   chroma_base,
+  input  logic [7:0][15:4]   pair_stride,
+
+  input  logic               window_start,
+  input  logic [5:0]         window_x,
+  input  logic [5:0]         window_y,
+  input  logic [2:0]         window_channel,
+  input  logic [3:0]         window_reference,
+  input  logic [31:4]        window_offset,
+  input  logic               window_new_picture,
+  output logic               window_ready,
+  input  logic               window_release,
+
+  output logic               issue_valid,
+  input  logic               issue_ready,
+  output logic [31:4]        issue_address,
+  output logic [3:0]         issue_length,
+
+  input  logic               beat_take,
+  output logic               beat_chroma,
+  output logic [3:0]         beat_column,
+  output logic [4:0]         beat_row,
+  output logic               beat_odd,
+  output logic               beat_left,
+  output logic               beat_right,
+  output logic               beat_top,
+  output logic               beat_bottom,
+  output logic               beat_first,
+  output logic               beat_unit_end,
+  input  logic               unit_done,
+
+  output logic signed [7:0]  resident_column_low,
+  output logic signed [7:0]  resident_column_high,
+  output logic signed [8:0]  resident_row_low,
+  output logic signed [8:0]  resident_row_high
+);
+
+  // Columns are luma tile columns, which are also chroma tile columns.
+  // Rows are chroma tile rows; chroma tile row r covers luma row pairs 2r
+  // and 2r+1, so one row unit refills two luma pairs and one chroma row.
+
+  typedef enum logic [1:0] {
+    StateIdle,
+    StateMultiply,
+    StateRun
+  } state_t;
+
+  state_t state;
+
+  // window held
+  logic       held_valid;
+  logic [5:0] held_x;
+  logic [5:0] held_y;
+  logic [2:0] held_channel;
+  logic [3:0] held_reference;
+
+  // move decision
+  logic signed [6:0] delta_x;
+  logic signed [6:0] delta_y;
+  logic              same_picture;
+  logic              move_same;
+  logic              move_right;
+  logic              move_left;
+  logic              move_down;
+  logic              move_up;
+  logic signed [7:0] full_column_low;
+  logic signed [7:0] full_column_high;
+  logic signed [8:0] full_row_low;
+  logic signed [8:0] full_row_high;
+  logic signed [7:0] held_column_low;
+  logic signed [7:0] held_column_high;
+  logic signed [8:0] held_row_low;
+  logic signed [8:0] held_row_high;
+
+  assign delta_x = signed'({1'b0, window_x}) - signed'({1'b0, held_x});
+  assign delta_y = signed'({1'b0, window_y}) - signed'({1'b0, held_y});
+  assign same_picture = held_valid && !window_new_picture
+                     && window_channel == held_channel && window_reference == held_reference;
+  assign move_same = same_picture && delta_x == 7'sd0 && delta_y == 7'sd0;
+  assign move_right = same_picture && delta_x == 7'sd1 && delta_y == 7'sd0;
+  assign move_left = same_picture && delta_x == -7'sd1 && delta_y == 7'sd0;
+  assign move_down = same_picture && delta_y == 7'sd1 && delta_x == 7'sd0;
+  assign move_up = same_picture && delta_y == -7'sd1 && delta_x == 7'sd0;
+
+  assign full_column_low = signed'({1'b0, window_x, 1'b0}) - 8'sd7;
+  assign full_column_high = signed'({1'b0, window_x, 1'b0}) + 8'sd8;
+  assign full_row_low = signed'({1'b0, window_y, 2'b0}) - 9'sd14;
+  assign full_row_high = signed'({1'b0, window_y, 2'b0}) + 9'sd17;
+  assign held_column_low = signed'({1'b0, held_x, 1'b0}) - 8'sd7;
+  assign held_column_high = signed'({1'b0, held_x, 1'b0}) + 8'sd8;
+  assign held_row_low = signed'({1'b0, held_y, 2'b0}) - 9'sd14;
+  assign held_row_high = signed'({1'b0, held_y, 2'b0}) + 9'sd17;
+
+  // strip to load
+  logic signed [7:0] start_column;
+  logic signed [8:0] start_row;
+  logic              start_wide;
+  logic [5:0]        start_units;
+  logic [7:0]        last_column_next;
+  logic [8:0]        last_row_next;
+  logic [7:0]        clamped_row;
+
+  always_comb begin
+    start_column = full_column_low;
+    start_row = full_row_low;
+    start_wide = 1'b1;
+    start_units = 6'd32;
+    if (move_right) begin
+      start_column = full_column_high - 8'sd1;
+      start_wide = 1'b0;
+    end else if (move_left) begin
+      start_wide = 1'b0;
+    end else if (move_down) begin
+      start_row = full_row_high - 9'sd3;
+      start_units = 6'd4;
+    end else if (move_up) begin
+      start_units = 6'd4;
+    end
+  end
+
+  assign last_column_next = {1'b0, picture_width, 1'b0} - 8'd1;
+  assign last_row_next = {1'b0, picture_height, 2'b0} - 9'd1;
+
+  always_comb begin
+    if (start_row < 9'sd0) begin
+      clamped_row = '0;
+    end else if (start_row > signed'(last_row_next)) begin
+      clamped_row = last_row_next[7:0];
+    end else begin
+      clamped_row = start_row[7:0];
+    end
+  end
+
+  // strip registers
+  logic signed [7:0] strip_column;
+  logic              strip_wide;
+  logic              strip_progressive;
+  logic [5:0]        strip_units;
+  logic signed [8:0] strip_row;
+  logic [7:0]        last_column;
+  logic [8:0]        last_row;
+  logic [15:4]       stride;
+  logic [31:4]       luma_slot;
+  logic [31:4]       chroma_slot;
+  logic              beyond_bottom;
+  logic              start_move;
+
+  assign start_move = window_start && !move_same;
+
+  always_ff @(posedge clk) begin
+    if (start_move) begin
+      strip_column <= start_column;
+      strip_wide <= start_wide;
+      strip_progressive <= start_units == 6'd32 && start_wide;
+      strip_units <= start_units;
+      strip_row <= start_row;
+      last_column <= last_column_next;
+      last_row <= last_row_next;
+      stride <= pair_stride[window_channel];
+      luma_slot <= luma_base[window_channel] + window_offset;
+      chroma_slot <= chroma_base[window_channel] + window_offset;
+      beyond_bottom <= start_row > signed'(last_row_next);
+    end
+  end
+
+  // first row offset
+  logic        multiply_busy;
+  logic [20:0] first_offset;
+
+  fetch_multiply #(
+    .MULTIPLICAND_WIDTH (12),
+    .MULTIPLIER_WIDTH   (8),
+    .PRODUCT_WIDTH      (21)
+  ) u_first_offset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (start_move),
+    .multiplicand (pair_stride[window_channel]),
+    .multiplier   (clamped_row),
+    .busy         (multiply_busy),
+    .product      (first_offset)
+  );
+
+  // segment bounds
+  // Each row unit is issued as: luma pair 2r, first half of chroma row r,
+  // luma pair 2r+1, second half of chroma row r. Splitting the chroma row
+  // keeps the chroma writes, two a beat, from falling behind the beats.
+  logic signed [7:0] half_start;
+  logic signed [7:0] half_end;
+  logic signed [7:0] full_end;
+  logic signed [7:0] picture_half_end;
+  logic signed [7:0] picture_full_end;
+
+  assign half_start = strip_column + (strip_wide ? 8'sd8 : 8'sd1);
+  assign half_end = half_start - 8'sd1;
+  assign full_end = strip_column + (strip_wide ? 8'sd15 : 8'sd1);
+
+  always_ff @(posedge clk) begin
+    if (state == StateMultiply) begin
+      picture_half_end <= (half_end > signed'(last_column)) ? signed'(last_column) : half_end;
+      picture_full_end <= (full_end > signed'(last_column)) ? signed'(last_column) : full_end;
+    end
+  end
+
+  // issue walk
+  logic [1:0]        issue_phase;
+  logic signed [7:0] issue_column;
+  logic signed [8:0] issue_row;
+  logic [5:0]        issue_units;
+  logic              issue_active;
+  logic [31:4]       luma_row;
+  logic [31:4]       chroma_row;
+  logic [8:0]        luma_boundary;
+  logic [8:0]        chroma_boundary;
+  logic [31:4]       luma_first;
+  logic [31:4]       chroma_first;
+
+  assign luma_first = luma_slot + 28'({first_offset[19:0], 1'b0})
+                    + (beyond_bottom ? 28'(stride) : 28'd0);
+  assign chroma_first = chroma_slot + 28'(first_offset);
+
+  logic signed [7:0] segment_end;
+  logic signed [7:0] picture_end;
+  logic [8:0]        boundary;
+  logic [31:4]       row_address;
+  logic              outside_left;
+  logic              outside_right;
+  logic [6:0]        clamped_column;
+  logic              cut;
+  logic signed [7:0] run_end;
+  logic signed [7:0] run_next;
+  logic signed [7:0] issue_next;
+  logic              segment_done;
+  logic              issue_fire;
+  logic              row_inside;
+  logic              row_before_last;
+
+  assign segment_end = (issue_phase == 2'd1) ? half_end : full_end;
+  assign picture_end = (issue_phase == 2'd1) ? picture_half_end : picture_full_end;
+  assign boundary = issue_phase[0] ? chroma_boundary : luma_boundary;
+  assign row_address = issue_phase[0] ? chroma_row : luma_row;
+  assign outside_left = issue_column < 8'sd0;
+  assign outside_right = issue_column > signed'(last_column);
+  assign clamped_column = outside_left ? 7'd0 : (outside_right ? last_column[6:0] : issue_column[6:0]);
+
+  // A burst of the run stops short of a 4 KB boundary, and the rest of the
+  // run follows as a second burst.
+  assign cut = {1'b0, issue_column} < boundary && boundary <= {1'b0, picture_end};
+  assign run_end = cut ? signed'(boundary[7:0] - 8'd1) : picture_end;
+  assign run_next = run_end + 8'sd1;
+  assign issue_next = (outside_left || outside_right) ? issue_column + 8'sd1 : run_next;
+  assign segment_done = issue_next > segment_end;
+
+  assign issue_valid = state == StateRun && issue_active && window_release;
+  assign issue_address = row_address + 28'(clamped_column);
+  assign issue_length = (outside_left || outside_right) ? 4'd0 : 4'(run_end - issue_column);
+  assign issue_fire = issue_valid && issue_ready;
+  assign row_inside = issue_row >= 9'sd0 && issue_row <= signed'(last_row);
+  assign row_before_last = issue_row >= 9'sd0 && issue_row < signed'(last_row);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_active <= 1'b0;
+    end else if (state == StateMultiply && !multiply_busy) begin
+      issue_active <= 1'b1;
+    end else if (issue_fire && segment_done && issue_phase == 2'd3 && issue_units == 6'd1) begin
+      issue_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == StateMultiply) begin
+      issue_phase <= 2'd0;
+      issue_column <= strip_column;
+      issue_row <= strip_row;
+      issue_units <= strip_units;
+      luma_row <= luma_first;
+      chroma_row <= chroma_first;
+      luma_boundary <= 9'd256 - {1'b0, luma_first[11:4]};
+      chroma_boundary <= 9'd256 - {1'b0, chroma_first[11:4]};
+    end else if (issue_fire) begin
+      issue_column <= issue_next;
+      if (segment_done) begin
+        issue_phase <= issue_phase + 2'd1;
+        issue_column <= (issue_phase == 2'd2) ? half_start : strip_column;
+        // row addresses move on as soon as the phase using them is over
+        if (issue_phase == 2'd0 && row_inside) begin
+          luma_row <= luma_row + 28'(stride);
+          luma_boundary <= 9'd256 - {1'b0, luma_row[11:4] + stride[11:4]};
+        end
+        if (issue_phase == 2'd2 && row_before_last) begin
+          luma_row <= luma_row + 28'(stride);
+          luma_boundary <= 9'd256 - {1'b0, luma_row[11:4] + stride[11:4]};
+        end
+        if (issue_phase == 2'd3) begin
+          issue_row <= issue_row + 9'sd1;
+          issue_units <= issue_units - 6'd1;
+          if (row_before_last) begin
+            chroma_row <= chroma_row + 28'(stride);
+            chroma_boundary <= 9'd256 - {1'b0, chroma_row[11:4] + stride[11:4]};
+          end
+        end
+      end
+    end
+  end
+
+  // receive walk, one beat at a time in issue order
+  logic [1:0]        receive_phase;
+  logic signed [7:0] receive_column;
+  logic signed [8:0] receive_row;
+  logic signed [7:0] receive_end;
+
+  assign receive_end = (receive_phase == 2'd1) ? half_end : full_end;
+  assign beat_chroma = receive_phase[0];
+  assign beat_column = receive_column[3:0];
+  assign beat_row = receive_row[4:0];
+  assign beat_odd = receive_phase == 2'd2;
+  assign beat_left = receive_column < 8'sd0;
+  assign beat_right = receive_column > signed'(last_column);
+  assign beat_top = receive_row < 9'sd0;
+  assign beat_bottom = receive_row > signed'(last_row);
+  assign beat_first = receive_column[0] == strip_column[0];
+  assign beat_unit_end = receive_phase == 2'd3 && receive_column == receive_end;
+
+  always_ff @(posedge clk) begin
+    if (state == StateMultiply) begin
+      receive_phase <= 2'd0;
+      receive_column <= strip_column;
+      receive_row <= strip_row;
+    end else if (beat_take) begin
+      receive_column <= receive_column + 8'sd1;
+      if (receive_column == receive_end) begin
+        receive_phase <= receive_phase + 2'd1;
+        receive_column <= (receive_phase == 2'd2) ? half_start : strip_column;
+        if (receive_phase == 2'd3) begin
+          receive_row <= receive_row + 9'sd1;
+        end
+      end
+    end
+  end
+
+  // completion
+  logic [5:0] units_done;
+  logic       last_unit;
+
+  assign last_unit = unit_done && units_done == strip_units - 6'd1;
+  assign window_ready = state == StateIdle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= StateIdle;
+      held_valid <= 1'b0;
+      units_done <= '0;
+    end else begin
+      case (state)
+        StateIdle: begin
+          if (start_move) begin
+            state <= StateMultiply;
+          end
+        end
+        StateMultiply: begin
+          if (!multiply_busy) begin
+            state <= StateRun;
+          end
+        end
+        default: begin
+          if (last_unit) begin
+            state <= StateIdle;
+          end
+        end
+      endcase
+      if (window_start) begin
+        held_valid <= 1'b1;
+        units_done <= '0;
+      end else if (unit_done) begin
+        units_done <= units_done + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      held_x <= window_x;
+      held_y <= window_y;
+      held_channel <= window_channel;
+      held_reference <= window_reference;
+    end
+  end
+
+  // residency
+  // A strip counts only when complete. A whole reload is the exception: it
+  // becomes resident row unit by row unit from the top.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resident_column_low <= '0;
+      resident_column_high <= '0;
+      resident_row_low <= '0;
+      resident_row_high <= '1;
+    end else if (start_move) begin
+      resident_column_low <= full_column_low;
+      resident_column_high <= full_column_high;
+      resident_row_low <= full_row_low;
+      resident_row_high <= full_row_high;
+      if (move_right) begin
+        resident_column_high <= full_column_high - 8'sd2;
+      end else if (move_left) begin
+        resident_column_low <= full_column_low + 8'sd2;
+      end else if (move_down) begin
+        resident_row_high <= full_row_high - 9'sd4;
+      end else if (move_up) begin
+        resident_row_low <= full_row_low + 9'sd4;
+      end else begin
+        resident_row_high <= full_row_low - 9'sd1;
+      end
+    end else if (last_unit) begin
+      resident_column_low <= held_column_low;
+      resident_column_high <= held_column_high;
+      resident_row_low <= held_row_low;
+      resident_row_high <= held_row_high;
+    end else if (unit_done && strip_progressive) begin
+      resident_row_high <= resident_row_high + 9'sd1;
+    end
+  end
+
+endmodule
