@@ -267,6 +267,28 @@ sequencer also passes the chroma area's top-left ``area_chroma_x[9:0]``,
 Residency counts from the strips written so far: a strip counts once all its
 beats, luma and chroma, are in the window.
 
+``rd_req_new_picture`` is high on the first WINDOW request of a picture and is
+ignored on other kinds. Fetch then reloads the whole window even when the
+reference slot and position match the window it holds, because the slot may
+have received a new picture since. A whole reload becomes resident by row
+units from the top (one chroma tile row and its two luma row pairs at a time),
+so a job near the top of the new window can start before the reload ends.
+
+Fetch looks at ``window_release`` from the cycle after the WINDOW handshake,
+so the sequencer must drop it at that handshake at the latest. The first
+window after reset also waits for it. ``area_ready`` is always high and
+``area_result_valid`` follows the handshake by three cycles. Fetch takes a
+vector or edge request at most every second cycle and holds up to 16 of them
+until their responses. A two-beat read or write whose first beat ends a 4 KB
+page is sent as two single-beat bursts, so a write-back can have more than 13
+write responses.
+
+On ``fetch`` the output buffer read port is named ``buffer_read_valid``,
+``buffer_read_address`` and ``buffer_read_data``, and the error events are the
+one-cycle pulses ``edge_read_error``, ``refill_read_error``,
+``vector_read_error`` and ``write_error``, for ``error_set`` bits 3 to 6, with
+``count_read_error`` and ``count_write_error``.
+
 Write-back: ``wb_valid``/``wb_ready`` with ``wb_channel[2:0]``, ``wb_slot[3:0]``,
 ``wb_number[10:0]``, ``wb_x[5:0]``, ``wb_y[5:0]`` and ``wb_record[127:0]``. Fetch
 reads output buffer words 0 to 47, writes 8 luma bursts of two tiles, 4 chroma
