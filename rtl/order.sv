@@ -35,8 +35,6 @@ module order (
   input  logic            done_last,
 
   output logic [2:0]      error_set,
-  output logic            count_temporal,
-  output logic            count_spatial,
   output logic            picture_open,
   output logic            concealing
 );
@@ -420,8 +418,6 @@ module order (
       picture_open <= 1'b0;
       concealing <= 1'b0;
       error_set <= '0;
-      count_temporal <= 1'b0;
-      count_spatial <= 1'b0;
       channel <= '0;
       slot <= '0;
       picture_bad <= 1'b0;
@@ -434,8 +430,6 @@ module order (
       status_issued <= 1'b0;
     end else begin
       error_set <= '0;
-      count_temporal <= done_fire & ~done_spatial;
-      count_spatial <= done_fire & done_spatial;
 
       case (state)
         CLEAR: begin
