@@ -52,6 +52,19 @@ synchronizer), ``reset_sync`` (two stages, bypassed by ``scan_mode``). The
 package ``alghero_pkg`` (``rtl/alghero_pkg.sv``) holds shared widths and
 constants.
 
+``skid_buffer`` (parameter ``WIDTH``) takes ``s_valid``, ``s_ready`` and
+``s_data`` and gives ``m_valid``, ``m_ready`` and ``m_data``, with ``s_ready``,
+``m_valid`` and ``m_data`` from flops. ``s_ready`` is high in a cycle only if
+the input ``accept`` was high in the cycle before and the buffer has room, so a
+port can close its ready without a gate after the flop. A plain skid buffer
+ties ``accept`` high. ``sram_256x16`` has ``read_enable``, ``write_enable``,
+``address[7:0]``, ``write_data[15:0]``, ``write_mask[15:0]`` (a set bit is
+written) and ``read_data[15:0]``, the macro output, which the user registers
+at the pins. ``clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. ``sync_bit`` has ``clk``, ``rst_n``, ``d``, ``q`` and the
+parameter ``RESET_VALUE``. ``reset_sync`` has ``clk``, ``rst_in_n``,
+``scan_mode`` and ``rst_out_n``.
+
 Macro instances, so that the floorplan can find them:
 
 .. list-table::
@@ -188,6 +201,15 @@ arrays indexed by channel) ``luma_base[7:0][31:4]``, ``chroma_base``,
 ``count_read_error``, ``count_write_error``, and the level ``busy`` (for IDLE),
 ``picture_open`` and ``concealing``.
 
+The order unit drives ``error_set`` bits 0 to 2, ``picture_open`` and
+``concealing``. Fetch drives bits 3 to 6, ``count_read_error``,
+``count_write_error`` and ``busy`` (its ``fetch_busy``). The sequencer drives
+``count_temporal`` and ``count_spatial``. The register file decodes
+``apb_paddr[11:2]`` and ignores the two low bits. The bridge sees the core reset
+through a two-flop synchronizer in ``clk_apb``, so an access that starts within
+two ``clk_apb`` cycles after the core reset ends can still complete with
+PSLVERR.
+
 order to sequencer
 ------------------
 
@@ -216,6 +238,15 @@ order to sequencer
 ``done_channel[2:0]``, ``done_spatial`` and ``done_last``. The order unit
 writes its status, sends the completion and, after the last one, clears the
 maps. The order unit sends the "none" completion itself.
+
+``mb_valid`` stays high until ``mb_ready`` and does not rise while STOP is
+set. At a width of 45 the next macroblock is offered about 60 cycles after the
+previous one was taken. ``done_ready`` is high while a picture is being
+concealed and the completion skid buffer has room. A done with
+``done_spatial`` writes the status map in its own cycle. ``desc_ready`` falls
+in the cycle after a descriptor with the last flag, or one of another channel
+or slot, is taken, and rises again once the picture is concealed and the status
+map cleared (256 cycles).
 
 sequencer to fetch
 ------------------
