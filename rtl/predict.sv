@@ -43,8 +43,10 @@ module predict #(
   localparam int Columns = PIXELS_PER_CYCLE >= 16 ? 16 : 8;
   localparam int Sweeps = 16 / Columns;
   localparam int Steps = Rows == 2 ? 11 : 21;
+  localparam int StepWidth = Rows == 2 ? 4 : 5;
   localparam int FirstOutputStep = Rows == 2 ? 3 : 5;
   localparam int Groups = 16 / Rows;
+  localparam int GroupWidth = Rows == 2 ? 3 : 4;
   localparam int Words = Rows * Columns / 8;
   localparam int Span = Columns + 5;
   localparam int HistoryRows = 4 + Rows;
@@ -67,26 +69,24 @@ module predict #(
     select_t    second_select;
   } pass_t;
 
+  // the sweep is the top bit of count and place at 8 pixels a cycle
   typedef struct packed {
-    pass_t      pass;
-    logic [4:0] step;
-    logic       sweep;
+    pass_t                                 pass;
+    logic [StepWidth + Sweeps - 2:0]       count;
   } read_tag_t;
 
   typedef struct packed {
-    logic       commit;
-    logic [3:0] index;
-    logic [3:0] group;
-    logic       sweep;
-    select_t    first_select;
-    select_t    second_select;
+    logic                                  commit;
+    logic [3:0]                            index;
+    logic [GroupWidth + Sweeps - 2:0]      place;
+    select_t                               first_select;
+    select_t                               second_select;
   } row_tag_t;
 
   typedef struct packed {
-    logic       commit;
-    logic [3:0] index;
-    logic [3:0] group;
-    logic       sweep;
+    logic                                  commit;
+    logic [3:0]                            index;
+    logic [GroupWidth + Sweeps - 2:0]      place;
   } cost_tag_t;
 
   function automatic logic [7:0] clip_sample(input logic signed [15:0] value);
@@ -161,27 +161,30 @@ module predict #(
   assign job_ready = !pending_valid;
 
   // read issue
-  logic            present;
-  logic [1:0]      hold;
-  logic [4:0]      step;
-  logic            sweep;
-  pass_t           issue_pass;
-  logic [4:0]      issue_rotation;
-  logic [6:0]      issue_origin;
-  logic [5:0]      even_pair;
-  logic [5:0]      odd_pair;
-  logic            parity;
-  logic [3:0][1:0] read_columns;
-  logic            read_made;
-  logic            last_step;
-  logic            start_pass;
-  logic            start_sweep;
+  logic                 present;
+  logic [StepWidth-1:0] step;
+  logic                 sweep;
+  logic                 final_sweep;
+  logic                 spacing;
+  logic                 waiting;
+  logic                 resume;
+  pass_t                issue_pass;
+  logic [4:0]           issue_rotation;
+  logic                 parity;
+  logic [3:0][1:0]      read_columns;
+  logic                 read_made;
+  logic                 last_step;
+  logic                 start_pass;
+  logic                 start_sweep;
 
   assign read_made = present && luma_read_granted;
-  assign last_step = step == 5'(Steps - 1);
-  assign start_pass = pending_valid && (read_made ? last_step && sweep == 1'(Sweeps - 1)
-                                                  : !present && hold == 2'd0);
-  assign start_sweep = read_made && last_step && sweep != 1'(Sweeps - 1);
+  assign last_step = step == StepWidth'(Steps - 1);
+  assign final_sweep = Sweeps == 1 || sweep;
+  assign start_pass = pending_valid && (read_made ? last_step && final_sweep : !present && !waiting);
+  assign start_sweep = read_made && last_step && !final_sweep;
+
+  // commit steps are spaced so that the writes of one drain before the next
+  assign spacing = Words > 1 && issue_pass.commit && step >= StepWidth'(FirstOutputStep);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,68 +208,119 @@ module predict #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present <= 1'b0;
-      hold <= 2'd0;
-      step <= 5'd0;
-      sweep <= 1'b0;
-    end else if (start_pass) begin
+      step <= '0;
+    end else if (start_pass || start_sweep) begin
       present <= 1'b1;
-      step <= 5'd0;
-      sweep <= 1'b0;
-    end else if (start_sweep) begin
-      step <= 5'd0;
-      sweep <= 1'b1;
+      step <= '0;
     end else if (read_made) begin
       if (last_step) begin
         present <= 1'b0;
       end else begin
-        step <= step + 5'd1;
-        // commit steps are spaced so that the writes of one drain before the next
-        if (Words > 1 && issue_pass.commit && step >= 5'(FirstOutputStep)) begin
+        step <= step + 1'b1;
+        if (spacing)
           present <= 1'b0;
-          hold <= 2'(Words - 1);
-        end
       end
-    end else if (hold != 2'd0) begin
-      hold <= hold - 2'd1;
-      if (hold == 2'd1)
-        present <= 1'b1;
+    end else if (resume) begin
+      present <= 1'b1;
     end
   end
 
-  // bank addresses, one row pair or one row a step
-  // an odd first row comes from the odd banks while the even banks address the
-  // next pair, so a step always holds its two rows in picture order
+  if (Words > 1) begin : g_spacing
+    logic [Words / 4:0] hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        hold <= '0;
+      else if (read_made && !last_step && spacing)
+        hold <= (Words / 4 + 1)'(Words - 1);
+      else if (waiting)
+        hold <= hold - 1'b1;
+    end
+
+    assign waiting = hold != '0;
+    assign resume = hold == (Words / 4 + 1)'(1);
+  end else begin : g_no_spacing
+    assign waiting = 1'b0;
+    assign resume = 1'b0;
+  end
+
+  // second sweep over the right eight columns
+  if (Sweeps == 2) begin : g_sweep
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sweep <= 1'b0;
+      else if (start_pass)
+        sweep <= 1'b0;
+      else if (start_sweep)
+        sweep <= 1'b1;
+    end
+  end else begin : g_one_sweep
+    assign sweep = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (start_pass) begin
       issue_pass <= pending_pass;
       issue_rotation <= pending_rotation;
-      issue_origin <= pending_origin;
       read_columns <= pending_columns;
-      parity <= pending_origin[0];
-      odd_pair <= pending_origin[6:1];
-      even_pair <= pending_origin[6:1] + 6'(Rows == 2 && pending_origin[0]);
     end else if (start_sweep) begin
       issue_rotation <= issue_rotation + 5'd8;
-      parity <= issue_origin[0];
-      odd_pair <= issue_origin[6:1];
-      even_pair <= issue_origin[6:1];
-    end else if (read_made) begin
-      if (Rows == 2 || parity) begin
-        odd_pair <= odd_pair + 6'd1;
-        even_pair <= even_pair + 6'd1;
-      end
-      if (Rows == 1)
-        parity <= !parity;
     end
   end
 
-  for (genvar bank = 0; bank < 8; bank++) begin : g_address
-    if (Rows == 2) begin : g_pair
-      assign luma_read_enable[bank] = present;
-    end else begin : g_row
-      assign luma_read_enable[bank] = present && parity == 1'(bank / 4);
+  // bank addresses
+  if (Rows == 2) begin : g_pair_address
+    logic [5:0] even_pair;
+    logic [5:0] odd_pair;
+
+    // an odd first row comes from the odd banks while the even banks address the
+    // next pair, so a step always holds its two rows in picture order
+    always_ff @(posedge clk) begin
+      if (start_pass) begin
+        parity <= pending_origin[0];
+        odd_pair <= pending_origin[6:1];
+        even_pair <= pending_origin[6:1] + 6'(pending_origin[0]);
+      end else if (read_made) begin
+        odd_pair <= odd_pair + 6'd1;
+        even_pair <= even_pair + 6'd1;
+      end
     end
-    assign luma_read_address[bank] = {bank < 4 ? even_pair : odd_pair, read_columns[bank % 4]};
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      assign luma_read_enable[bank] = present;
+      assign luma_read_address[bank] = {bank < 4 ? even_pair : odd_pair, read_columns[bank % 4]};
+    end
+  end else begin : g_row_address
+    logic [5:0] pair;
+    logic [6:0] sweep_origin;
+
+    if (Sweeps == 2) begin : g_origin
+      always_ff @(posedge clk) begin
+        if (start_pass)
+          sweep_origin <= pending_origin;
+      end
+    end else begin : g_no_origin
+      assign sweep_origin = pending_origin;
+    end
+
+    always_ff @(posedge clk) begin
+      if (start_pass) begin
+        parity <= pending_origin[0];
+        pair <= pending_origin[6:1];
+      end else if (start_sweep) begin
+        parity <= sweep_origin[0];
+        pair <= sweep_origin[6:1];
+      end else if (read_made) begin
+        if (parity)
+          pair <= pair + 6'd1;
+        parity <= !parity;
+      end
+    end
+
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      assign luma_read_enable[bank] = present && parity == 1'(bank / 4);
+      assign luma_read_address[bank] = {pair, read_columns[bank % 4]};
+    end
   end
 
   // read latency and transport
@@ -297,7 +351,7 @@ module predict #(
   end
 
   always_ff @(posedge clk) begin
-    request_tag <= '{pass: issue_pass, step: step, sweep: sweep};
+    request_tag <= '{pass: issue_pass, count: (StepWidth + Sweeps - 1)'({sweep, step})};
     request_rotation <= issue_rotation;
     request_parity <= parity;
     returned_tag <= request_tag;
@@ -342,19 +396,14 @@ module predict #(
 
   for (genvar row = 0; row < Rows; row++) begin : g_horizontal_row
     for (genvar column = 0; column < Columns; column++) begin : g_horizontal
-      logic [5:0][8:0] taps;
-
-      for (genvar tap = 0; tap < 6; tap++) begin : g_tap
-        assign taps[tap] = {1'b0, rotate_row[row][column + tap]};
-      end
-
       predict_six_tap #(
-        .INPUT_WIDTH  (9),
-        .OUTPUT_WIDTH (15),
-        .ROUNDING     (0)
+        .TAP_WIDTH   (8),
+        .SIGNED_TAPS (1'b0),
+        .SUM_WIDTH   (15),
+        .ROUNDING    (0)
       ) u_filter (
         .clk  (clk),
-        .taps (taps),
+        .taps (rotate_row[row][column +: 6]),
         .sum  (current_half[row][column])
       );
     end
@@ -424,24 +473,29 @@ module predict #(
   logic [Rows-1:0][Columns-1:0][7:0] final_integer;
   logic signed [14:0] final_vertical_sum [Rows][Columns];
   logic signed [19:0] final_centre_sum [Rows][Columns];
-  logic            output_step;
+  logic [StepWidth-1:0] current_step;
+  logic                 current_sweep;
+  logic                 output_step;
 
-  assign output_step = current_valid && current_tag.step >= 5'(FirstOutputStep);
+  assign current_step = current_tag.count[StepWidth-1:0];
+  assign current_sweep = Sweeps == 2 && current_tag.count[StepWidth + Sweeps - 2];
+  assign output_step = current_valid && current_step >= StepWidth'(FirstOutputStep);
 
   for (genvar row = 0; row < Rows; row++) begin : g_vertical_row
     for (genvar column = 0; column < Columns; column++) begin : g_vertical
-      logic [5:0][8:0]  integer_taps;
+      logic [5:0][7:0]  integer_taps;
       logic [5:0][14:0] half_taps;
 
       for (genvar tap = 0; tap < 6; tap++) begin : g_tap
-        assign integer_taps[tap] = {1'b0, window_integer[row + tap][column]};
+        assign integer_taps[tap] = window_integer[row + tap][column];
         assign half_taps[tap] = window_half[row + tap][column];
       end
 
       predict_six_tap #(
-        .INPUT_WIDTH  (9),
-        .OUTPUT_WIDTH (15),
-        .ROUNDING     (16)
+        .TAP_WIDTH   (8),
+        .SIGNED_TAPS (1'b0),
+        .SUM_WIDTH   (15),
+        .ROUNDING    (16)
       ) u_vertical (
         .clk  (clk),
         .taps (integer_taps),
@@ -449,9 +503,10 @@ module predict #(
       );
 
       predict_six_tap #(
-        .INPUT_WIDTH  (15),
-        .OUTPUT_WIDTH (20),
-        .ROUNDING     (512)
+        .TAP_WIDTH   (15),
+        .SIGNED_TAPS (1'b1),
+        .SUM_WIDTH   (20),
+        .ROUNDING    (512)
       ) u_centre (
         .clk  (clk),
         .taps (half_taps),
@@ -473,8 +528,7 @@ module predict #(
   always_ff @(posedge clk) begin
     vertical_tag.commit <= current_tag.pass.commit;
     vertical_tag.index <= current_tag.pass.index;
-    vertical_tag.group <= 4'(current_tag.step - 5'(FirstOutputStep));
-    vertical_tag.sweep <= current_tag.sweep;
+    vertical_tag.place <= (GroupWidth + Sweeps - 1)'({current_sweep, GroupWidth'(current_step - StepWidth'(FirstOutputStep))});
     vertical_tag.first_select <= current_tag.pass.first_select;
     vertical_tag.second_select <= current_tag.pass.second_select;
 
@@ -495,6 +549,11 @@ module predict #(
   logic            sample_valid;
   cost_tag_t       sample_tag;
   logic [Rows-1:0][Columns-1:0][7:0] sample;
+  logic [GroupWidth-1:0] sample_group;
+  logic            sample_sweep;
+
+  assign sample_group = sample_tag.place[GroupWidth-1:0];
+  assign sample_sweep = Sweeps == 2 && sample_tag.place[GroupWidth + Sweeps - 2];
 
   function automatic logic [7:0] pick(input select_t select, input logic [7:0] integer_sample,
                                       input logic [7:0] horizontal, input logic [7:0] vertical,
@@ -516,7 +575,7 @@ module predict #(
 
   always_ff @(posedge clk) begin
     sample_tag <= '{commit: final_tag.commit, index: final_tag.index,
-                    group: final_tag.group, sweep: final_tag.sweep};
+                    place: final_tag.place};
     for (int row = 0; row < Rows; row++) begin
       for (int column = 0; column < Columns; column++) begin
         logic [7:0] vertical;
@@ -567,16 +626,16 @@ module predict #(
     logic left;
     logic right;
 
-    top = sample_tag.group == 4'd0;
-    bottom = sample_tag.group == 4'(Groups - 1);
-    left = sample_tag.sweep == 1'b0;
-    right = sample_tag.sweep == 1'(Sweeps - 1);
+    top = sample_group == '0;
+    bottom = sample_group == GroupWidth'(Groups - 1);
+    left = !sample_sweep;
+    right = Sweeps == 1 || sample_sweep;
     difference_tag <= sample_tag;
 
     for (int column = 0; column < Columns; column++) begin
       logic [3:0] position;
 
-      position = 4'(Columns * int'(sample_tag.sweep) + column);
+      position = 4'(Columns * int'(sample_sweep) + column);
       if ((top && edge_valid[0]) || (bottom && edge_valid[1]))
         difference[column] <= absolute_difference(top ? sample[0][column] : sample[Rows - 1][column],
                                                   top ? edge_above[position] : edge_below[position]);
@@ -587,7 +646,7 @@ module predict #(
     for (int row = 0; row < Rows; row++) begin
       logic [3:0] position;
 
-      position = 4'(Rows * int'(sample_tag.group) + row);
+      position = 4'(Rows * int'(sample_group) + row);
       difference[Columns + row] <= left && edge_valid[2]
           ? absolute_difference(sample[row][0], edge_left[position]) : 8'd0;
       difference[Columns + Rows + row] <= right && edge_valid[3]
@@ -595,7 +654,7 @@ module predict #(
     end
   end
 
-  // partial sums of four
+  // partial sums of three or four
   logic            partial_valid;
   cost_tag_t       partial_tag;
   logic [Partials-1:0][9:0] partial;
@@ -613,7 +672,7 @@ module predict #(
       logic [9:0] total;
 
       total = 10'd0;
-      for (int i = 4 * group; i < 4 * group + 4 && i < Differences; i++)
+      for (int i = group; i < Differences; i += Partials)
         total = total + 10'(difference[i]);
       partial[group] <= total;
     end
@@ -625,8 +684,8 @@ module predict #(
   logic        pass_first;
   logic        pass_last;
 
-  assign pass_first = partial_tag.group == 4'd0 && partial_tag.sweep == 1'b0;
-  assign pass_last = partial_tag.group == 4'(Groups - 1) && partial_tag.sweep == 1'(Sweeps - 1);
+  assign pass_first = partial_tag.place == '0;
+  assign pass_last = partial_tag.place == '1;
 
   always_comb begin
     cost_next = pass_first ? 14'd0 : cost;
@@ -656,32 +715,35 @@ module predict #(
   // commit writes, one word a cycle
   logic                   busy_spill;
   logic [Words-1:0][63:0] commit_words;
-  logic [5:0]             commit_address;
+  logic [4:0]             commit_address;
+  logic [4:0]             write_word;
+
+  assign write_address = {1'b0, write_word};
 
   assign commit_words = sample;
-  assign commit_address = 6'(2 * Rows * int'(sample_tag.group) + (Sweeps == 2 ? int'(sample_tag.sweep) : 0));
+  assign commit_address = 5'(2 * Rows * int'(sample_group) + int'(sample_sweep));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       commit_done <= 1'b0;
     else
-      commit_done <= write_valid && write_address == 6'd31;
+      commit_done <= write_valid && write_word == 5'd31;
   end
 
   if (Words > 1) begin : g_spill
-    logic [1:0]             spill_count;
+    logic [Words / 4:0]     spill_count;
     logic [Words-2:0][63:0] spill_words;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_valid <= 1'b0;
-        spill_count <= 2'd0;
+        spill_count <= '0;
       end else if (sample_valid && sample_tag.commit) begin
         write_valid <= 1'b1;
-        spill_count <= 2'(Words - 1);
-      end else if (spill_count != 2'd0) begin
+        spill_count <= (Words / 4 + 1)'(Words - 1);
+      end else if (spill_count != '0) begin
         write_valid <= 1'b1;
-        spill_count <= spill_count - 2'd1;
+        spill_count <= spill_count - 1'b1;
       end else begin
         write_valid <= 1'b0;
       end
@@ -689,18 +751,18 @@ module predict #(
 
     always_ff @(posedge clk) begin
       if (sample_valid && sample_tag.commit) begin
-        write_address <= commit_address;
+        write_word <= commit_address;
         write_data <= commit_words[0];
         spill_words <= commit_words[Words-1:1];
-      end else if (spill_count != 2'd0) begin
-        write_address <= write_address + 6'd1;
+      end else if (spill_count != '0) begin
+        write_word <= write_word + 5'd1;
         write_data <= spill_words[0];
         for (int word = 0; word < Words - 2; word++)
           spill_words[word] <= spill_words[word + 1];
       end
     end
 
-    assign busy_spill = spill_count != 2'd0;
+    assign busy_spill = spill_count != '0;
   end else begin : g_direct
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -711,7 +773,7 @@ module predict #(
 
     always_ff @(posedge clk) begin
       if (sample_valid && sample_tag.commit) begin
-        write_address <= commit_address;
+        write_word <= commit_address;
         write_data <= commit_words[0];
       end
     end
@@ -725,20 +787,20 @@ module predict #(
       for (int row = 0; row < Rows; row++) begin
         logic [3:0] position;
 
-        position = 4'(Rows * int'(sample_tag.group) + row);
+        position = 4'(Rows * int'(sample_group) + row);
         if (position == 4'd0)
-          commit_edges[8 * Columns * int'(sample_tag.sweep) +: 8 * Columns] <= sample[row];
+          commit_edges[8 * Columns * int'(sample_sweep) +: 8 * Columns] <= sample[row];
         if (position == 4'd15)
-          commit_edges[128 + 8 * Columns * int'(sample_tag.sweep) +: 8 * Columns] <= sample[row];
-        if (sample_tag.sweep == 1'b0)
+          commit_edges[128 + 8 * Columns * int'(sample_sweep) +: 8 * Columns] <= sample[row];
+        if (!sample_sweep)
           commit_edges[256 + 8 * position +: 8] <= sample[row][0];
-        if (sample_tag.sweep == 1'(Sweeps - 1))
+        if (Sweeps == 1 || sample_sweep)
           commit_edges[384 + 8 * position +: 8] <= sample[row][Columns - 1];
       end
     end
   end
 
-  assign busy = pending_valid || present || hold != 2'd0
+  assign busy = pending_valid || present || waiting
              || request_valid || returned_valid || transport_valid || rotate_valid
              || filter_valid || current_valid || vertical_valid || final_valid
              || sample_valid || difference_valid || partial_valid || result_valid
