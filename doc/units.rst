@@ -65,6 +65,12 @@ at the pins. ``clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
 parameter ``RESET_VALUE``. ``reset_sync`` has ``clk``, ``rst_in_n``,
 ``scan_mode`` and ``rst_out_n``.
 
+``sram_256x64`` has the ports ``clk``, ``enable``, ``write``, ``address[7:0]``,
+``write_data[63:0]``, ``write_mask[63:0]`` (a set bit is written) and
+``read_data[63:0]``. A cycle with ``enable`` high reads, or writes when
+``write`` is also high. ``read_data`` is the macro output itself, valid after
+the edge that takes the read, and the user registers it at the pins.
+
 Macro instances, so that the floorplan can find them:
 
 .. list-table::
@@ -354,12 +360,6 @@ its cycle, so ``luma_read_granted`` is the inverse of ``luma_write_valid``, and
 refused read must be presented again. The capture registers load every cycle
 and the macro output holds the data of its last read, so read data stays
 valid until the bank is read again. The window has no reset.
-
-``sram_256x64`` has the ports ``clk``, ``enable``, ``write``, ``address[7:0]``,
-``write_data[63:0]``, ``write_mask[63:0]`` (a set bit is written) and
-``read_data[63:0]``. A cycle with ``enable`` high reads, or writes when
-``write`` is also high. ``read_data`` is the macro output itself, valid after
-the edge that takes the read, and the user registers it at the pins.
 
 predict
 -------
