@@ -12,8 +12,9 @@ module fetch_multiply #(
   output logic [PRODUCT_WIDTH-1:0]      product
 );
 
-  // shift and add, one multiplier bit a cycle; it stops as soon as the
-  // remaining bits are zero
+  // shift and add, one multiplier bit a cycle
+  // Busy falls as soon as the remaining multiplier bits are zero, so a small
+  // multiplier finishes early.
   logic [MULTIPLIER_WIDTH-1:0] bits;
   logic [PRODUCT_WIDTH-1:0]    addend;
 
