@@ -465,7 +465,7 @@ module order (
         end
 
         RANGE: begin
-          error_set[1] <= ~picture_bad & ~desc_empty & desc_outside;
+          error_set[1] <= ~picture_bad & desc_outside;
           if (picture_bad | desc_empty | desc_outside) begin
             state <= desc_last ? PASS_SETUP : OPEN;
           end else begin
