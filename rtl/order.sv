@@ -255,9 +255,6 @@ module order (
     end
   end
 
-  // scan of the rows around a centre row
-  // chosen and current macroblocks
-
   // neighbours of the chosen block: left, right, above, below
   always_comb begin
     around_mb[0] = 12'(chosen_mb) - 12'd1;
@@ -298,6 +295,8 @@ module order (
           request_mask[2*i +: 2] = {2{mark_bytes[i]}};
         end
       end
+      // a block is marked recovered when it is handed out, so the next choice
+      // counts it as available, and a spatial done later rewrites it as 3
       HANDOUT: begin
         request_write = 1'b1;
         request_address = current_mb[10:3];
