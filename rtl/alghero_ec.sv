@@ -140,9 +140,7 @@ module alghero_ec #(
   logic [5:0]          wb_y;
   logic [127:0]        wb_record;
   logic                wb_done;
-  logic                wb_done_error;
   logic                wb_buffer_free;
-  logic [1:0]          wb_outstanding;
 
   // window refill and reads
   logic                luma_write_valid;
@@ -358,9 +356,7 @@ module alghero_ec #(
     .wb_y(wb_y),
     .wb_record(wb_record),
     .wb_done(wb_done),
-    .wb_done_error(wb_done_error),
     .wb_buffer_free(wb_buffer_free),
-    .wb_outstanding(wb_outstanding),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_commit(job_commit),
@@ -459,9 +455,9 @@ module alghero_ec #(
     .wb_y(wb_y),
     .wb_record(wb_record),
     .wb_done(wb_done),
-    .wb_done_error(wb_done_error),
+    .wb_done_error(),
     .wb_buffer_free(wb_buffer_free),
-    .wb_outstanding(wb_outstanding),
+    .wb_outstanding(),
     .luma_write_valid(luma_write_valid),
     .luma_write_column(luma_write_column),
     .luma_write_pair(luma_write_pair),
