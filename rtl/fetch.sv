@@ -385,10 +385,10 @@ module fetch (
     .resident_row_high    (resident_row_high),
     .area_valid           (area_valid),
     .area_ready           (area_ready),
-    .area_x               (area_x),
-    .area_y               (area_y),
-    .area_chroma_x        (area_chroma_x),
-    .area_chroma_y        (area_chroma_y),
+    .area_x               (area_x[10:2]),
+    .area_y               (area_y[10:1]),
+    .area_chroma_x        (area_chroma_x[9:2]),
+    .area_chroma_y        (area_chroma_y[9:1]),
     .area_result_valid    (area_result_valid),
     .area_resident        (area_resident),
     .area_failed          (area_failed)
@@ -439,9 +439,11 @@ module fetch (
     .data_sent           (m_axi_wvalid && m_axi_wready),
     .response_valid      (response_valid),
     .response_error      (response_error),
-    .write_error         (write_error),
-    .count_write_error   (count_write_error)
+    .write_error         (write_error)
   );
+
+  // a write error sets the status bit and counts once
+  assign count_write_error = write_error;
 
   skid_buffer #(
     .WIDTH (29)

@@ -17,10 +17,10 @@ module fetch_area (
 
   input  logic              area_valid,
   output logic              area_ready,
-  input  logic [10:0]       area_x,
-  input  logic [10:0]       area_y,
-  input  logic [9:0]        area_chroma_x,
-  input  logic [9:0]        area_chroma_y,
+  input  logic [10:2]       area_x,
+  input  logic [10:1]       area_y,
+  input  logic [9:2]        area_chroma_x,
+  input  logic [9:1]        area_chroma_y,
   output logic              area_result_valid,
   output logic              area_resident,
   output logic              area_failed
@@ -45,10 +45,10 @@ module fetch_area (
 
   // request
   logic              request_valid;
-  logic signed [10:0] request_x;
-  logic signed [10:0] request_y;
-  logic signed [9:0]  request_chroma_x;
-  logic signed [9:0]  request_chroma_y;
+  logic signed [10:2] request_x;
+  logic signed [10:1] request_y;
+  logic signed [9:2]  request_chroma_x;
+  logic signed [9:1]  request_chroma_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,8 +70,6 @@ module fetch_area (
   // tile ranges in columns and chroma tile rows
   // The luma area spans 11 row pairs and 3 or 4 tile columns, the chroma
   // area 5 tile rows and 3 tile columns.
-  logic signed [10:0] luma_x_end;
-  logic signed [10:0] luma_y_end;
   logic signed [8:0]  luma_column_low;
   logic signed [8:0]  luma_column_high;
   logic signed [9:0]  luma_row_low;
@@ -82,15 +80,16 @@ module fetch_area (
   logic signed [9:0]  chroma_row_high;
   logic               resident;
 
-  assign luma_x_end = request_x + 11'sd20;
-  assign luma_y_end = request_y + 11'sd20;
-  assign luma_column_low = 9'(request_x >>> 3);
-  assign luma_column_high = 9'(luma_x_end >>> 3);
-  assign luma_row_low = 10'(request_y >>> 2);
-  assign luma_row_high = 10'(luma_y_end >>> 2);
-  assign chroma_column_low = 9'(request_chroma_x >>> 2);
+  // The low bits dropped from the request never carry into the ends,
+  // because the area sizes (20 luma samples, 8 chroma pairs) are multiples
+  // of the dropped units.
+  assign luma_column_low = 9'(request_x >>> 1);
+  assign luma_column_high = 9'((10'(request_x) + 10'sd5) >>> 1);
+  assign luma_row_low = 10'(request_y >>> 1);
+  assign luma_row_high = 10'((11'(request_y) + 11'sd10) >>> 1);
+  assign chroma_column_low = 9'(request_chroma_x);
   assign chroma_column_high = chroma_column_low + 9'sd2;
-  assign chroma_row_low = 10'(request_chroma_y >>> 1);
+  assign chroma_row_low = 10'(request_chroma_y);
   assign chroma_row_high = chroma_row_low + 10'sd4;
 
   assign resident = luma_column_low >= 9'(resident_column_low)

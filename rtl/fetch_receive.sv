@@ -104,9 +104,9 @@ module fetch_receive (
   assign failed_error = error;
 
   // luma, two tiles of a row pair a write
-  logic [127:0] first_tile;
-  logic [3:0]   first_column;
-  logic         luma_take;
+  // The first tile waits in the low half of the write data, which the
+  // window ignores until the second tile raises the valid.
+  logic luma_take;
 
   assign luma_take = refill_take && !refill_chroma;
   assign luma_write_two = 1'b1;
@@ -120,15 +120,13 @@ module fetch_receive (
   end
 
   always_ff @(posedge clk) begin
-    if (luma_take) begin
-      if (refill_first) begin
-        first_tile <= tile;
-        first_column <= refill_column;
-      end else begin
-        luma_write_column <= first_column;
-        luma_write_pair <= {refill_row, refill_odd};
-        luma_write_data <= {tile, first_tile};
-      end
+    if (luma_take && refill_first) begin
+      luma_write_column <= refill_column;
+      luma_write_data[127:0] <= tile;
+    end
+    if (luma_take && !refill_first) begin
+      luma_write_pair <= {refill_row, refill_odd};
+      luma_write_data[255:128] <= tile;
     end
   end
 
@@ -178,7 +176,8 @@ module fetch_receive (
 
   // edge assembly
   // Rows shift in from the top of the response and columns two samples at
-  // a time, so the first beat ends in the lowest bytes.
+  // a time, so the first beat ends in the lowest bytes. The response data is
+  // the assembly register itself, which holds for the cycle of the pulse.
   logic [63:0]  luma_row;
   logic [15:0]  luma_column;
   logic [63:0]  chroma_row;
@@ -186,7 +185,7 @@ module fetch_receive (
   logic [31:0]  cr_row;
   logic [15:0]  cb_column;
   logic [15:0]  cr_column;
-  logic [127:16] assembly;
+  logic [127:0] assembly;
   logic [127:0] assembly_next;
   logic         assembly_error;
 
@@ -219,6 +218,7 @@ module fetch_receive (
   end
 
   assign request_pop = edge_take && beat_last && burst_end;
+  assign rd_rsp_data = assembly;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,13 +234,12 @@ module fetch_receive (
 
   always_ff @(posedge clk) begin
     if (edge_take) begin
-      assembly <= assembly_next[127:16];
+      assembly <= assembly_next;
     end
     if (request_pop) begin
       rd_rsp_kind <= request_kind;
       rd_rsp_side <= request_side;
       rd_rsp_error <= assembly_error || error;
-      rd_rsp_data <= assembly_next;
     end
   end
 

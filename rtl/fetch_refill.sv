@@ -70,13 +70,13 @@ module fetch_refill (
   logic              move_left;
   logic              move_down;
   logic              move_up;
-  logic signed [7:0] full_column_low;
-  logic signed [7:0] full_column_high;
-  logic signed [8:0] full_row_low;
+  logic signed [7:1] full_column_low;
+  logic signed [7:1] full_column_high;
+  logic signed [8:2] full_row_low;
   logic signed [8:0] full_row_high;
-  logic signed [7:0] held_column_low;
-  logic signed [7:0] held_column_high;
-  logic signed [8:0] held_row_low;
+  logic signed [7:1] held_column_low;
+  logic signed [7:1] held_column_high;
+  logic signed [8:2] held_row_low;
   logic signed [8:0] held_row_high;
 
   assign delta_x = signed'({1'b0, window_x}) - signed'({1'b0, held_x});
@@ -89,43 +89,45 @@ module fetch_refill (
   assign move_down = same_picture && delta_y == 7'sd1 && delta_x == 7'sd0;
   assign move_up = same_picture && delta_y == -7'sd1 && delta_x == 7'sd0;
 
-  assign full_column_low = signed'({1'b0, window_x, 1'b0}) - 8'sd7;
-  assign full_column_high = signed'({1'b0, window_x, 1'b0}) + 8'sd8;
-  assign full_row_low = signed'({1'b0, window_y, 2'b0}) - 9'sd14;
+  // window bounds without their fixed low bits: columns 2x-7 to 2x+8, rows
+  // 4y-14 to 4y+17
+  assign full_column_low = signed'({1'b0, window_x}) - 7'sd4;
+  assign full_column_high = signed'({1'b0, window_x}) + 7'sd4;
+  assign full_row_low = signed'({1'b0, window_y}) - 7'sd4;
   assign full_row_high = signed'({1'b0, window_y, 2'b0}) + 9'sd17;
-  assign held_column_low = signed'({1'b0, held_x, 1'b0}) - 8'sd7;
-  assign held_column_high = signed'({1'b0, held_x, 1'b0}) + 8'sd8;
-  assign held_row_low = signed'({1'b0, held_y, 2'b0}) - 9'sd14;
+  assign held_column_low = signed'({1'b0, held_x}) - 7'sd4;
+  assign held_column_high = signed'({1'b0, held_x}) + 7'sd4;
+  assign held_row_low = signed'({1'b0, held_y}) - 7'sd4;
   assign held_row_high = signed'({1'b0, held_y, 2'b0}) + 9'sd17;
 
   // strip to load
-  logic signed [7:0] start_column;
+  logic signed [7:1] start_column;
+  logic signed [8:2] start_row_high;
   logic signed [8:0] start_row;
   logic              start_wide;
   logic [5:0]        start_units;
-  logic [7:0]        last_column_next;
   logic [8:0]        last_row_next;
   logic [7:0]        clamped_row;
 
   always_comb begin
     start_column = full_column_low;
-    start_row = full_row_low;
+    start_row_high = full_row_low;
     start_wide = 1'b1;
     start_units = 6'd32;
     if (move_right) begin
-      start_column = full_column_high - 8'sd1;
+      start_column = full_column_high - 7'sd1;
       start_wide = 1'b0;
     end else if (move_left) begin
       start_wide = 1'b0;
     end else if (move_down) begin
-      start_row = full_row_high - 9'sd3;
+      start_row_high = full_row_low + 7'sd7;
       start_units = 6'd4;
     end else if (move_up) begin
       start_units = 6'd4;
     end
   end
 
-  assign last_column_next = {1'b0, picture_width, 1'b0} - 8'd1;
+  assign start_row = {start_row_high, 2'b10};
   assign last_row_next = {1'b0, picture_height, 2'b0} - 9'd1;
 
   always_comb begin
@@ -139,11 +141,18 @@ module fetch_refill (
   end
 
   // strip registers
+  // Strip columns are always odd and strip rows two above a multiple of
+  // four, so those bits are not stored. Likewise the last column and row.
+  logic signed [7:1] strip_column_high;
+  logic signed [8:2] strip_row_high;
   logic signed [7:0] strip_column;
+  logic signed [8:0] strip_row;
   logic              strip_wide;
   logic              strip_progressive;
+  logic              strip_short;
   logic [5:0]        strip_units;
-  logic signed [8:0] strip_row;
+  logic [5:0]        width_less;
+  logic [5:0]        height_less;
   logic [7:0]        last_column;
   logic [8:0]        last_row;
   logic [15:4]       stride;
@@ -153,16 +162,21 @@ module fetch_refill (
   logic              start_move;
 
   assign start_move = window_start && !move_same;
+  assign strip_column = {strip_column_high, 1'b1};
+  assign strip_row = {strip_row_high, 2'b10};
+  assign strip_units = strip_short ? 6'd4 : 6'd32;
+  assign last_column = {1'b0, width_less, 1'b1};
+  assign last_row = {1'b0, height_less, 2'b11};
 
   always_ff @(posedge clk) begin
     if (start_move) begin
-      strip_column <= start_column;
+      strip_column_high <= start_column;
       strip_wide <= start_wide;
       strip_progressive <= start_units == 6'd32 && start_wide;
-      strip_units <= start_units;
-      strip_row <= start_row;
-      last_column <= last_column_next;
-      last_row <= last_row_next;
+      strip_short <= start_units == 6'd4;
+      strip_row_high <= start_row_high;
+      width_less <= picture_width - 6'd1;
+      height_less <= picture_height - 6'd1;
       stride <= pair_stride[window_channel];
       luma_slot <= luma_base[window_channel] + window_offset;
       chroma_slot <= chroma_base[window_channel] + window_offset;
@@ -396,33 +410,43 @@ module fetch_refill (
 
   // residency
   // A strip counts only when complete. A whole reload is the exception: it
-  // becomes resident row unit by row unit from the top.
+  // becomes resident row unit by row unit from the top. The low column is
+  // always odd, the high column even and the low row two above a multiple
+  // of four, so only the other bits are stored.
+  logic signed [7:1] resident_column_low_high;
+  logic signed [7:1] resident_column_high_high;
+  logic signed [8:2] resident_row_low_high;
+
+  assign resident_column_low = {resident_column_low_high, 1'b1};
+  assign resident_column_high = {resident_column_high_high, 1'b0};
+  assign resident_row_low = {resident_row_low_high, 2'b10};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      resident_column_low <= '0;
-      resident_column_high <= '0;
-      resident_row_low <= '0;
+      resident_column_low_high <= '0;
+      resident_column_high_high <= '0;
+      resident_row_low_high <= '0;
       resident_row_high <= '1;
     end else if (start_move) begin
-      resident_column_low <= full_column_low;
-      resident_column_high <= full_column_high;
-      resident_row_low <= full_row_low;
+      resident_column_low_high <= full_column_low;
+      resident_column_high_high <= full_column_high;
+      resident_row_low_high <= full_row_low;
       resident_row_high <= full_row_high;
       if (move_right) begin
-        resident_column_high <= full_column_high - 8'sd2;
+        resident_column_high_high <= full_column_high - 7'sd1;
       end else if (move_left) begin
-        resident_column_low <= full_column_low + 8'sd2;
+        resident_column_low_high <= full_column_low + 7'sd1;
       end else if (move_down) begin
         resident_row_high <= full_row_high - 9'sd4;
       end else if (move_up) begin
-        resident_row_low <= full_row_low + 9'sd4;
+        resident_row_low_high <= full_row_low + 7'sd1;
       end else begin
-        resident_row_high <= full_row_low - 9'sd1;
+        resident_row_high <= {full_row_low, 2'b01};
       end
     end else if (last_unit) begin
-      resident_column_low <= held_column_low;
-      resident_column_high <= held_column_high;
-      resident_row_low <= held_row_low;
+      resident_column_low_high <= held_column_low;
+      resident_column_high_high <= held_column_high;
+      resident_row_low_high <= held_row_low;
       resident_row_high <= held_row_high;
     end else if (unit_done && strip_progressive) begin
       resident_row_high <= resident_row_high + 9'sd1;

@@ -69,9 +69,9 @@ module fetch_request (
   logic        slot_busy;
   logic        reference_busy;
   logic        row_busy;
-  logic        number_busy;
   logic [31:4] slot_offset;
   logic [31:4] reference_offset;
+  logic [28:0] row_products;
   logic [17:0] row_offset;
   logic [10:0] number_offset;
   logic        stage_valid;
@@ -93,7 +93,7 @@ module fetch_request (
     end else if (context_start) begin
       context_valid <= 1'b0;
       context_computing <= 1'b1;
-    end else if (context_computing && !(slot_busy || reference_busy || row_busy || number_busy)) begin
+    end else if (context_computing && !(slot_busy || reference_busy || row_busy)) begin
       context_valid <= 1'b1;
       context_computing <= 1'b0;
     end
@@ -139,33 +139,24 @@ module fetch_request (
     .product      (reference_offset)
   );
 
+  // One pass gives y times the pair stride in the upper bits and y times the
+  // picture width in the lower 11, because y*W stays below 2048.
   fetch_multiply #(
-    .MULTIPLICAND_WIDTH (12),
+    .MULTIPLICAND_WIDTH (23),
     .MULTIPLIER_WIDTH   (6),
-    .PRODUCT_WIDTH      (18)
+    .PRODUCT_WIDTH      (29)
   ) u_row_offset (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (context_start),
-    .multiplicand (pair_selected),
+    .multiplicand ({pair_selected, 5'd0, picture_width}),
     .multiplier   (rd_req_y),
     .busy         (row_busy),
-    .product      (row_offset)
+    .product      (row_products)
   );
 
-  fetch_multiply #(
-    .MULTIPLICAND_WIDTH (6),
-    .MULTIPLIER_WIDTH   (6),
-    .PRODUCT_WIDTH      (11)
-  ) u_number_offset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (context_start),
-    .multiplicand (picture_width),
-    .multiplier   (rd_req_y),
-    .busy         (number_busy),
-    .product      (number_offset)
-  );
+  assign row_offset = row_products[28:11];
+  assign number_offset = row_products[10:0];
 
   // acceptance
   logic is_window;
@@ -207,15 +198,14 @@ module fetch_request (
 
   // address terms
   logic [31:4] plane_base;
-  logic [31:4] stride;
-  logic [31:4] row_shifted;
-  logic [31:4] row_step;
-  logic [31:4] number_step;
-  logic [31:4] row_term;
-  logic [31:4] column_term;
-  logic [3:0]  read_count;
+  logic signed [21:0] stride;
+  logic signed [21:0] row_shifted;
+  logic signed [21:0] row_step;
+  logic signed [21:0] number_step;
+  logic signed [21:0] row_term;
+  logic signed [7:0]  column_term;
 
-  assign stride = 28'(pair_stride[stage_channel]);
+  assign stride = 22'(pair_stride[stage_channel]);
 
   always_comb begin
     plane_base = vector_base[stage_channel];
@@ -227,7 +217,7 @@ module fetch_request (
   end
 
   always_comb begin
-    row_shifted = (stage_kind == KindLuma) ? 28'(row_offset) << 3 : 28'(row_offset) << 2;
+    row_shifted = (stage_kind == KindLuma) ? 22'(row_offset) << 3 : 22'(row_offset) << 2;
     case (stage_side)
       SideAbove: row_step = -stride;
       SideLeft,
@@ -236,36 +226,31 @@ module fetch_request (
     endcase
     case (stage_side)
       SideLeft:  number_step = '1;
-      SideRight: number_step = 28'd1;
-      SideAbove: number_step = -28'(picture_width);
-      default:   number_step = 28'(picture_width);
+      SideRight: number_step = 22'sd1;
+      SideAbove: number_step = -22'(picture_width);
+      default:   number_step = 22'(picture_width);
     endcase
     if (stage_kind == KindVector) begin
-      row_term = 28'(number_offset) + 28'(stage_x) + number_step;
+      row_term = 22'(number_offset) + 22'(stage_x) + number_step;
       column_term = '0;
     end else begin
       row_term = row_shifted + row_step;
       case (stage_side)
-        SideLeft:  column_term = {21'd0, stage_x, 1'b0} - 28'd1;
-        SideRight: column_term = {21'd0, stage_x, 1'b0} + 28'd2;
-        default:   column_term = {21'd0, stage_x, 1'b0};
+        SideLeft:  column_term = signed'({1'b0, stage_x, 1'b0}) - 8'sd1;
+        SideRight: column_term = signed'({1'b0, stage_x, 1'b0}) + 8'sd2;
+        default:   column_term = signed'({1'b0, stage_x, 1'b0});
       endcase
-    end
-    if (stage_kind == KindVector || stage_side[1]) begin
-      read_count = 4'd1;
-    end else if (stage_kind == KindLuma) begin
-      read_count = 4'd8;
-    end else begin
-      read_count = 4'd4;
     end
   end
 
-  logic        terms_valid;
-  logic [31:4] terms_base;
-  logic [31:4] terms_row;
-  logic [31:4] terms_column;
-  logic [3:0]  terms_count;
-  logic        terms_double;
+  logic               terms_valid;
+  logic [31:4]        terms_base;
+  logic signed [21:0] terms_row;
+  logic signed [7:0]  terms_column;
+  logic               terms_single;
+  logic               terms_luma;
+  logic               terms_double;
+  logic [3:0]         terms_count;
   logic [15:4] terms_stride;
   logic        terms_free;
   logic        issue_load;
@@ -280,6 +265,7 @@ module fetch_request (
   assign issue_split = issue_pair && issue_address[11:4] == 8'hff;
   assign issue_double = issue_pair && !issue_split;
   assign issue_fire = issue_valid && issue_ready;
+  assign terms_count = terms_single ? 4'd1 : (terms_luma ? 4'd8 : 4'd4);
   assign issue_end = issue_count == 4'd1 && !issue_split;
   assign issue_load = terms_valid && (!issue_valid || (issue_fire && issue_end));
   assign terms_free = !terms_valid || issue_load;
@@ -300,7 +286,8 @@ module fetch_request (
       terms_base <= plane_base + slot_offset;
       terms_row <= row_term;
       terms_column <= column_term;
-      terms_count <= read_count;
+      terms_single <= stage_kind == KindVector || stage_side[1];
+      terms_luma <= stage_kind == KindLuma;
       terms_double <= stage_kind != KindVector && stage_side[1];
       terms_stride <= pair_stride[stage_channel];
     end
@@ -319,7 +306,7 @@ module fetch_request (
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_address <= terms_base + terms_row + terms_column;
+      issue_address <= terms_base + 28'(terms_row) + 28'(terms_column);
       issue_count <= terms_count;
       issue_pair <= terms_double;
       issue_stride <= terms_stride;

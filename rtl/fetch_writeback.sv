@@ -37,8 +37,7 @@ module fetch_writeback (
 
   input  logic              response_valid,
   input  logic              response_error,
-  output logic              write_error,
-  output logic              count_write_error
+  output logic              write_error
 );
 
   typedef enum logic [1:0] {
@@ -315,7 +314,6 @@ module fetch_writeback (
       wb_done_error <= 1'b0;
       wb_outstanding <= '0;
       write_error <= 1'b0;
-      count_write_error <= 1'b0;
     end else begin
       if (accept) begin
         current <= tail;
@@ -343,7 +341,6 @@ module fetch_writeback (
       end
       wb_outstanding <= wb_outstanding + 2'(accept) - 2'(finish);
       write_error <= response_valid && response_error;
-      count_write_error <= response_valid && response_error;
     end
   end
 
