@@ -375,6 +375,15 @@ module sequencer (
   end
 
   // front requests
+  // Fetch counts residency against the newest window only, so the next
+  // window is requested once every candidate of the block in the middle
+  // stage has passed its area check.
+  logic middle_checked;
+
+  assign middle_checked = middle_state == MiddleIdle || middle_state == MiddleResults
+                          || middle_state == MiddleDecide || middle_state == MiddleCommit
+                          || middle_state == MiddleCommitIssue || middle_state == MiddleSpatial;
+
   always_comb begin
     front_request_valid = 1'b0;
     front_request_kind = Window;
@@ -383,7 +392,7 @@ module sequencer (
       front_request_valid = 1'b1;
       front_request_kind = front_edge_phase ? LumaEdge : Vector;
     end
-    if (front_state == FrontWindow)
+    if (front_state == FrontWindow && middle_checked)
       front_request_valid = 1'b1;
   end
 
