@@ -48,16 +48,13 @@ module skid_buffer #(
     end
   end
 
-  // data
+  // data registers load whenever they are free, whether or not a transfer
+  // comes, to keep s_valid off their enables
   always_ff @(posedge clk) begin
     if (main_free) begin
-      if (skid_valid) begin
-        m_data <= skid_data;
-      end else if (push) begin
-        m_data <= s_data;
-      end
+      m_data <= skid_valid ? skid_data : s_data;
     end
-    if (push & (skid_valid | ~main_free)) begin
+    if (s_ready) begin
       skid_data <= s_data;
     end
   end
