@@ -18,7 +18,8 @@ module reset_sync (
     end
   end
 
-  // scan shifts with the reset port in direct control
-  assign rst_out_n = scan_mode ? rst_in_n : released;
+  // scan_mode hands the reset to the port, and the and-or form cannot glitch
+  // while released is low in reset
+  assign rst_out_n = rst_in_n & (released | scan_mode);
 
 endmodule
