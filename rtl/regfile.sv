@@ -38,27 +38,27 @@ module regfile (
 
   localparam logic [31:0] ID_VALUE = 32'h4543_0100;
 
-  logic        access;
-  logic        access_write;
-  logic [11:0] access_address;
-  logic [31:0] access_write_data;
-  logic [31:0] read_data;
-  logic        irq_level;
+  logic             access;
+  logic             access_write;
+  logic [11:0]      access_address;
+  logic [31:0]      access_write_data;
+  logic [31:0]      read_data;
+  logic             irq_level;
 
-  logic [6:0]  error_status;
-  logic [6:0]  irq_enable;
-  logic [31:0] temporal_count;
-  logic [31:0] spatial_count;
-  logic [31:0] read_error_count;
-  logic [31:0] write_error_count;
+  logic [6:0]       error_status;
+  logic [6:0]       irq_enable;
+  logic [3:0]       count_event;
+  logic [3:0][31:0] count;
+  logic [3:0][2:0]  byte_full;
+  logic [3:0][3:0]  byte_step;
 
-  logic        write;
-  logic        common_page;
-  logic        channel_page;
-  logic [5:0]  common_index;
-  logic [2:0]  channel;
-  logic [2:0]  channel_index;
-  logic        idle;
+  logic             write;
+  logic             common_page;
+  logic             channel_page;
+  logic [5:0]       common_index;
+  logic [2:0]       channel;
+  logic [2:0]       channel_index;
+  logic             idle;
 
   apb_bridge u_apb_bridge (
     .clk_apb(clk_apb),
@@ -138,25 +138,35 @@ module regfile (
     end
   end
 
-  // event counters
+  // event counters, one byte at a time, with registered all-ones flags so
+  // that no carry runs further than a byte in one cycle
+  assign count_event = {count_write_error, count_read_error, count_spatial, count_temporal};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      byte_step[k][0] = count_event[k];
+      for (int b = 1; b < 4; b++) begin
+        byte_step[k][b] = byte_step[k][b-1] & byte_full[k][b-1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      temporal_count <= '0;
-      spatial_count <= '0;
-      read_error_count <= '0;
-      write_error_count <= '0;
+      count <= '0;
+      byte_full <= '0;
     end else begin
-      if (count_temporal) begin
-        temporal_count <= temporal_count + 32'd1;
-      end
-      if (count_spatial) begin
-        spatial_count <= spatial_count + 32'd1;
-      end
-      if (count_read_error) begin
-        read_error_count <= read_error_count + 32'd1;
-      end
-      if (count_write_error) begin
-        write_error_count <= write_error_count + 32'd1;
+      for (int k = 0; k < 4; k++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (byte_step[k][b]) begin
+            count[k][8*b +: 8] <= count[k][8*b +: 8] + 8'd1;
+          end
+        end
+        for (int b = 0; b < 3; b++) begin
+          if (byte_step[k][b]) begin
+            byte_full[k][b] <= count[k][8*b +: 8] == 8'hFE;
+          end
+        end
       end
     end
   end
@@ -195,10 +205,10 @@ module regfile (
         6'h04: read_data = {24'd0, threshold};
         6'h05: read_data = {25'd0, error_status};
         6'h06: read_data = {25'd0, irq_enable};
-        6'h08: read_data = temporal_count;
-        6'h09: read_data = spatial_count;
-        6'h0A: read_data = read_error_count;
-        6'h0B: read_data = write_error_count;
+        6'h08: read_data = count[0];
+        6'h09: read_data = count[1];
+        6'h0A: read_data = count[2];
+        6'h0B: read_data = count[3];
         default: ;
       endcase
     end else if (channel_page) begin
