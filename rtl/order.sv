@@ -39,7 +39,7 @@ module order (
   output logic            concealing
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     CLEAR,
     IDLE,
     OPEN,
@@ -51,6 +51,7 @@ module order (
     DECIDE,
     CHOOSE,
     LOCATE,
+    AROUND,
     NEIGHBOURS,
     OFFER,
     HANDOUT,
@@ -96,12 +97,16 @@ module order (
   logic [2:0]             request_index;
   logic                   request_first;
   logic                   done_write;
+  logic [10:0]            done_write_number;
   logic                   map_grant;
   logic [2:0]             tag_valid;
   logic [2:0]             tag_pass;
   logic [2:0][2:0]        tag_index;
   logic [2:0]             tag_first;
+  logic [8:0]             picture_mbs_low;
+  logic [8:0]             picture_mbs_high;
   logic [11:0]            picture_mbs;
+  logic [7:0]             width_triple;
   logic [2:0]             group_count;
   logic                   picture_bad;
   logic [10:0]            desc_first;
@@ -142,9 +147,16 @@ module order (
   logic [5:0]             best_column;
   logic [1:0]             decide_wait;
   logic                   use_neighbour;
-  logic [1:0]             neighbour_side;
-  logic [10:0]            best_product;
+  logic [10:0]            neighbour_mb;
+  logic [5:0]             neighbour_x;
+  logic [5:0]             neighbour_y;
+  logic [8:0]             product_low;
+  logic [7:0]             product_high;
+  logic [3:0][10:0]       next_mb;
+  logic [3:0][5:0]        next_x;
+  logic [3:0][5:0]        next_y;
   logic [10:0]            chosen_mb;
+  logic [10:0]            chosen_row_start;
   logic [5:0]             chosen_x;
   logic [5:0]             chosen_y;
   logic [10:0]            current_mb;
@@ -205,7 +217,7 @@ module order (
   );
 
   // completion port
-  assign done_ready = concealing & (state != NONE) & (state != CLEAR) & completion_ready;
+  assign done_ready = concealing & (state != NONE) & (state != CLEAR) & completion_ready & ~done_write;
   assign done_fire = done_valid & done_ready;
   assign none_fire = (state == NONE) & completion_ready;
   assign completion_push = done_fire | none_fire;
@@ -236,9 +248,12 @@ module order (
     .read_data(map_read_data)
   );
 
-  // picture size
+  // picture size, multiplied over two cycles
   always_ff @(posedge clk) begin
-    picture_mbs <= 12'(picture_width) * 12'(picture_height);
+    picture_mbs_low <= 9'(picture_width) * 9'(picture_height[2:0]);
+    picture_mbs_high <= 9'(picture_width) * 9'(picture_height[5:3]);
+    picture_mbs <= 12'(picture_mbs_low) + {picture_mbs_high, 3'd0};
+    width_triple <= 8'(picture_width) + {1'b0, picture_width, 1'b0};
   end
 
   assign group_count = 3'((7'(picture_width) + 7'd7) >> 3);
@@ -256,11 +271,17 @@ module order (
   end
 
   // neighbours of the chosen block: left, right, above, below
+  always_ff @(posedge clk) begin
+    if (state == AROUND) begin
+      chosen_row_start <= chosen_mb - 11'(chosen_x);
+      around_mb[0] <= 12'(chosen_mb) - 12'd1;
+      around_mb[1] <= 12'(chosen_mb) + 12'd1;
+      around_mb[2] <= 12'(chosen_mb) - 12'(picture_width);
+      around_mb[3] <= 12'(chosen_mb) + 12'(picture_width);
+    end
+  end
+
   always_comb begin
-    around_mb[0] = 12'(chosen_mb) - 12'd1;
-    around_mb[1] = 12'(chosen_mb) + 12'd1;
-    around_mb[2] = 12'(chosen_mb) - 12'(picture_width);
-    around_mb[3] = 12'(chosen_mb) + 12'(picture_width);
     around_present[0] = chosen_x != 6'd0;
     around_present[1] = (chosen_x + 6'd1) < picture_width;
     around_present[2] = chosen_y != 6'd0;
@@ -269,8 +290,7 @@ module order (
 
   assign adjacent = current_valid & (((chosen_x == current_x) & ((chosen_y == current_y + 6'd1) | (chosen_y + 6'd1 == current_y))) | ((chosen_y == current_y) & ((chosen_x == current_x + 6'd1) | (chosen_x + 6'd1 == current_x))));
 
-  // map requests, a done write of a spatial fill goes first
-  assign done_write = done_fire & done_spatial;
+  // map requests, the write of a spatial done goes first in the next cycle
   assign map_grant = ~done_write;
 
   always_comb begin
@@ -305,7 +325,11 @@ module order (
       end
       PASS: begin
         request_read = ~issue_done;
-        request_address = word_base[issue_stream] + 8'(issue_step);
+        for (int s = 0; s < 5; s++) begin
+          if (issue_stream == 3'(s)) begin
+            request_address = word_base[s] + 8'(issue_step);
+          end
+        end
         request_pass = 1'b1;
         request_index = issue_stream;
         request_first = issue_step == 3'd0;
@@ -321,10 +345,12 @@ module order (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_write <= 1'b0;
       map_read <= 1'b0;
       map_write <= 1'b0;
       tag_valid <= '0;
     end else begin
+      done_write <= done_fire & done_spatial;
       map_read <= ~done_write & request_read;
       map_write <= done_write | request_write;
       tag_valid <= {tag_valid[1:0], ~done_write & request_read};
@@ -332,10 +358,11 @@ module order (
   end
 
   always_ff @(posedge clk) begin
+    done_write_number <= done_number;
     if (done_write) begin
-      map_address <= done_number[10:3];
+      map_address <= done_write_number[10:3];
       map_write_data <= '1;
-      map_write_mask <= 16'h0003 << {done_number[2:0], 1'b0};
+      map_write_mask <= 16'h0003 << {done_write_number[2:0], 1'b0};
     end else begin
       map_address <= request_address;
       map_write_data <= request_data;
@@ -507,6 +534,10 @@ module order (
         end
 
         LOCATE: begin
+          state <= AROUND;
+        end
+
+        AROUND: begin
           status_issued <= 1'b0;
           state <= NEIGHBOURS;
         end
@@ -592,15 +623,15 @@ module order (
 
   // centre row of the next pass
   always_ff @(posedge clk) begin
-    if (closing) begin
+    if ((state == IDLE) & head_valid) begin
       center <= 6'd1;
       center_start <= 11'(picture_width);
     end else if ((state == PASS) & scan_finish & initial_scan) begin
       center <= center + 6'd3;
-      center_start <= center_start + 11'd3 * 11'(picture_width);
+      center_start <= center_start + 11'(width_triple);
     end else if ((state == HANDOUT) & map_grant) begin
       center <= current_y;
-      center_start <= current_mb - 11'(current_x);
+      center_start <= chosen_row_start;
     end
   end
 
@@ -617,7 +648,7 @@ module order (
         issue_stream <= issue_stream + 3'd1;
       end
     end
-    if (state == LOCATE) begin
+    if (state == AROUND) begin
       status_side <= '0;
     end else if ((state == NEIGHBOURS) & map_grant & ~status_issued & (status_side != 2'd3)) begin
       status_side <= status_side + 2'd1;
@@ -632,46 +663,47 @@ module order (
     end
   end
 
+  // blocks around the one handed out, in the order right, left, below, above
+  always_ff @(posedge clk) begin
+    if (state == HANDOUT) begin
+      next_mb[0] <= current_mb + 11'd1;
+      next_x[0] <= current_x + 6'd1;
+      next_y[0] <= current_y;
+      next_mb[1] <= current_mb - 11'd1;
+      next_x[1] <= current_x - 6'd1;
+      next_y[1] <= current_y;
+      next_mb[2] <= current_mb + 11'(picture_width);
+      next_x[2] <= current_x;
+      next_y[2] <= current_y + 6'd1;
+      next_mb[3] <= current_mb - 11'(picture_width);
+      next_x[3] <= current_x;
+      next_y[3] <= current_y - 6'd1;
+    end
+  end
+
   // choice: the block last chosen has a lost neighbour with the best count,
   // else the lowest numbered block with it
   always_ff @(posedge clk) begin
     if (state == CHOOSE) begin
       use_neighbour <= 1'b0;
-      neighbour_side <= '0;
       for (int i = 3; i >= 0; i--) begin
         if (neighbour_lost[i] & (neighbour_count[i] == best_count)) begin
           use_neighbour <= 1'b1;
-          neighbour_side <= 2'(i);
+          neighbour_mb <= next_mb[i];
+          neighbour_x <= next_x[i];
+          neighbour_y <= next_y[i];
         end
       end
-      best_product <= 11'(best_row) * 11'(picture_width);
+      product_low <= 9'(best_row) * 9'(picture_width[2:0]);
+      product_high <= 8'(best_row) * 8'(picture_width[5:3]);
     end
     if (state == LOCATE) begin
       if (use_neighbour) begin
-        case (neighbour_side)
-          2'd0: begin
-            chosen_mb <= current_mb + 11'd1;
-            chosen_x <= current_x + 6'd1;
-            chosen_y <= current_y;
-          end
-          2'd1: begin
-            chosen_mb <= current_mb - 11'd1;
-            chosen_x <= current_x - 6'd1;
-            chosen_y <= current_y;
-          end
-          2'd2: begin
-            chosen_mb <= current_mb + 11'(picture_width);
-            chosen_x <= current_x;
-            chosen_y <= current_y + 6'd1;
-          end
-          default: begin
-            chosen_mb <= current_mb - 11'(picture_width);
-            chosen_x <= current_x;
-            chosen_y <= current_y - 6'd1;
-          end
-        endcase
+        chosen_mb <= neighbour_mb;
+        chosen_x <= neighbour_x;
+        chosen_y <= neighbour_y;
       end else begin
-        chosen_mb <= best_product + 11'(best_column);
+        chosen_mb <= 11'(product_low) + {product_high, 3'd0} + 11'(best_column);
         chosen_x <= best_column;
         chosen_y <= best_row;
       end

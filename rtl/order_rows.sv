@@ -31,17 +31,24 @@ module order_rows (
   logic [ROWS-1:0]      valid;
   logic [ROWS-1:0][2:0] count;
   logic [ROWS-1:0][5:0] column;
+  logic [ROWS+1:0]      center_hit;
   logic [ROWS-1:0][2:0] select;
 
   entry_t [8:0]         level_one;
   entry_t [2:0]         level_two;
 
-  // row maxima, written three at a time around the centre row
+  // row maxima, written three at a time around the centre row, which is set
+  // long before the write, so its decode is registered
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS + 2; i++) begin
+      center_hit[i] <= center_row == 6'(i);
+    end
+  end
+
   always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      select[i][0] = center_row == 6'(i + 1);
-      select[i][1] = center_row == 6'(i);
-      select[i][2] = center_row == 6'(i - 1);
+    select[0] = {1'b0, center_hit[0], center_hit[1]};
+    for (int i = 1; i < ROWS; i++) begin
+      select[i] = {center_hit[i-1], center_hit[i], center_hit[i+1]};
     end
   end
 

@@ -51,9 +51,13 @@ module order_scan (
   logic [2:0][7:0]      stage_lost;
   logic [2:0][7:0][2:0] stage_count;
 
-  candidate_t [2:0]     accumulator;
-  candidate_t [2:0]     group_best;
+  candidate_t [2:0][1:0] group_half;
   logic [4:0]           group_lost;
+  logic                 merge_valid;
+  logic                 merge_last;
+  candidate_t [2:0][1:0] merge_half;
+  logic [4:0]           merge_lost;
+  candidate_t [2:0]     accumulator;
 
   // status words to lost bits
   always_comb begin
@@ -64,8 +68,10 @@ module order_scan (
 
   // two-word window a stream
   always_ff @(posedge clk) begin
-    if (return_valid) begin
-      window[return_stream] <= {word_lost, window[return_stream][15:8]};
+    for (int s = 0; s < 5; s++) begin
+      if (return_valid & (return_stream == 3'(s))) begin
+        window[s] <= {word_lost, window[s][15:8]};
+      end
     end
   end
 
@@ -82,18 +88,21 @@ module order_scan (
     for (int s = 0; s < 5; s++) begin
       extract[s] = 9'(window[s] >> row_offset[s]);
     end
-    for (int b = 0; b < 9; b++) begin
-      in_row[b] = columns_left > 7'(b);
-    end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       group_index <= '0;
       columns_left <= 7'(picture_width);
+      for (int b = 0; b < 9; b++) begin
+        in_row[b] <= 7'(picture_width) > 7'(b);
+      end
     end else if (group_ready) begin
       group_index <= group_index + 3'd1;
       columns_left <= columns_left - 7'sd8;
+      for (int b = 0; b < 9; b++) begin
+        in_row[b] <= columns_left > 7'(b + 8);
+      end
     end
   end
 
@@ -132,42 +141,46 @@ module order_scan (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      merge_valid <= 1'b0;
       finish <= 1'b0;
     end else begin
       stage_valid <= group_ready;
-      finish <= stage_valid & stage_last;
+      merge_valid <= stage_valid;
+      finish <= merge_valid & merge_last;
     end
   end
 
-  // first macroblock with the most available neighbours
+  // first macroblock with the most available neighbours, in two stages
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       candidate_t [7:0] leaf;
-      candidate_t [3:0] pair;
-      candidate_t [1:0] quad;
       for (int b = 0; b < 8; b++) begin
         leaf[b] = '{valid: stage_lost[t][b], count: stage_count[t][b], column: {stage_group, 3'(b)}};
       end
-      for (int i = 0; i < 4; i++) begin
-        pair[i] = better(leaf[2*i], leaf[2*i+1]);
+      for (int h = 0; h < 2; h++) begin
+        group_half[t][h] = better(better(leaf[4*h], leaf[4*h+1]), better(leaf[4*h+2], leaf[4*h+3]));
       end
-      for (int i = 0; i < 2; i++) begin
-        quad[i] = better(pair[2*i], pair[2*i+1]);
-      end
-      group_best[t] = better(quad[0], quad[1]);
     end
     group_lost = 5'($countones(stage_lost));
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      merge_half <= group_half;
+      merge_lost <= group_lost;
+      merge_last <= stage_last;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       accumulator <= '0;
       lost_count <= '0;
-    end else if (stage_valid) begin
+    end else if (merge_valid) begin
       for (int t = 0; t < 3; t++) begin
-        accumulator[t] <= better(accumulator[t], group_best[t]);
+        accumulator[t] <= better(accumulator[t], better(merge_half[t][0], merge_half[t][1]));
       end
-      lost_count <= lost_count + 8'(group_lost);
+      lost_count <= lost_count + 8'(merge_lost);
     end
   end
 
