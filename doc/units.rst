@@ -246,7 +246,7 @@ writes its status, sends the completion and, after the last one, clears the
 maps. The order unit sends the "none" completion itself.
 
 ``mb_valid`` stays high until ``mb_ready`` and does not rise while STOP is
-set. At a width of 45 the next macroblock is offered about 60 cycles after the
+set. At a width of 45 the next macroblock is offered about 65 cycles after the
 previous one was taken. ``done_ready`` is high while a picture is being
 concealed and the completion skid buffer has room. A done with
 ``done_spatial`` writes the status map in its own cycle. ``desc_ready`` falls
