@@ -195,9 +195,15 @@ module sequencer (
   logic         cache_word_high;
   logic [63:0]  cache_word_data;
 
-  // own results of the block in the tail
+  // own results of the last block that finished its fill
+  // Its edges are read from predict or spatial, which hold them until their
+  // next commit pass or fill, and both of those start only after the next
+  // block has taken them and the edge cache has stored them.
   logic [511:0] own_edges;
   logic [30:0]  own_vector;
+  logic         own_spatial;
+
+  assign own_edges = own_spatial ? fill_edges : commit_edges;
 
   // front: neighbour data of the next block
   logic [2:0]            front_channel;
@@ -830,11 +836,11 @@ module sequencer (
       tail_avoid <= middle_avoid;
     end
     if (tail_state == TailCommit && commit_done) begin
-      own_edges <= commit_edges;
+      own_spatial <= 1'b0;
       own_vector <= {1'b1, widen(tail_mvy), widen(tail_mvx)};
     end
     if (tail_state == TailFillWait && spatial_done) begin
-      own_edges <= fill_edges;
+      own_spatial <= 1'b1;
       own_vector <= '0;
     end
     if (tail_response) begin
