@@ -311,6 +311,12 @@ have received a new picture since. A whole reload becomes resident by row
 units from the top (one chroma tile row and its two luma row pairs at a time),
 so a job near the top of the new window can start before the reload ends.
 
+The sequencer sends a block's VECTOR and LUMA_EDGE requests before its
+WINDOW request, and it sends that WINDOW request only once every candidate of
+the block in its passes has had its area check, because residency is counted
+against the newest window. A recovered neighbour found in the edge cache, or
+the block handed out just before, is not read.
+
 Fetch looks at ``window_release`` from the cycle after the WINDOW handshake,
 so the sequencer must drop it at that handshake at the latest. The first
 window after reset also waits for it. ``area_ready`` is always high and
