@@ -325,7 +325,7 @@ Throughput
 ----------
 
 At 32 pixels a cycle one candidate pass takes 11 cycles (two 21-sample rows in,
-two 16-sample rows out) and the commit pass about 16. A move to an adjacent
+two 16-sample rows out) and the commit pass about 47, one output buffer word a cycle after the pipeline fills. A move to an adjacent
 macroblock reads 128 luma beats and 64 chroma beats of strip, up to 4 vector
 beats and up to 20 edge beats, about 216 beats, so with 64 reads in flight the
 read channel sets the rate near 230 cycles a macroblock at a read latency of
