@@ -36,6 +36,8 @@ golden_x: {'dont_care' if open_values else 'free'}
 coarse_cells: true
 clock: ['clk_core', 'clk_apb']
 control_rule: off
+reset: {{rst_core_n: 0, rst_apb_n: 0}}
+reset_cycles: 4
 constants: {{scan_en: 0}}
 hints: ['in/stages']
 threads: {arguments.threads}
