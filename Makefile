@@ -12,11 +12,8 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-# what the layout flow hands on; tools/layout.mk may set these
-PLACED_DEF ?= $(BUILD)/layout/3_place.def
-LAYOUT_NETLIST ?= $(BUILD)/layout/final.v
-
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
 .PHONY: all ci signoff signoff-design early early-synth eqcheck-layout
 
@@ -26,20 +23,29 @@ include tools/tools.mk
 include tools/layout.mk
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design
+	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff-design
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
-# the equivalence check on the last netlist that the layout flow wrote
-eqcheck-layout: $(LAYOUT_NETLIST)
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_NETLIST)
+# The equivalence check runs on the last netlist that the layout flow wrote:
+# the final one, or else the placed one, written from its DEF.
+PLACED_NETLIST := $(PLACED_DEF:.def=.v)
+
+eqcheck-layout:
+	if [ $(LAYOUT_NETLIST) -nt $(PLACED_DEF) ]; then \
+		$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_NETLIST); \
+	else \
+		DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) openroad -exit -no_splash scripts/def_to_verilog.tcl > $(PLACED_NETLIST).log 2>&1 \
+			|| { tail -20 $(PLACED_NETLIST).log; exit 1; }; \
+		$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST); \
+	fi
 
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF)
 
 ci:
 	bash scripts/ci_checks.sh

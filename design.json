@@ -2,9 +2,36 @@
   "top": "alghero_ec",
   "files": [
     "rtl/sram_256x64.sv",
+    "rtl/sram_256x16.sv",
     "rtl/sram_64x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/regfile.sv",
+    "rtl/order_scan.sv",
+    "rtl/order_rows.sv",
+    "rtl/order.sv",
+    "rtl/fetch_fifo.sv",
+    "rtl/fetch_multiply.sv",
+    "rtl/fetch_area.sv",
+    "rtl/fetch_request.sv",
+    "rtl/fetch_receive.sv",
+    "rtl/fetch_refill.sv",
+    "rtl/fetch_writeback.sv",
+    "rtl/fetch.sv",
+    "rtl/candidate.sv",
+    "rtl/edge_cache.sv",
+    "rtl/sequencer.sv",
+    "rtl/window.sv",
+    "rtl/predict_six_tap.sv",
+    "rtl/predict.sv",
+    "rtl/chroma.sv",
+    "rtl/spatial_blend.sv",
+    "rtl/spatial.sv",
     "rtl/output_buffer.sv",
-    "rtl/chroma.sv"
+    "rtl/alghero_ec.sv"
   ],
   "inc": [],
   "clocks": [
@@ -17,9 +44,9 @@
   ],
   "bench": {
     "top": "alghero_ec_tb",
-    "files": ["tb/*.sv"],
+    "files": ["tb/picture_content_pkg.sv", "tb/alghero_ec_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
@@ -32,7 +59,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+    "sdc": ["constraints/func.sdc"]
   },
   "goal": {"figure": "bench_cycles_per_mb", "claimed": null},
   "lineage": {

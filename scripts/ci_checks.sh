@@ -23,9 +23,10 @@ check() {
 }
 
 check design signoff run signoff/alghero_ec.toml --only lock,design,bench --out build/signoff-ci
-check layout make place
+check placement make layout-place
 check early make early
-check floorplan python3 scripts/check_floorplan.py
+check floorplan make layout-check
+check layout make layout
 check eqcheck make eqcheck-layout
 
 echo "$passed passed, $failed failed" | tee "$logs/summary.txt"

@@ -14,6 +14,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# clocks and resets come from the chip through the same buffers as the other ports
+[[timing.port]]
+name = ["clk_core", "clk_apb", "rst_core_n", "rst_apb_n"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+# the tester's scan ports, at 40% of the period that clocks them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift the functional ports keep their budgets, of which the scheduler's is the tightest.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
