@@ -782,20 +782,28 @@ module predict #(
   end
 
   // outer rows and columns of the committed block
+  logic [3:0][15:0][7:0] commit_sides;
+
+  assign commit_edges = commit_sides;
+
+  // written by element index, because Yosys turns a part select written at a variable
+  // offset into a select at a negative offset, which Verilator reads as zero offset
   always_ff @(posedge clk) begin
     if (sample_valid && sample_tag.commit) begin
       for (int row = 0; row < Rows; row++) begin
         logic [3:0] position;
 
         position = 4'(Rows * int'(sample_group) + row);
-        if (position == 4'd0)
-          commit_edges[8 * Columns * int'(sample_sweep) +: 8 * Columns] <= sample[row];
-        if (position == 4'd15)
-          commit_edges[128 + 8 * Columns * int'(sample_sweep) +: 8 * Columns] <= sample[row];
+        for (int column = 0; column < Columns; column++) begin
+          if (position == 4'd0)
+            commit_sides[0][Columns * int'(sample_sweep) + column] <= sample[row][column];
+          if (position == 4'd15)
+            commit_sides[1][Columns * int'(sample_sweep) + column] <= sample[row][column];
+        end
         if (!sample_sweep)
-          commit_edges[256 + 8 * position +: 8] <= sample[row][0];
+          commit_sides[2][position] <= sample[row][0];
         if (Sweeps == 1 || sample_sweep)
-          commit_edges[384 + 8 * position +: 8] <= sample[row][Columns - 1];
+          commit_sides[3][position] <= sample[row][Columns - 1];
       end
     end
   end
