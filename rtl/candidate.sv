@@ -26,7 +26,8 @@ module candidate (
   endfunction
 
   logic [3:0]      step;
-  logic [3:0]      count;
+  logic [7:0]      filled;
+  logic [2:0]      target;
   logic [7:0][8:0] list_x;
   logic [7:0][8:0] list_y;
   logic [27:0]     before_x;
@@ -48,6 +49,8 @@ module candidate (
   // clamp and pack the inter vectors
   logic [7:0][3:0] position;
   logic [3:0]      total;
+  logic [7:0][8:0] clamped_x;
+  logic [7:0][8:0] clamped_y;
   logic [7:0][8:0] packed_x;
   logic [7:0][8:0] packed_y;
 
@@ -56,14 +59,16 @@ module candidate (
     for (int i = 0; i < 8; i++) begin
       position[i] = total;
       total = total + 4'(adjoining_inter[i]);
+      clamped_x[i] = clamp(adjoining_x[i]);
+      clamped_y[i] = clamp(adjoining_y[i]);
     end
     packed_x = '0;
     packed_y = '0;
     for (int slot = 0; slot < 8; slot++) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = slot; i < 8; i++) begin
         if (adjoining_inter[i] && position[i] == 4'(slot)) begin
-          packed_x[slot] = packed_x[slot] | clamp(adjoining_x[i]);
-          packed_y[slot] = packed_y[slot] | clamp(adjoining_y[i]);
+          packed_x[slot] = packed_x[slot] | clamped_x[i];
+          packed_y[slot] = packed_y[slot] | clamped_y[i];
         end
       end
     end
@@ -73,11 +78,13 @@ module candidate (
     if (start) begin
       list_x <= packed_x;
       list_y <= packed_y;
-      count <= total;
+      for (int i = 0; i < 8; i++)
+        filled[i] <= 4'(i) < total;
+      target <= 3'((total - 4'd1) >> 1);
     end
   end
 
-  assign adjoining_empty = count == 4'd0;
+  assign adjoining_empty = !filled[0];
 
   // pairwise order, ties broken by list position
   function automatic int pair(input int later, input int earlier);
@@ -96,32 +103,30 @@ module candidate (
   end
 
   // lower median by rank
-  logic [3:0]      target;
   logic [7:0][3:0] rank_x;
   logic [7:0][3:0] rank_y;
   logic [8:0]      select_x;
   logic [8:0]      select_y;
 
   always_comb begin
-    target = (count - 4'd1) >> 1;
     select_x = '0;
     select_y = '0;
     for (int i = 0; i < 8; i++) begin
       rank_x[i] = 4'd0;
       rank_y[i] = 4'd0;
       for (int j = 0; j < 8; j++) begin
-        if (j < i && 4'(j) < count) begin
+        if (j < i && filled[j]) begin
           rank_x[i] = rank_x[i] + 4'(before_x[pair(i, j)]);
           rank_y[i] = rank_y[i] + 4'(before_y[pair(i, j)]);
         end
-        if (j > i && 4'(j) < count) begin
+        if (j > i && filled[j]) begin
           rank_x[i] = rank_x[i] + 4'(!before_x[pair(j, i)]);
           rank_y[i] = rank_y[i] + 4'(!before_y[pair(j, i)]);
         end
       end
-      if (4'(i) < count && rank_x[i] == target)
+      if (filled[i] && rank_x[i] == 4'(target))
         select_x = select_x | list_x[i];
-      if (4'(i) < count && rank_y[i] == target)
+      if (filled[i] && rank_y[i] == 4'(target))
         select_y = select_y | list_y[i];
     end
   end
@@ -139,11 +144,11 @@ module candidate (
   always_comb begin
     entry_x[0] = median_x;
     entry_y[0] = median_y;
-    present[0] = count != 4'd0;
+    present[0] = filled[0];
     for (int i = 0; i < 8; i++) begin
       entry_x[i+1] = list_x[i];
       entry_y[i+1] = list_y[i];
-      present[i+1] = 4'(i) < count;
+      present[i+1] = filled[i];
     end
     entry_x[9] = '0;
     entry_y[9] = '0;
