@@ -6,7 +6,7 @@ module edge_cache (
   output logic         insert_ready,
   input  logic         insert_flush,
   input  logic [17:0]  insert_tag,
-  input  logic [30:0]  insert_vector,
+  input  logic [18:0]  insert_vector,
   input  logic [511:0] insert_edges,
 
   input  logic         lookup_valid,
@@ -16,7 +16,7 @@ module edge_cache (
 
   output logic         lookup_done,
   output logic         lookup_hit,
-  output logic [30:0]  lookup_vector,
+  output logic [18:0]  lookup_vector,
   output logic         word_valid,
   output logic         word_high,
   output logic [63:0]  word_data
@@ -40,7 +40,7 @@ module edge_cache (
 
   logic [31:0]       entry_valid;
   logic [31:0][17:0] entry_tag;
-  logic [31:0][30:0] entry_vector;
+  logic [31:0][18:0] entry_vector;
 
   assign insert_ready = state == Idle;
   assign lookup_ready = state == Idle && !insert_valid;
@@ -59,7 +59,6 @@ module edge_cache (
             entry_valid <= '0;
             insert_entry <= 5'd0;
           end else if (insert_valid) begin
-            entry_valid[insert_entry] <= 1'b1;
             write_word <= 3'd0;
             state <= Write;
           end else if (lookup_valid) begin
@@ -67,6 +66,7 @@ module edge_cache (
           end
         end
         Write: begin
+          entry_valid[insert_entry] <= 1'b1;
           write_word <= write_word + 3'd1;
           if (write_word == 3'd7) begin
             insert_entry <= insert_entry + 5'd1;
@@ -87,8 +87,10 @@ module edge_cache (
   end
 
   // tags and vectors
+  // They are written in the first word cycle, from local state, because
+  // the write enable fans out to every entry.
   always_ff @(posedge clk) begin
-    if (state == Idle && insert_valid && !insert_flush) begin
+    if (state == Write && write_word == 3'd0) begin
       entry_tag[insert_entry] <= insert_tag;
       entry_vector[insert_entry] <= insert_vector;
     end
@@ -106,7 +108,7 @@ module edge_cache (
     end
   end
 
-  logic [30:0] hit_vector;
+  logic [18:0] hit_vector;
 
   always_comb begin
     hit_entry = 5'd0;
