@@ -124,6 +124,11 @@ module sequencer (
     return {{6{value[8]}}, value};
   endfunction
 
+  // clamped vectors are kept as inter flag, y and x in 19 bits
+  function automatic logic [30:0] expand(input logic [18:0] vector);
+    return {vector[18], widen(vector[17:9]), widen(vector[8:0])};
+  endfunction
+
   typedef enum logic [2:0] {
     FrontIdle,
     FrontRead,
@@ -190,7 +195,7 @@ module sequencer (
   logic [10:0]  cache_lookup_number;
   logic         cache_lookup_done;
   logic         cache_lookup_hit;
-  logic [30:0]  cache_lookup_vector;
+  logic [18:0]  cache_lookup_vector;
   logic         cache_word_valid;
   logic         cache_word_high;
   logic [63:0]  cache_word_data;
@@ -200,15 +205,35 @@ module sequencer (
   // next commit pass or fill, and both of those start only after the next
   // block has taken them and the edge cache has stored them.
   logic [511:0] own_edges;
-  logic [30:0]  own_vector;
+  logic [18:0]  own_vector;
   logic         own_spatial;
+  logic         own_current;
+  logic         own_capture;
+  logic [18:0]  own_captured;
+  logic [3:0]   previous_side;
 
   assign own_edges = own_spatial ? fill_edges : commit_edges;
+
+  // The next block's side next to this one takes the vector as soon as it
+  // is known, which keeps the select off the path into the candidate unit.
+  assign own_capture = (tail_state == TailCommit && commit_done) || (tail_state == TailFillWait && spatial_done);
+  assign own_captured = tail_state == TailCommit ? {1'b1, tail_mvy, tail_mvx} : 19'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      own_current <= 1'b0;
+    else if (own_capture)
+      own_current <= 1'b1;
+    else if (handoff)
+      own_current <= 1'b0;
+  end
 
   // front: neighbour data of the next block
   logic [2:0]            front_channel;
   logic [3:0]            front_slot;
   logic [10:0]           front_number;
+  logic [10:0]           front_above;
+  logic [10:0]           front_below;
   logic [5:0]            front_x;
   logic [5:0]            front_y;
   logic                  front_last;
@@ -262,6 +287,7 @@ module sequencer (
   end
 
   assign mb_ready = front_state == FrontIdle;
+  assign previous_side = mb_adjacent ? beside & mb_available & mb_recovered : 4'd0;
 
   logic front_response;
   logic front_counted;
@@ -291,11 +317,11 @@ module sequencer (
         FrontIdle: begin
           if (mb_valid) begin
             next_new_picture <= mb_last;
-            front_previous <= mb_adjacent ? beside & mb_available & mb_recovered : 4'd0;
+            front_previous <= previous_side;
             front_lookup <= mb_available & mb_recovered & ~(mb_adjacent ? beside : 4'd0);
             front_read <= mb_available & ~mb_recovered;
             front_edge_phase <= 1'b0;
-            front_vector_valid <= 4'd0;
+            front_vector_valid <= own_current || own_capture ? previous_side : 4'd0;
             front_edge_valid <= 4'd0;
             front_state <= FrontRead;
           end
@@ -339,6 +365,8 @@ module sequencer (
 
       if (front_response && rd_rsp_kind == Vector)
         front_vector_valid[rd_rsp_side] <= !rd_rsp_error;
+      if (own_capture && front_state != FrontIdle)
+        front_vector_valid <= front_vector_valid | front_previous;
       if (front_response && rd_rsp_kind == LumaEdge)
         front_edge_valid[rd_rsp_side] <= !rd_rsp_error;
     end
@@ -352,6 +380,8 @@ module sequencer (
       front_channel <= mb_channel;
       front_slot <= mb_slot;
       front_number <= mb_number;
+      front_above <= mb_number - 11'(picture_width);
+      front_below <= mb_number + 11'(picture_width);
       front_x <= mb_x;
       front_y <= mb_y;
       front_last <= mb_last;
@@ -367,7 +397,7 @@ module sequencer (
     if (front_state == FrontLookupWait && cache_word_valid)
       front_edge[front_side][64*cache_word_high +: 64] <= cache_word_data;
     if (front_state == FrontLookupWait && cache_lookup_done && cache_lookup_hit)
-      front_vector[front_side] <= {2{cache_lookup_vector}};
+      front_vector[front_side] <= {2{expand(cache_lookup_vector)}};
     if (front_response && rd_rsp_kind == Vector) begin
       case (rd_rsp_side)
         2'd0: front_vector[0] <= {{rd_rsp_data[127], rd_rsp_data[125:96]}, {rd_rsp_data[63], rd_rsp_data[61:32]}};
@@ -378,6 +408,12 @@ module sequencer (
     end
     if (front_response && rd_rsp_kind == LumaEdge)
       front_edge[rd_rsp_side] <= rd_rsp_data;
+    for (int side = 0; side < 4; side++) begin
+      if (mb_valid && mb_ready && previous_side[side])
+        front_vector[side] <= {2{expand(own_capture ? own_captured : own_vector)}};
+      if (own_capture && front_state != FrontIdle && front_previous[side])
+        front_vector[side] <= {2{expand(own_captured)}};
+    end
   end
 
   // front requests
@@ -416,8 +452,8 @@ module sequencer (
     case (lowest(front_lookup))
       2'd0: cache_lookup_number = front_number - 11'd1;
       2'd1: cache_lookup_number = front_number + 11'd1;
-      2'd2: cache_lookup_number = front_number - 11'(picture_width);
-      default: cache_lookup_number = front_number + 11'(picture_width);
+      2'd2: cache_lookup_number = front_above;
+      default: cache_lookup_number = front_below;
     endcase
   end
 
@@ -466,14 +502,13 @@ module sequencer (
   always_comb begin
     next_edge_count = 3'd0;
     for (int s = 0; s < 4; s++) begin
+      next_vector[s] = front_vector[s];
+      next_vector[s][0][30] = front_vector[s][0][30] && front_vector_valid[s];
+      next_vector[s][1][30] = front_vector[s][1][30] && front_vector_valid[s];
       if (front_previous[s]) begin
-        next_vector[s] = {2{own_vector}};
         next_edge[s] = own_edges[128*(3-s) +: 128];
         next_edge_valid[s] = 1'b1;
       end else begin
-        next_vector[s] = front_vector[s];
-        next_vector[s][0][30] = front_vector[s][0][30] && front_vector_valid[s];
-        next_vector[s][1][30] = front_vector[s][1][30] && front_vector_valid[s];
         next_edge[s] = front_edge[s];
         next_edge_valid[s] = front_edge_valid[s];
       end
@@ -571,6 +606,9 @@ module sequencer (
   logic [8:0]  current_y;
   logic        buffer_free;
   logic        better;
+  logic        result_seen;
+  logic [3:0]  result_seen_index;
+  logic [13:0] result_seen_cost;
 
   assign tail_edges_free = tail_state == TailIdle || tail_state == TailChroma
                            || tail_state == TailInsert || tail_state == TailWrite
@@ -579,8 +617,21 @@ module sequencer (
   assign tail_load = (middle_state == MiddleCommitIssue && job_ready)
                      || (middle_state == MiddleSpatial && tail_state == TailIdle);
 
-  assign better = results_seen == 4'd0 || result_cost < best_cost
-                  || (result_cost == best_cost && result_index < best_index);
+  // results are registered before the compare, which is on a long path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      result_seen <= 1'b0;
+    else
+      result_seen <= result_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    result_seen_index <= result_index;
+    result_seen_cost <= result_cost;
+  end
+
+  assign better = results_seen == 4'd0 || result_seen_cost < best_cost
+                  || (result_seen_cost == best_cost && result_seen_index < best_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -595,7 +646,7 @@ module sequencer (
       job_commit <= 1'b0;
       buffer_free <= 1'b1;
     end else begin
-      if (result_valid)
+      if (result_seen)
         results_seen <= results_seen + 4'd1;
       if ((middle_state == MiddleCommitIssue && job_ready) || spatial_start)
         buffer_free <= 1'b0;
@@ -728,11 +779,11 @@ module sequencer (
       job_mvx <= widen(best_x);
       job_mvy <= widen(best_y);
     end
-    if (result_valid && better) begin
-      best_cost <= result_cost;
-      best_index <= result_index;
-      best_x <= entry_x[result_index];
-      best_y <= entry_y[result_index];
+    if (result_seen && better) begin
+      best_cost <= result_seen_cost;
+      best_index <= result_seen_index;
+      best_x <= entry_x[result_seen_index];
+      best_y <= entry_y[result_seen_index];
     end
   end
 
@@ -835,13 +886,9 @@ module sequencer (
       tail_mvy <= best_y;
       tail_avoid <= middle_avoid;
     end
-    if (tail_state == TailCommit && commit_done) begin
-      own_spatial <= 1'b0;
-      own_vector <= {1'b1, widen(tail_mvy), widen(tail_mvx)};
-    end
-    if (tail_state == TailFillWait && spatial_done) begin
-      own_spatial <= 1'b1;
-      own_vector <= '0;
+    if (own_capture) begin
+      own_spatial <= tail_state == TailFillWait;
+      own_vector <= own_captured;
     end
     if (tail_response) begin
       chroma_edge_samples[64*EdgeSlot[rd_rsp_side] +: 64] <= rd_rsp_data[63:0];
