@@ -200,34 +200,6 @@ module sequencer (
   logic         cache_word_high;
   logic [63:0]  cache_word_data;
 
-  // own results of the last block that finished its fill
-  // Its edges are read from predict or spatial, which hold them until their
-  // next commit pass or fill, and both of those start only after the next
-  // block has taken them and the edge cache has stored them.
-  logic [511:0] own_edges;
-  logic [18:0]  own_vector;
-  logic         own_spatial;
-  logic         own_current;
-  logic         own_capture;
-  logic [18:0]  own_captured;
-  logic [3:0]   previous_side;
-
-  assign own_edges = own_spatial ? fill_edges : commit_edges;
-
-  // The next block's side next to this one takes the vector as soon as it
-  // is known, which keeps the select off the path into the candidate unit.
-  assign own_capture = (tail_state == TailCommit && commit_done) || (tail_state == TailFillWait && spatial_done);
-  assign own_captured = tail_state == TailCommit ? {1'b1, tail_mvy, tail_mvx} : 19'd0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      own_current <= 1'b0;
-    else if (own_capture)
-      own_current <= 1'b1;
-    else if (handoff)
-      own_current <= 1'b0;
-  end
-
   // front: neighbour data of the next block
   logic [2:0]            front_channel;
   logic [3:0]            front_slot;
@@ -275,6 +247,34 @@ module sequencer (
   logic        tail_reading;
   logic [2:0]  queue_count;
   logic [2:0]  queue_done;
+
+  // own results of the last block that finished its fill
+  // Its edges are read from predict or spatial, which hold them until their
+  // next commit pass or fill, and both of those start only after the next
+  // block has taken them and the edge cache has stored them.
+  logic [511:0] own_edges;
+  logic [18:0]  own_vector;
+  logic         own_spatial;
+  logic         own_current;
+  logic         own_capture;
+  logic [18:0]  own_captured;
+  logic [3:0]   previous_side;
+
+  assign own_edges = own_spatial ? fill_edges : commit_edges;
+
+  // The next block's side next to this one takes the vector as soon as it
+  // is known, which keeps the select off the path into the candidate unit.
+  assign own_capture = (tail_state == TailCommit && commit_done) || (tail_state == TailFillWait && spatial_done);
+  assign own_captured = tail_state == TailCommit ? {1'b1, tail_mvy, tail_mvx} : 19'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      own_current <= 1'b0;
+    else if (own_capture)
+      own_current <= 1'b1;
+    else if (handoff)
+      own_current <= 1'b0;
+  end
 
   // previous block position
   logic [3:0] beside;
