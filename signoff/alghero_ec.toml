@@ -1,4 +1,4 @@
-include = "signoff/alghero_ec.limits.toml"
+include = ["signoff/alghero_ec.limits.toml", "signoff/alghero_ec.power.toml"]
 design = "design.json"
 
 [files]
@@ -46,6 +46,40 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_apb_bridge.request", "u_regfile.u_apb_bridge.acknowledge", "u_regfile.irq_level"]
+reason = "The bridge's four-phase request and acknowledge and the registered interrupt level each enter a two-stage sync_bit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_apb_bridge.access_*"]
+reason = "Address, direction and write data are held from before the request rises until the acknowledge returns, and the core reads them only in the cycle after the request synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_apb_bridge.read_data_held"]
+to = ["apb_prdata"]
+reason = "Read data are held from the edge that raises the acknowledge, and PRDATA is enabled only after the acknowledge synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "Each reset port is asserted asynchronously and released through its two-stage reset_sync."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.released"]
+modes = ["func"]
+reason = "The synchronized core reset clears the core-running synchronizer of the APB side, so that accesses during a core reset end at once with PSLVERR."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, and the tester holds the resets steady while it shifts."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

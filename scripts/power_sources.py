@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+"""Print the [power] feed points for the sign-off configuration.
+
+The chip's TopMetal2 straps are taken to run east and west at a fixed pitch,
+centred on the die, and to land on every TopMetal1 supply pin that they cross.
+"""
+import argparse
+import re
+import sys
+
+
+def supply_straps(text, net):
+    pins = re.search(rf"^\s*- {net} \+ NET {net}\b(.*?);\s*$", text, re.M | re.S)
+    if not pins:
+        sys.exit(f"no pin of {net} in the DEF")
+    origin = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N\b", pins.group(1))
+    if not origin:
+        sys.exit(f"the pin of {net} has no placement in orientation N")
+    x0, y0 = map(int, origin.groups())
+    straps = []
+    for layer, left, bottom, right, top in re.findall(
+            r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pins.group(1)):
+        if layer == "TopMetal1":
+            straps.append(((x0 + int(left) + x0 + int(right)) / 2, y0 + int(bottom), y0 + int(top)))
+    return sorted(straps)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--pitch", type=float, default=200.0, help="TopMetal2 strap pitch in um")
+    arguments = parser.parse_args()
+    text = open(arguments.def_file).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    centre = (die[1] + die[3]) / 2 / scale
+    pitch = arguments.pitch
+    print(f"# scripts/power_sources.py {arguments.def_file} --pitch {pitch:g}")
+    print("[power]")
+    for net in ("VDD", "VSS"):
+        points = []
+        for x, bottom, top in supply_straps(text, net):
+            low, high = bottom / scale, top / scale
+            first = centre - pitch * int((centre - low) / pitch)
+            y = first
+            while y <= high:
+                points.append(f'["TopMetal1", {x / scale:.2f}, {y:.2f}]')
+                y += pitch
+        print(f"sources.{net} = [")
+        for point in points:
+            print(f"  {point},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
