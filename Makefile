@@ -39,7 +39,7 @@ eqcheck-layout:
 	if [ $(LAYOUT_NETLIST) -nt $(PLACED_DEF) ]; then \
 		$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_NETLIST); \
 	else \
-		DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) openroad -exit -no_splash scripts/def_to_verilog.tcl > $(PLACED_NETLIST).log 2>&1 \
+		FLOW_HOME=$(FLOW_HOME) DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) openroad -exit -no_splash scripts/def_to_verilog.tcl > $(PLACED_NETLIST).log 2>&1 \
 			|| { tail -20 $(PLACED_NETLIST).log; exit 1; }; \
 		$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST); \
 	fi

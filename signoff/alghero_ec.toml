@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/alghero_ec.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 [[mode]]
 name = "func"
