@@ -47,6 +47,36 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arcache", "m_axi_arprot", "m_axi_arqos", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos"]
+reason = "The AXI attributes are fixed at normal non-cacheable bufferable, unprivileged secure access and no QoS."
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "Every burst starts on a 16-byte beat."
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "Reads are at most 16 beats long and writes at most two."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32 bits wide at word addresses."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "The bridge takes an access from PSEL in its setup phase and answers no earlier than the access phase, so PENABLE adds nothing."
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[29]", "desc_data[30]"]
+reason = "Descriptor bits 30 and 29 are ignored."
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regfile.u_apb_bridge.request", "u_regfile.u_apb_bridge.acknowledge", "u_regfile.irq_level"]
