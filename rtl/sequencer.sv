@@ -228,6 +228,7 @@ module sequencer (
   logic [5:0]            last_x;
   logic [5:0]            last_y;
 
+  // tail: the block in its fill
   logic [2:0]  tail_channel;
   logic [3:0]  tail_slot;
   logic [10:0] tail_number;
@@ -236,7 +237,7 @@ module sequencer (
   logic        tail_last;
   logic [3:0]  tail_available;
   logic        tail_parity;
-  logic        tail_parity_older;
+  logic        tail_older;
   logic        tail_temporal;
   logic [8:0]  tail_mvx;
   logic [8:0]  tail_mvy;
@@ -365,8 +366,10 @@ module sequencer (
 
       if (front_response && rd_rsp_kind == Vector)
         front_vector_valid[rd_rsp_side] <= !rd_rsp_error;
-      if (own_capture && front_state != FrontIdle)
-        front_vector_valid <= front_vector_valid | front_previous;
+      for (int side = 0; side < 4; side++) begin
+        if (own_capture && front_state != FrontIdle && front_previous[side])
+          front_vector_valid[side] <= 1'b1;
+      end
       if (front_response && rd_rsp_kind == LumaEdge)
         front_edge_valid[rd_rsp_side] <= !rd_rsp_error;
     end
@@ -444,8 +447,8 @@ module sequencer (
   logic tail_inserted;
 
   assign tail_inserted = tail_state == TailWrite || tail_state == TailFinish;
-  assign tail_parity_older = tail_state != TailIdle && !tail_inserted && tail_parity != parity;
-  assign lookup_allowed = !tail_parity_older;
+  assign tail_older = tail_state != TailIdle && !tail_inserted && tail_parity != parity;
+  assign lookup_allowed = !tail_older;
   assign cache_lookup_valid = front_state == FrontLookup && lookup_allowed;
 
   always_comb begin
