@@ -494,8 +494,8 @@ module sequencer (
   end
 
   // next block's vectors and edges
-  // A side next to the previous block takes that block's own vector and
-  // edge, which were not in memory or in the cache when the reads went out.
+  // A side next to the previous block takes that block's own edge, which
+  // was neither in memory nor in the cache when the reads went out.
   logic [3:0][1:0][30:0] next_vector;
   logic [3:0][127:0]     next_edge;
   logic [3:0]            next_edge_valid;
