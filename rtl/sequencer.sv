@@ -124,6 +124,14 @@ module sequencer (
     return {{6{value[8]}}, value};
   endfunction
 
+  function automatic logic [8:0] pick(input logic [9:0][8:0] entries, input logic [3:0] index);
+    pick = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (index == 4'(k))
+        pick = entries[k];
+    end
+  endfunction
+
   // clamped vectors are kept as inter flag, y and x in 19 bits
   function automatic logic [30:0] expand(input logic [18:0] vector);
     return {vector[18], widen(vector[17:9]), widen(vector[8:0])};
@@ -204,6 +212,8 @@ module sequencer (
   logic [2:0]            front_channel;
   logic [3:0]            front_slot;
   logic [10:0]           front_number;
+  logic [10:0]           front_left;
+  logic [10:0]           front_right;
   logic [10:0]           front_above;
   logic [10:0]           front_below;
   logic [5:0]            front_x;
@@ -222,7 +232,6 @@ module sequencer (
   logic [3:0]            front_outstanding;
   logic                  front_window_pending;
   logic [3:0][1:0][30:0] front_vector;
-  logic [3:0]            front_vector_valid;
   logic [3:0][127:0]     front_edge;
   logic [3:0]            front_edge_valid;
   logic [5:0]            last_x;
@@ -306,7 +315,6 @@ module sequencer (
       front_read <= 4'd0;
       front_edge_phase <= 1'b0;
       front_previous <= 4'd0;
-      front_vector_valid <= 4'd0;
       front_edge_valid <= 4'd0;
       next_new_picture <= 1'b1;
     end else begin
@@ -322,7 +330,6 @@ module sequencer (
             front_lookup <= mb_available & mb_recovered & ~(mb_adjacent ? beside : 4'd0);
             front_read <= mb_available & ~mb_recovered;
             front_edge_phase <= 1'b0;
-            front_vector_valid <= own_current || own_capture ? previous_side : 4'd0;
             front_edge_valid <= 4'd0;
             front_state <= FrontRead;
           end
@@ -344,7 +351,6 @@ module sequencer (
           if (cache_lookup_done) begin
             front_lookup[front_side] <= 1'b0;
             if (cache_lookup_hit) begin
-              front_vector_valid[front_side] <= 1'b1;
               front_edge_valid[front_side] <= 1'b1;
             end else begin
               front_read[front_side] <= 1'b1;
@@ -364,12 +370,6 @@ module sequencer (
         end
       endcase
 
-      if (front_response && rd_rsp_kind == Vector)
-        front_vector_valid[rd_rsp_side] <= !rd_rsp_error;
-      for (int side = 0; side < 4; side++) begin
-        if (own_capture && front_state != FrontIdle && front_previous[side])
-          front_vector_valid[side] <= 1'b1;
-      end
       if (front_response && rd_rsp_kind == LumaEdge)
         front_edge_valid[rd_rsp_side] <= !rd_rsp_error;
     end
@@ -378,11 +378,17 @@ module sequencer (
   assign front_ready = front_state == FrontWait && front_outstanding == 4'd0 && !front_window_pending;
 
   // front data
+  logic [3:0] record_inter;
+
+  assign record_inter = {rd_rsp_data[127], rd_rsp_data[95], rd_rsp_data[63], rd_rsp_data[31]} & {4{!rd_rsp_error}};
+
   always_ff @(posedge clk) begin
     if (mb_valid && mb_ready) begin
       front_channel <= mb_channel;
       front_slot <= mb_slot;
       front_number <= mb_number;
+      front_left <= mb_number - 11'd1;
+      front_right <= mb_number + 11'd1;
       front_above <= mb_number - 11'(picture_width);
       front_below <= mb_number + 11'(picture_width);
       front_x <= mb_x;
@@ -403,17 +409,26 @@ module sequencer (
       front_vector[front_side] <= {2{expand(cache_lookup_vector)}};
     if (front_response && rd_rsp_kind == Vector) begin
       case (rd_rsp_side)
-        2'd0: front_vector[0] <= {{rd_rsp_data[127], rd_rsp_data[125:96]}, {rd_rsp_data[63], rd_rsp_data[61:32]}};
-        2'd1: front_vector[1] <= {{rd_rsp_data[95], rd_rsp_data[93:64]}, {rd_rsp_data[31], rd_rsp_data[29:0]}};
-        2'd2: front_vector[2] <= {{rd_rsp_data[127], rd_rsp_data[125:96]}, {rd_rsp_data[95], rd_rsp_data[93:64]}};
-        default: front_vector[3] <= {{rd_rsp_data[63], rd_rsp_data[61:32]}, {rd_rsp_data[31], rd_rsp_data[29:0]}};
+        2'd0: front_vector[0] <= {{record_inter[3], rd_rsp_data[125:96]}, {record_inter[1], rd_rsp_data[61:32]}};
+        2'd1: front_vector[1] <= {{record_inter[2], rd_rsp_data[93:64]}, {record_inter[0], rd_rsp_data[29:0]}};
+        2'd2: front_vector[2] <= {{record_inter[3], rd_rsp_data[125:96]}, {record_inter[2], rd_rsp_data[93:64]}};
+        default: front_vector[3] <= {{record_inter[1], rd_rsp_data[61:32]}, {record_inter[0], rd_rsp_data[29:0]}};
       endcase
     end
     if (front_response && rd_rsp_kind == LumaEdge)
       front_edge[rd_rsp_side] <= rd_rsp_data;
+
+    // A side without vectors yet counts as intra. The previous block's side
+    // gets its vector here, at once if it is known, else when it is.
     for (int side = 0; side < 4; side++) begin
-      if (mb_valid && mb_ready && previous_side[side])
-        front_vector[side] <= {2{expand(own_capture ? own_captured : own_vector)}};
+      if (mb_valid && mb_ready) begin
+        if (previous_side[side] && (own_current || own_capture)) begin
+          front_vector[side] <= {2{expand(own_capture ? own_captured : own_vector)}};
+        end else begin
+          front_vector[side][0][30] <= 1'b0;
+          front_vector[side][1][30] <= 1'b0;
+        end
+      end
       if (own_capture && front_state != FrontIdle && front_previous[side])
         front_vector[side] <= {2{expand(own_captured)}};
     end
@@ -453,8 +468,8 @@ module sequencer (
 
   always_comb begin
     case (lowest(front_lookup))
-      2'd0: cache_lookup_number = front_number - 11'd1;
-      2'd1: cache_lookup_number = front_number + 11'd1;
+      2'd0: cache_lookup_number = front_left;
+      2'd1: cache_lookup_number = front_right;
       2'd2: cache_lookup_number = front_above;
       default: cache_lookup_number = front_below;
     endcase
@@ -506,8 +521,6 @@ module sequencer (
     next_edge_count = 3'd0;
     for (int s = 0; s < 4; s++) begin
       next_vector[s] = front_vector[s];
-      next_vector[s][0][30] = front_vector[s][0][30] && front_vector_valid[s];
-      next_vector[s][1][30] = front_vector[s][1][30] && front_vector_valid[s];
       if (front_previous[s]) begin
         next_edge[s] = own_edges[128*(3-s) +: 128];
         next_edge_valid[s] = 1'b1;
@@ -746,6 +759,12 @@ module sequencer (
   end
 
   // middle data
+  logic [8:0] walk_x;
+  logic [8:0] walk_y;
+
+  assign walk_x = pick(entry_x, walk_index);
+  assign walk_y = pick(entry_y, walk_index);
+
   always_ff @(posedge clk) begin
     if (handoff) begin
       middle_channel <= front_channel;
@@ -765,12 +784,12 @@ module sequencer (
     if (middle_state == MiddleBuild && list_done)
       middle_avoid <= list_avoid;
     if (middle_state == MiddleLoad) begin
-      current_x <= entry_x[walk_index];
-      current_y <= entry_y[walk_index];
-      area_x <= {1'b0, middle_x, 4'b0000} + {{4{entry_x[walk_index][8]}}, entry_x[walk_index][8:2]} - 11'd2;
-      area_y <= {1'b0, middle_y, 4'b0000} + {{4{entry_y[walk_index][8]}}, entry_y[walk_index][8:2]} - 11'd2;
-      area_chroma_x <= {1'b0, middle_x, 3'b000} + {{4{entry_x[walk_index][8]}}, entry_x[walk_index][8:3]};
-      area_chroma_y <= {1'b0, middle_y, 3'b000} + {{4{entry_y[walk_index][8]}}, entry_y[walk_index][8:3]};
+      current_x <= walk_x;
+      current_y <= walk_y;
+      area_x <= {1'b0, middle_x, 4'b0000} + {{4{walk_x[8]}}, walk_x[8:2]} - 11'd2;
+      area_y <= {1'b0, middle_y, 4'b0000} + {{4{walk_y[8]}}, walk_y[8:2]} - 11'd2;
+      area_chroma_x <= {1'b0, middle_x, 3'b000} + {{4{walk_x[8]}}, walk_x[8:3]};
+      area_chroma_y <= {1'b0, middle_y, 3'b000} + {{4{walk_y[8]}}, walk_y[8:3]};
     end
     if (middle_state == MiddleAreaWait && area_result_valid) begin
       job_index <= walk_index;
@@ -785,8 +804,8 @@ module sequencer (
     if (result_seen && better) begin
       best_cost <= result_seen_cost;
       best_index <= result_seen_index;
-      best_x <= entry_x[result_seen_index];
-      best_y <= entry_y[result_seen_index];
+      best_x <= pick(entry_x, result_seen_index);
+      best_y <= pick(entry_y, result_seen_index);
     end
   end
 
