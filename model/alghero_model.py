@@ -359,6 +359,7 @@ class Model:
         self.window = None
 
     def apb_write(self, address, data):
+        address &= 0xFFC
         data &= 0xFFFFFFFF
         if address == CONTROL:
             self.registers[CONTROL] = data & 0x3
@@ -380,6 +381,7 @@ class Model:
                 self.registers[address] = data & 0xF
 
     def apb_read(self, address):
+        address &= 0xFFC
         if address == ID:
             return ID_VALUE
         if address == STATUS:

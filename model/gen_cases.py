@@ -33,11 +33,19 @@ WAIT_CYCLES = 0x0A
 SET = 0x0B
 FIGURE = 0x0C
 CHECK_WRITES = 0x0D
+WAIT_STATUS = 0x0E
+QUIET = 0x0F
 
 # SET parameters
 READ_LATENCY = 0
 BACK_PRESSURE = 1
 WRITE_LATENCY = 2
+HOLD_COMPLETIONS = 3
+
+# STATUS bits
+IDLE = 1
+PICTURE_OPEN = 2
+CONCEALING = 4
 
 # back-pressure mask bits
 PRESSURE_AR, PRESSURE_R, PRESSURE_AW, PRESSURE_W, PRESSURE_B, PRESSURE_CPL = (1 << k for k in range(6))
@@ -114,6 +122,15 @@ class Case:
 
     def wait_completions(self):
         self.op(WAIT_COMPLETIONS, 0, len(self.model.completions))
+
+    def wait_status(self, mask, value):
+        self.op(WAIT_STATUS, mask, value)
+
+    def quiet(self, cycles):
+        self.op(QUIET, 0, cycles)
+
+    def irq(self):
+        self.op(IRQ, 0, self.model.irq())
 
     def registers(self):
         for address in (m.ID, m.STATUS, m.CONTROL, m.PICTURE_SIZE, m.THRESHOLD, m.ERROR_STATUS, m.IRQ_ENABLE,
@@ -233,6 +250,14 @@ def corners():
     case.fill(5, 0, 1)
     case.picture(5, 1, [(0, 1)])
     case.wait_completions()
+    # A pair stride of 272 bytes puts tile 0 of row pair 15 at the last beat of a 4 KB page, so the write of
+    # block (0, 1) and the edge read above block (0, 2) are split there.
+    case.size(8, 5)
+    case.channel(6, 2, pair_padding=16)
+    case.fill(6, 0, 1)
+    case.picture(6, 1, [(8, 1), (24, 1)])
+    case.picture(6, 1, [(16, 1)])
+    case.wait_completions()
     case.finish()
     return case
 
@@ -290,6 +315,11 @@ def window():
     case.picture(0, 1, [(12, 1), (20, 2)])
     # the same block in consecutive pictures
     case.picture(0, 2, [(16, 1)])
+    case.wait_completions()
+    # neighbours below with vertical components of +40 and -40 samples
+    case.size(width, 6)
+    case.fill(3, 0, 1)
+    case.picture(3, 1, [(2 * width + 3, 4), (3 * width + 3, 4), (4 * width + 8, 1)])
     case.wait_completions()
     case.finish()
 
@@ -421,6 +451,18 @@ def descriptors():
     # a picture with nothing in range
     case.descriptor(24, 1, 1, 1, last=True)
     case.wait_completions()
+    # a pause between two descriptors of one picture
+    case.descriptor(3, 2, 1, 1)
+    case.wait_status(IDLE | PICTURE_OPEN | CONCEALING, PICTURE_OPEN)
+    case.descriptor(9, 1, 1, 1, last=True)
+    case.wait_completions()
+    # three empty pictures against a closed completion port, so that the third finds both skid entries full
+    case.set(HOLD_COMPLETIONS, 1)
+    for _ in range(3):
+        case.descriptor(0, 0, 1, 1, last=True)
+    case.op(WAIT_CYCLES, 0, 1500)
+    case.set(HOLD_COMPLETIONS, 0)
+    case.wait_completions()
     case.finish()
     return case
 
@@ -472,11 +514,103 @@ def apb_reset():
     return case
 
 
+def register_map():
+    case = Case("registers")
+    width, height = 6, 4
+    common_setup(case, width, height)
+
+    # ones everywhere: ignored bits, read-only registers and unmapped addresses
+    for address in (m.ID, m.STATUS, m.COUNT_TEMPORAL, m.COUNT_SPATIAL, m.COUNT_READ_ERROR, m.COUNT_WRITE_ERROR,
+                    0x01C, 0x030, 0x0FC, 0x200, 0x7E0, 0xFFC):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    for address in (m.CONTROL, m.PICTURE_SIZE, m.THRESHOLD, m.IRQ_ENABLE):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    case.write(m.CONTROL, 0)
+    case.read(m.CONTROL)
+    case.write(m.IRQ_ENABLE, 0)
+    case.size(width, height)
+    case.write(m.THRESHOLD, 0x10)
+    for channel in range(8):
+        for index, offset in enumerate((m.LUMA_BASE, m.CHROMA_BASE, m.VECTOR_BASE, m.SLOT_STRIDE, m.PAIR_STRIDE,
+                                        m.SLOT_COUNT, 0x118, 0x11C)):
+            address = m.channel_register(offset, channel)
+            case.write(address, 0x9E3779B9 * (8 * channel + index + 1) | 0xF)
+            case.read(address)
+        case.channels.add(channel)
+
+    # the two low address bits are ignored
+    case.write(m.channel_register(m.LUMA_BASE, 7) | 3, 0x0BADCAFE)
+    case.read(m.channel_register(m.LUMA_BASE, 7))
+    case.read(m.THRESHOLD | 2)
+
+    # descriptor errors, each seen on apb_irq only through its own enable bit
+    case.channel(2, 2)
+    case.channel(3, 1)
+    case.fill(2, 0, 1)
+    case.enable()
+    size = width * height
+    case.picture(3, 0, [(size + 3, 2)])
+    case.picture(2, 1, [(size, 1), (5, 2)])
+    case.descriptor(13, 1, 2, 1)
+    case.picture(2, 0, [(20, 1)])
+    case.wait_completions()
+    case.read(m.ERROR_STATUS)
+    for bit in (m.DESC_INTERLEAVE, m.DESC_RANGE, m.DESC_SLOT):
+        for enable in (bit, ALL_ERRORS & ~bit):
+            case.write(m.IRQ_ENABLE, enable)
+            case.irq()
+    case.write(m.IRQ_ENABLE, m.DESC_RANGE)
+    for bit in (m.DESC_SLOT, m.DESC_INTERLEAVE, m.DESC_RANGE):
+        case.write(m.ERROR_STATUS, bit)
+        case.read(m.ERROR_STATUS)
+        case.irq()
+    assert case.model.registers[m.ERROR_STATUS] == 0
+
+    # DESC_SLOT alone for a bad slot whose descriptor is also out of range
+    case.picture(3, 0, [(size + 1, 1)])
+    case.wait_completions()
+    case.read(m.ERROR_STATUS)
+    case.irq()
+    case.write(m.IRQ_ENABLE, ALL_ERRORS)
+    case.irq()
+    case.finish()
+    assert case.model.completions[0] == 0xFFFF & (m.NONE_MACROBLOCK | 3 << 11 | 1 << 15)
+    return case
+
+
+def stop():
+    case = Case("stop")
+    width, height = 10, 6
+    common_setup(case, width, height, latency=30)
+    case.channel(1, 2)
+    case.fill(1, 0, 1)
+
+    # nothing is taken while STOP is set
+    case.write(m.CONTROL, 3)
+    case.read(m.CONTROL)
+    case.picture(1, 1, [(12, 6), (32, 6)])
+    case.quiet(400)
+    case.wait_status(IDLE | PICTURE_OPEN | CONCEALING, IDLE)
+
+    # STOP in mid-picture finishes the block in progress and lets IDLE rise
+    case.enable()
+    case.op(WAIT_COMPLETIONS, 0, 3)
+    case.write(m.CONTROL, 3)
+    case.wait_status(IDLE, IDLE)
+    case.quiet(400)
+    case.enable()
+    case.wait_completions()
+    case.finish()
+    return case
+
+
 def main():
     if os.path.isdir(CASES):
         shutil.rmtree(CASES)
     builders = (workload, random_traffic, corners, scene_cut, window, pictures, error_case, descriptors,
-                core_reset, apb_reset)
+                core_reset, apb_reset, register_map, stop)
     for builder in builders:
         case = builder()
         case.save()

@@ -24,6 +24,10 @@ JITTER = (1, 1, 1, 0, 1, 1, 1, 1)
 SPLIT_COLUMN = (64, 64, 64, 6, 64, 64, 64, 64)
 SPLIT_MVX = (0, 0, 0, 152, 0, 0, 0, 0)
 
+# from macroblock row SPLIT_ROW on, records carry SPLIT_MVY, negated on odd rows
+SPLIT_ROW = (64, 64, 64, 3, 64, 64, 64, 64)
+SPLIT_MVY = (0, 0, 0, 160, 0, 0, 0, 0)
+
 # one record in INTRA_MODULUS is intra, 0 for none
 INTRA_MODULUS = (13, 13, 13, 0, 13, 13, 2, 13)
 
@@ -85,6 +89,8 @@ def record_word(channel, slot, mbx, mby, word):
         return word_hash & 0x3FFFFFFF
     mvx = SPLIT_MVX[channel] if mbx >= SPLIT_COLUMN[channel] else RECORD_MVX[channel]
     mvy = RECORD_MVY[channel]
+    if mby >= SPLIT_ROW[channel]:
+        mvy = -SPLIT_MVY[channel] if mby & 1 else SPLIT_MVY[channel]
     if JITTER[channel]:
         mvx += word_hash % 5 - 2
         mvy += (word_hash >> 8) % 5 - 2
