@@ -396,7 +396,7 @@ module sequencer (
       front_last <= mb_last;
       front_new_picture <= next_new_picture;
       front_available <= mb_available;
-      front_adjacent <= mb_adjacent && beside != 4'd0;
+      front_adjacent <= mb_adjacent && beside != 4'd0 && !next_new_picture;
       front_direction <= lowest(beside);
       last_x <= mb_x;
       last_y <= mb_y;
