@@ -1,0 +1,25 @@
+# four-state simulation: poppy
+BUILD ?= build
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+POPPY_THREADS ?= 4
+
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+# reset check from an all-X start; XCHECK_RTL lets a modified copy of the RTL stand in
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_DIR ?= $(BUILD)/xcheck
+
+.PHONY: xcheck
+
+xcheck:
+	rm -rf $(XCHECK_DIR)
+	mkdir -p $(XCHECK_DIR)
+	poppy sim --top alghero_ec_xcheck_tb --timescale 1ns/1ps --threads $(POPPY_THREADS) -nospecify -DFUNCTIONAL \
+		$(CELL_MODELS) $(XCHECK_RTL) tb/alghero_ec_xcheck_tb.sv > $(XCHECK_DIR)/xcheck.log 2>&1 \
+		|| { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	tail -n 2 $(XCHECK_DIR)/xcheck.log
