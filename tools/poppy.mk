@@ -23,3 +23,18 @@ xcheck:
 		|| { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log || { tail -30 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	tail -n 2 $(XCHECK_DIR)/xcheck.log
+
+# scan shift of a layout netlist; scripts/scan_shift.py traces the chains and passes their lengths in SCAN_ARGS
+SCAN_NETLIST ?= $(BUILD)/layout/6_final.v
+SCAN_DIR ?= $(BUILD)/scan_shift
+
+.PHONY: scan-shift
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	poppy sim --top scan_shift_tb --timescale 1ns/1ps --threads $(POPPY_THREADS) -nospecify -DFUNCTIONAL \
+		$(CELL_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv $(SCAN_ARGS) > $(SCAN_DIR)/scan_shift.log 2>&1 \
+		|| { tail -30 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log || { tail -30 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	grep '^SCAN' $(SCAN_DIR)/scan_shift.log
