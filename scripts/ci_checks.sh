@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Runs each landing check in turn, keeps going after a failure, and ends
-# with the count of passes and failures.
+# no -e: every check runs, whatever failed before it
 set -uo pipefail
 
 logs=build/ci

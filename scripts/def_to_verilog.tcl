@@ -1,4 +1,3 @@
-# openroad -exit scripts/def_to_verilog.tcl, with DEF and NETLIST in the environment
 # The platform's technology LEF holds the via rules that the layout's supply grid uses.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
