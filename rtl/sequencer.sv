@@ -403,8 +403,12 @@ module sequencer (
     end
     if (front_state == FrontLookup)
       front_side <= lowest(front_lookup);
-    if (front_state == FrontLookupWait && cache_word_valid)
-      front_edge[front_side][64*cache_word_high +: 64] <= cache_word_data;
+    if (front_state == FrontLookupWait && cache_word_valid) begin
+      if (cache_word_high)
+        front_edge[front_side][127:64] <= cache_word_data;
+      else
+        front_edge[front_side][63:0] <= cache_word_data;
+    end
     if (front_state == FrontLookupWait && cache_lookup_done && cache_lookup_hit)
       front_vector[front_side] <= {2{expand(cache_lookup_vector)}};
     if (front_response && rd_rsp_kind == Vector) begin
@@ -912,9 +916,14 @@ module sequencer (
       own_spatial <= tail_state == TailFillWait;
       own_vector <= own_captured;
     end
+    // constant offsets only: a select at a signal offset reads back shifted in one simulator
     if (tail_response) begin
-      chroma_edge_samples[64*EdgeSlot[rd_rsp_side] +: 64] <= rd_rsp_data[63:0];
-      chroma_edge_samples[256 + 64*EdgeSlot[rd_rsp_side] +: 64] <= rd_rsp_data[127:64];
+      for (int side = 0; side < 4; side++) begin
+        if (rd_rsp_side == 2'(side)) begin
+          chroma_edge_samples[64*EdgeSlot[side] +: 64] <= rd_rsp_data[63:0];
+          chroma_edge_samples[256 + 64*EdgeSlot[side] +: 64] <= rd_rsp_data[127:64];
+        end
+      end
     end
   end
 
