@@ -242,8 +242,12 @@ def corners():
     case.enable()
     # four corners and some edge blocks, then the whole picture
     case.picture(2, 1, [(0, 2), (5, 1), (6, 1), (11, 1), (18, 1), (22, 2)])
+    case.wait_completions()
+    # slow write responses, so that a finished block waits for a write-back slot
+    case.set(WRITE_LATENCY, 1000)
     case.picture(4, 1, [(0, 24)])
     case.wait_completions()
+    case.set(WRITE_LATENCY, 4)
     # a picture of a single macroblock
     case.size(1, 1)
     case.channel(5, 2)
@@ -257,6 +261,8 @@ def corners():
     case.fill(6, 0, 1)
     case.picture(6, 1, [(8, 1), (24, 1)])
     case.picture(6, 1, [(16, 1)])
+    # row 1 goes first, so row 0 finds its recovered neighbour below in the edge cache
+    case.picture(6, 1, [(3, 5), (9, 5)])
     case.wait_completions()
     case.finish()
     return case
@@ -594,9 +600,10 @@ def stop():
     case.quiet(400)
     case.wait_status(IDLE | PICTURE_OPEN | CONCEALING, IDLE)
 
-    # STOP in mid-picture finishes the block in progress and lets IDLE rise
+    # STOP in mid-picture finishes the block in progress and lets IDLE rise. After the first completion the
+    # next block has been offered already, so the block taken on resuming finds its neighbour finished.
     case.enable()
-    case.op(WAIT_COMPLETIONS, 0, 3)
+    case.op(WAIT_COMPLETIONS, 0, 1)
     case.write(m.CONTROL, 3)
     case.wait_status(IDLE, IDLE)
     case.quiet(400)
