@@ -5,10 +5,9 @@ read_verilog $::env(NETLIST)
 link_design alghero_ec
 read_constraints
 
+# utilization of the fixed outline
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-# core size from the netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,11 +19,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_width / $core_aspect}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um at %.0f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macros by query
 proc macros_of {pattern master} {
@@ -58,20 +55,15 @@ set map_height [lindex [size_of $status_map] 1]
 # edge cache over the output buffer, between the north and south bands.
 set pair_height [expr {2 * $wide_height + $pin_channel}]
 set stack_height [expr {$map_height + $status_map_channel + 3 * ($pair_height + $pair_gap) \
-  + $wide_height + $pin_channel + $buffer_height}]
+  + $wide_height + $buffer_channel + $buffer_height}]
 set least_height [expr {$north_band + $stack_height + $south_band}]
-set least_width [expr {2 * $wide_width + 400.0}]
-if {$core_height < $least_height || $core_width < $least_width} {
-  set scale [expr {max($least_height / $core_height, $least_width / $core_width)}]
-  set core_width [expr {$core_width * $scale}]
-  set core_height [expr {$core_height * $scale}]
-  puts [format "floorplan: core grown to %.0f x %.0f um to hold the macro columns" $core_width $core_height]
+if {$core_height < $least_height || $core_width < 2 * $wide_width + 400.0} {
+  error [format "floorplan: the macro columns need %.0f um of height, the core has %.0f" \
+    $least_height $core_height]
 }
 
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set x1 [expr {$x0 + $core_width}]
@@ -88,7 +80,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Spare height goes to the two bands alike, so the luma pairs stay central.
 set spare [expr {$core_height - $least_height}]
-set top [expr {$y1 - $north_band - $spare / 2}]
+set stack_top [expr {$y1 - $north_band - $spare / 2}]
 proc snap {value grid origin} {
   return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
 }
@@ -101,10 +93,11 @@ proc place_at {inst x y orientation} {
 # The pins sit 0.06 um past a multiple of the Metal2 pitch from the macro
 # edge, so each column is set 0.06 um short of a track to bring them onto it.
 set pin_offset 0.06
-set west [expr {ceil(($x0 + $pin_offset) / 0.48) * 0.48 - $pin_offset}]
-set east [expr {floor(($x1 - $wide_width + $pin_offset) / 0.48) * 0.48 - $pin_offset}]
-place_at $status_map $west [expr {$top - $map_height}] R0
-set pair_top [expr {$top - $map_height - $status_map_channel}]
+set west [expr {ceil(($x0 + $column_inset + $pin_offset) / 0.48) * 0.48 - $pin_offset}]
+set east [expr {floor(($x1 - $column_inset - $wide_width + $pin_offset) / 0.48) * 0.48 - $pin_offset}]
+place_at $status_map $west [expr {$stack_top - $map_height}] R0
+set pair_top [expr {$stack_top - $map_height - $status_map_channel}]
+set channels {}
 foreach {west_upper west_lower east_upper east_lower} [list \
     [lindex $luma 0] [lindex $luma 1] [lindex $luma 4] [lindex $luma 5] \
     [lindex $luma 2] [lindex $luma 3] [lindex $luma 6] [lindex $luma 7] \
@@ -115,11 +108,13 @@ foreach {west_upper west_lower east_upper east_lower} [list \
   place_at $west_lower $west $lower_y MX
   place_at $east_upper $east $upper_y R0
   place_at $east_lower $east $lower_y MX
+  lappend channels [list $west_upper $west_lower] [list $east_upper $east_lower]
   set pair_top [expr {$lower_y - $pair_gap}]
 }
 set upper_y [expr {$pair_top - $wide_height}]
 place_at $edge_cache $west $upper_y R0
-place_at $output_buffer $west [expr {$upper_y - $pin_channel - $buffer_height}] MX
+place_at $output_buffer $west [expr {$upper_y - $buffer_channel - $buffer_height}] MX
+lappend channels [list $edge_cache $output_buffer]
 
 # no rows under the macros or in their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -143,5 +138,90 @@ foreach lower $macros {
 
 source $flow_dir/pins.tcl
 replace_scan_flops
+
+# Routing lanes, kept free of logic by the placer: one between each macro
+# column and the core edge, which lets the outer ends of the pin channels
+# reach the north and south bands, and one along the inner side of each
+# column for the nets that run up and down beside it.
+set west_bottom [ord::dbu_to_microns [[$output_buffer getBBox] yMin]]
+set west_top [ord::dbu_to_microns [[$status_map getBBox] yMax]]
+set east_bottom [ord::dbu_to_microns [[[lindex $chroma 3] getBBox] yMin]]
+set east_top [ord::dbu_to_microns [[[lindex $luma 4] getBBox] yMax]]
+set west_edge [expr {$west + $wide_width}]
+create_blockage -soft -region [list $x0 $west_bottom $west $west_top]
+create_blockage -soft -region [list $west_edge $west_bottom [expr {$west_edge + $lane_width}] $west_top]
+create_blockage -soft -region [list [expr {$east + $wide_width}] $east_bottom $x1 $east_top]
+create_blockage -soft -region [list [expr {$east - $lane_width}] $east_bottom $east $east_top]
+
+# The logic that serves only one pair: the capture registers on its read
+# data, and the gates, up to two deep, that drive nothing but its inputs.
+proc pair_logic {macros} {
+  set own [dict create]
+  foreach macro $macros {
+    dict set own $macro 1
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          dict set own [$load getInst] 1
+        }
+      }
+    }
+  }
+  for {set depth 0} {$depth < 2} {incr depth} {
+    foreach inst [dict keys $own] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        if {[dict exists $own $source] || [regexp {^sg13g2_(s?dfrbp|tie|slgcp|lgcp)} [[$source getMaster] getName]]} {
+          continue
+        }
+        set private 1
+        foreach load [$net getITerms] {
+          if {$load ne $driver && ![dict exists $own [$load getInst]]} {
+            set private 0
+            break
+          }
+        }
+        if {$private} {
+          dict set own $source 1
+        }
+      }
+    }
+  }
+  set cells {}
+  foreach inst [dict keys $own] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Fence each pin channel for its own pair. Other logic placed there pulled
+# its nets through the channel mouth, which has room for little more than
+# the pair's own. The fences hold for global placement only.
+set index 0
+foreach channel $channels {
+  lassign $channel upper lower
+  set region [odb::dbRegion_create $block "pin_channel_$index"]
+  odb::dbBox_create $region [[$upper getBBox] xMin] [[$lower getBBox] yMax] \
+    [[$upper getBBox] xMax] [[$upper getBBox] yMin]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region "pin_channel_$index"]
+  set members [pair_logic [list $upper $lower]]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $members] cells fenced in the channel of [$upper getName] and [$lower getName]"
+  incr index
+}
 
 save_stage 1_floorplan

@@ -7,12 +7,12 @@ set axi_start [expr {round(0.15 * $die_width)}]
 set axi_end [expr {round(0.85 * $die_width)}]
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region top:$axi_start-$axi_end
 
-# west: scheduler ports beside the order unit, from the status map's pin
-# channel up to the north band
+# west: scheduler ports beside the order unit, above the status map, so that
+# their wires need not pass the map in the strip along the core edge
 set status_map [lindex [get_cells -filter "ref_name == RM_IHPSG13_1P_256x16_c2_bm_bist" *] 0]
 set map_box [[sta::sta_to_db_inst $status_map] getBBox]
-set scheduler_start [expr {round([ord::dbu_to_microns [$map_box yMin]] - 30)}]
-set scheduler_end [expr {round([ord::dbu_to_microns [$map_box yMax]] + 120)}]
+set scheduler_start [expr {round([ord::dbu_to_microns [$map_box yMax]] + 10)}]
+set scheduler_end [expr {round($die_height - 30)}]
 set_io_pin_constraint -pin_names [get_ports {desc_* cpl_*}] -region left:$scheduler_start-$scheduler_end
 
 # south: APB and the register file west of centre, clocks and resets at the centre

@@ -10,11 +10,22 @@ stitch_scan_chains
 source $flow_dir/pins.tcl
 global_placement -timing_driven -density $place_density
 
+# The channel fences go once the logic is spread, so that ties, repair
+# buffers, the tree and hold delay cells can still be put next to the pins.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring

@@ -14,12 +14,15 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set threads 8
 
 # floorplan
-set core_utilization 0.62
-set core_aspect 1.4
+set core_width 2856.00
+set core_height 2041.20
 set core_margin 10.0
 set north_band 150.0
 set south_band 110.0
-set pin_channel 60.0
+set pin_channel 110.0
+set buffer_channel 170.0
+set column_inset 20.0
+set lane_width 20.0
 set pair_gap 16.0
 set macro_halo 4.0
 set status_map_channel 40.0
@@ -49,6 +52,7 @@ set scan_map {
 set clock_target 6.45
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+set cts_max_skew 0.25
 set hold_margin 0.05
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
