@@ -154,6 +154,8 @@ module fetch (
   );
 
   // window refill
+  logic              window_waiting;
+  logic              refill_active;
   logic              refill_issue_valid;
   logic              refill_issue_ready;
   logic [31:4]       refill_issue_address;
@@ -191,6 +193,8 @@ module fetch (
     .window_offset        (window_offset),
     .window_new_picture   (rd_req_new_picture),
     .window_ready         (window_ready),
+    .window_waiting       (window_waiting),
+    .refill_active        (refill_active),
     .window_release       (window_release),
     .issue_valid          (refill_issue_valid),
     .issue_ready          (refill_issue_ready),
@@ -383,6 +387,7 @@ module fetch (
     .resident_column_high (resident_column_high),
     .resident_row_low     (resident_row_low),
     .resident_row_high    (resident_row_high),
+    .window_waiting       (window_waiting),
     .area_valid           (area_valid),
     .area_ready           (area_ready),
     .area_x               (area_x[10:2]),
@@ -493,12 +498,12 @@ module fetch (
     response_error <= m_axi_bresp != 2'b00;
   end
 
-  // busy while any transaction is outstanding
+  // busy while any transaction is outstanding or a window is still to be read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
     end else begin
-      fetch_busy <= !tracker_empty || wb_outstanding != 2'd0;
+      fetch_busy <= !tracker_empty || wb_outstanding != 2'd0 || refill_active;
     end
   end
 

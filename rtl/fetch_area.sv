@@ -14,6 +14,7 @@ module fetch_area (
   input  logic signed [7:0] resident_column_high,
   input  logic signed [8:0] resident_row_low,
   input  logic signed [8:0] resident_row_high,
+  input  logic              window_waiting,
 
   input  logic              area_valid,
   output logic              area_ready,
@@ -92,7 +93,9 @@ module fetch_area (
   assign chroma_row_low = 10'(request_chroma_y);
   assign chroma_row_high = chroma_row_low + 10'sd4;
 
-  assign resident = luma_column_low >= 9'(resident_column_low)
+  // nothing counts as resident while a window request waits for the refill
+  assign resident = !window_waiting
+                 && luma_column_low >= 9'(resident_column_low)
                  && luma_column_high <= 9'(resident_column_high)
                  && chroma_column_low >= 9'(resident_column_low)
                  && chroma_column_high <= 9'(resident_column_high)

@@ -131,6 +131,8 @@ module fetch_receive (
   end
 
   // chroma, one tile row a write
+  // The queue holds a half chroma row of a wide strip, whose eight tiles
+  // arrive in eight beats but take sixteen cycles to write.
   logic         chroma_empty;
   logic         chroma_pop;
   logic         drain_odd;
@@ -138,7 +140,7 @@ module fetch_receive (
 
   fetch_fifo #(
     .WIDTH         (138),
-    .ADDRESS_WIDTH (2)
+    .ADDRESS_WIDTH (3)
   ) u_chroma_queue (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -16,6 +16,8 @@ module fetch_refill (
   input  logic [31:4]        window_offset,
   input  logic               window_new_picture,
   output logic               window_ready,
+  output logic               window_waiting,
+  output logic               refill_active,
   input  logic               window_release,
 
   output logic               issue_valid,
@@ -54,6 +56,57 @@ module fetch_refill (
 
   state_t state;
 
+  // window request waiting for the refill
+  // A request is taken at once, so that vector and edge requests behind it
+  // never wait. It starts once the reads of the strip before it have all
+  // been issued and the strip before that has been written.
+  logic        pending_valid;
+  logic [5:0]  pending_x;
+  logic [5:0]  pending_y;
+  logic [2:0]  pending_channel;
+  logic [3:0]  pending_reference;
+  logic [31:4] pending_offset;
+  logic        pending_new_picture;
+  logic        pending_released;
+  logic        take;
+  logic [5:0]  current_left;
+  logic [5:0]  older_left;
+  logic        strip_progressive;
+
+  assign window_ready = !pending_valid;
+  assign window_waiting = pending_valid;
+  assign take = pending_valid && state == StateIdle && older_left == 6'd0
+             && (current_left == 6'd0 || !strip_progressive);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_released <= 1'b0;
+    end else begin
+      if (window_start) begin
+        pending_valid <= 1'b1;
+      end else if (take) begin
+        pending_valid <= 1'b0;
+      end
+      if (window_start) begin
+        pending_released <= 1'b0;
+      end else if (window_release) begin
+        pending_released <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      pending_x <= window_x;
+      pending_y <= window_y;
+      pending_channel <= window_channel;
+      pending_reference <= window_reference;
+      pending_offset <= window_offset;
+      pending_new_picture <= window_new_picture;
+    end
+  end
+
   // window held
   logic       held_valid;
   logic [5:0] held_x;
@@ -79,10 +132,10 @@ module fetch_refill (
   logic signed [8:2] held_row_low;
   logic signed [8:0] held_row_high;
 
-  assign delta_x = signed'({1'b0, window_x}) - signed'({1'b0, held_x});
-  assign delta_y = signed'({1'b0, window_y}) - signed'({1'b0, held_y});
-  assign same_picture = held_valid && !window_new_picture
-                     && window_channel == held_channel && window_reference == held_reference;
+  assign delta_x = signed'({1'b0, pending_x}) - signed'({1'b0, held_x});
+  assign delta_y = signed'({1'b0, pending_y}) - signed'({1'b0, held_y});
+  assign same_picture = held_valid && !pending_new_picture
+                     && pending_channel == held_channel && pending_reference == held_reference;
   assign move_same = same_picture && delta_x == 7'sd0 && delta_y == 7'sd0;
   assign move_right = same_picture && delta_x == 7'sd1 && delta_y == 7'sd0;
   assign move_left = same_picture && delta_x == -7'sd1 && delta_y == 7'sd0;
@@ -91,10 +144,10 @@ module fetch_refill (
 
   // window bounds without their fixed low bits: columns 2x-7 to 2x+8, rows
   // 4y-14 to 4y+17
-  assign full_column_low = signed'({1'b0, window_x}) - 7'sd4;
-  assign full_column_high = signed'({1'b0, window_x}) + 7'sd4;
-  assign full_row_low = signed'({1'b0, window_y}) - 7'sd4;
-  assign full_row_high = signed'({1'b0, window_y, 2'b0}) + 9'sd17;
+  assign full_column_low = signed'({1'b0, pending_x}) - 7'sd4;
+  assign full_column_high = signed'({1'b0, pending_x}) + 7'sd4;
+  assign full_row_low = signed'({1'b0, pending_y}) - 7'sd4;
+  assign full_row_high = signed'({1'b0, pending_y, 2'b0}) + 9'sd17;
   assign held_column_low = signed'({1'b0, held_x}) - 7'sd4;
   assign held_column_high = signed'({1'b0, held_x}) + 7'sd4;
   assign held_row_low = signed'({1'b0, held_y}) - 7'sd4;
@@ -148,8 +201,11 @@ module fetch_refill (
   logic signed [7:0] strip_column;
   logic signed [8:0] strip_row;
   logic              strip_wide;
-  logic              strip_progressive;
   logic              strip_short;
+  logic              strip_right;
+  logic              strip_left;
+  logic              strip_down;
+  logic              strip_up;
   logic [5:0]        strip_units;
   logic [5:0]        width_less;
   logic [5:0]        height_less;
@@ -161,25 +217,31 @@ module fetch_refill (
   logic              beyond_bottom;
   logic              start_move;
 
-  assign start_move = window_start && !move_same;
+  assign start_move = take && !move_same;
   assign strip_column = {strip_column_high, 1'b1};
   assign strip_row = {strip_row_high, 2'b10};
   assign strip_units = strip_short ? 6'd4 : 6'd32;
   assign last_column = {1'b0, width_less, 1'b1};
   assign last_row = {1'b0, height_less, 2'b11};
 
+  // PICTURE_SIZE holds while any read is outstanding, so a strip still
+  // arriving shares the picture bounds of the one being issued.
   always_ff @(posedge clk) begin
     if (start_move) begin
       strip_column_high <= start_column;
       strip_wide <= start_wide;
       strip_progressive <= start_units == 6'd32 && start_wide;
       strip_short <= start_units == 6'd4;
+      strip_right <= move_right;
+      strip_left <= move_left;
+      strip_down <= move_down;
+      strip_up <= move_up;
       strip_row_high <= start_row_high;
       width_less <= picture_width - 6'd1;
       height_less <= picture_height - 6'd1;
-      stride <= pair_stride[window_channel];
-      luma_slot <= luma_base[window_channel] + window_offset;
-      chroma_slot <= chroma_base[window_channel] + window_offset;
+      stride <= pair_stride[pending_channel];
+      luma_slot <= luma_base[pending_channel] + pending_offset;
+      chroma_slot <= chroma_base[pending_channel] + pending_offset;
       beyond_bottom <= start_row > signed'(last_row_next);
     end
   end
@@ -196,7 +258,7 @@ module fetch_refill (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (start_move),
-    .multiplicand (pair_stride[window_channel]),
+    .multiplicand (pair_stride[pending_channel]),
     .multiplier   (clamped_row),
     .busy         (multiply_busy),
     .product      (first_offset)
@@ -224,11 +286,14 @@ module fetch_refill (
   end
 
   // issue walk
+  // Reads of a strip go out once the sequencer has released the window,
+  // at any time after the request. A later release also covers this strip,
+  // because the block it waits for is older.
   logic [1:0]        issue_phase;
   logic signed [7:0] issue_column;
   logic signed [8:0] issue_row;
   logic [5:0]        issue_units;
-  logic              issue_active;
+  logic              strip_released;
   logic [31:4]       luma_row;
   logic [31:4]       chroma_row;
   logic [8:0]        luma_boundary;
@@ -239,6 +304,16 @@ module fetch_refill (
   assign luma_first = luma_slot + 28'({first_offset[19:0], 1'b0})
                     + (beyond_bottom ? 28'(stride) : 28'd0);
   assign chroma_first = chroma_slot + 28'(first_offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strip_released <= 1'b0;
+    end else if (take) begin
+      strip_released <= pending_released || window_release;
+    end else if (window_release) begin
+      strip_released <= 1'b1;
+    end
+  end
 
   logic signed [7:0] segment_end;
   logic signed [7:0] picture_end;
@@ -253,6 +328,7 @@ module fetch_refill (
   logic signed [7:0] issue_next;
   logic              segment_done;
   logic              issue_fire;
+  logic              issue_last;
   logic              row_inside;
   logic              row_before_last;
 
@@ -272,22 +348,13 @@ module fetch_refill (
   assign issue_next = (outside_left || outside_right) ? issue_column + 8'sd1 : run_next;
   assign segment_done = issue_next > segment_end;
 
-  assign issue_valid = state == StateRun && issue_active && window_release;
+  assign issue_valid = state == StateRun && strip_released;
   assign issue_address = row_address + 28'(clamped_column);
   assign issue_length = (outside_left || outside_right) ? 4'd0 : 4'(run_end - issue_column);
   assign issue_fire = issue_valid && issue_ready;
+  assign issue_last = issue_fire && segment_done && issue_phase == 2'd3 && issue_units == 6'd1;
   assign row_inside = issue_row >= 9'sd0 && issue_row <= signed'(last_row);
   assign row_before_last = issue_row >= 9'sd0 && issue_row < signed'(last_row);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_active <= 1'b0;
-    end else if (state == StateMultiply && !multiply_busy) begin
-      issue_active <= 1'b1;
-    end else if (issue_fire && segment_done && issue_phase == 2'd3 && issue_units == 6'd1) begin
-      issue_active <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (state == StateMultiply) begin
@@ -325,53 +392,12 @@ module fetch_refill (
     end
   end
 
-  // receive walk, one beat at a time in issue order
-  logic [1:0]        receive_phase;
-  logic signed [7:0] receive_column;
-  logic signed [8:0] receive_row;
-  logic signed [7:0] receive_end;
-
-  assign receive_end = (receive_phase == 2'd1) ? half_end : full_end;
-  assign beat_chroma = receive_phase[0];
-  assign beat_column = receive_column[3:0];
-  assign beat_row = receive_row[4:0];
-  assign beat_odd = receive_phase == 2'd2;
-  assign beat_left = receive_column < 8'sd0;
-  assign beat_right = receive_column > signed'(last_column);
-  assign beat_top = receive_row < 9'sd0;
-  assign beat_bottom = receive_row > signed'(last_row);
-  assign beat_first = receive_column[0] == strip_column[0];
-  assign beat_unit_end = receive_phase == 2'd3 && receive_column == receive_end;
-
-  always_ff @(posedge clk) begin
-    if (state == StateMultiply) begin
-      receive_phase <= 2'd0;
-      receive_column <= strip_column;
-      receive_row <= strip_row;
-    end else if (beat_take) begin
-      receive_column <= receive_column + 8'sd1;
-      if (receive_column == receive_end) begin
-        receive_phase <= receive_phase + 2'd1;
-        receive_column <= (receive_phase == 2'd2) ? half_start : strip_column;
-        if (receive_phase == 2'd3) begin
-          receive_row <= receive_row + 9'sd1;
-        end
-      end
-    end
-  end
-
-  // completion
-  logic [5:0] units_done;
-  logic       last_unit;
-
-  assign last_unit = unit_done && units_done == strip_units - 6'd1;
-  assign window_ready = state == StateIdle;
+  // a window still to be read keeps fetch busy, even with nothing in flight
+  assign refill_active = pending_valid || state != StateIdle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= StateIdle;
-      held_valid <= 1'b0;
-      units_done <= '0;
     end else begin
       case (state)
         StateIdle: begin
@@ -385,26 +411,122 @@ module fetch_refill (
           end
         end
         default: begin
-          if (last_unit) begin
+          if (issue_last) begin
             state <= StateIdle;
           end
         end
       endcase
-      if (window_start) begin
-        held_valid <= 1'b1;
-        units_done <= '0;
-      end else if (unit_done) begin
-        units_done <= units_done + 6'd1;
+    end
+  end
+
+  // receive walk, one beat at a time in issue order
+  // It keeps its own copy of the strip, because the next strip can be
+  // issued while this one's beats still arrive.
+  logic              receive_waiting;
+  logic              receive_load;
+  logic              receive_last;
+  logic [5:0]        receive_left;
+  logic [1:0]        receive_phase;
+  logic signed [7:0] receive_column;
+  logic signed [8:0] receive_row;
+  logic signed [7:0] receive_end;
+  logic signed [7:0] receive_start;
+  logic signed [7:0] receive_half_start;
+  logic signed [7:0] receive_half_end;
+  logic signed [7:0] receive_full_end;
+
+  assign receive_end = (receive_phase == 2'd1) ? receive_half_end : receive_full_end;
+  assign receive_last = beat_unit_end && beat_take && receive_left == 6'd1;
+  assign receive_load = receive_waiting && (receive_left == 6'd0 || receive_last);
+  assign beat_chroma = receive_phase[0];
+  assign beat_column = receive_column[3:0];
+  assign beat_row = receive_row[4:0];
+  assign beat_odd = receive_phase == 2'd2;
+  assign beat_left = receive_column < 8'sd0;
+  assign beat_right = receive_column > signed'(last_column);
+  assign beat_top = receive_row < 9'sd0;
+  assign beat_bottom = receive_row > signed'(last_row);
+  assign beat_first = receive_column[0];
+  assign beat_unit_end = receive_phase == 2'd3 && receive_column == receive_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_waiting <= 1'b0;
+      receive_left <= '0;
+    end else begin
+      if (start_move) begin
+        receive_waiting <= 1'b1;
+      end else if (receive_load) begin
+        receive_waiting <= 1'b0;
+      end
+      if (receive_load) begin
+        receive_left <= strip_units;
+      end else if (beat_take && beat_unit_end) begin
+        receive_left <= receive_left - 6'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (window_start) begin
-      held_x <= window_x;
-      held_y <= window_y;
-      held_channel <= window_channel;
-      held_reference <= window_reference;
+    if (receive_load) begin
+      receive_phase <= 2'd0;
+      receive_column <= strip_column;
+      receive_row <= strip_row;
+      receive_start <= strip_column;
+      receive_half_start <= half_start;
+      receive_half_end <= half_end;
+      receive_full_end <= full_end;
+    end else if (beat_take) begin
+      receive_column <= receive_column + 8'sd1;
+      if (receive_column == receive_end) begin
+        receive_phase <= receive_phase + 2'd1;
+        receive_column <= (receive_phase == 2'd2) ? receive_half_start : receive_start;
+        if (receive_phase == 2'd3) begin
+          receive_row <= receive_row + 9'sd1;
+        end
+      end
+    end
+  end
+
+  // completion
+  // Units complete in issue order, so those of the older strip come first.
+  logic older_unit;
+  logic current_unit;
+  logic current_open;
+
+  assign older_unit = unit_done && older_left != 6'd0;
+  assign current_unit = unit_done && older_left == 6'd0;
+  assign current_open = current_left != {5'd0, current_unit};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      current_left <= '0;
+      older_left <= '0;
+    end else begin
+      if (take) begin
+        held_valid <= 1'b1;
+      end
+      if (start_move) begin
+        older_left <= current_left - 6'(current_unit);
+        current_left <= start_units;
+      end else begin
+        if (older_unit) begin
+          older_left <= older_left - 6'd1;
+        end
+        if (current_unit) begin
+          current_left <= current_left - 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held_x <= pending_x;
+      held_y <= pending_y;
+      held_channel <= pending_channel;
+      held_reference <= pending_reference;
     end
   end
 
@@ -413,9 +535,65 @@ module fetch_refill (
   // becomes resident row unit by row unit from the top. The low column is
   // always odd, the high column even and the low row two above a multiple
   // of four, so only the other bits are stored.
+  logic signed [7:1] move_column_low;
+  logic signed [7:1] move_column_high;
+  logic signed [8:2] move_row_low;
+  logic signed [8:0] move_row_high;
+  logic signed [7:1] both_column_low;
+  logic signed [7:1] both_column_high;
+  logic signed [8:2] both_row_low;
+  logic signed [8:0] both_row_high;
+  logic signed [7:1] base_column_low;
+  logic signed [7:1] base_column_high;
+  logic signed [8:2] base_row_low;
+  logic signed [8:0] base_row_high;
   logic signed [7:1] resident_column_low_high;
   logic signed [7:1] resident_column_high_high;
   logic signed [8:2] resident_row_low_high;
+  logic signed [8:0] older_row_high;
+  logic              older_open;
+
+  always_comb begin
+    move_column_low = full_column_low;
+    move_column_high = full_column_high;
+    move_row_low = full_row_low;
+    move_row_high = full_row_high;
+    if (move_right) begin
+      move_column_high = full_column_high - 7'sd1;
+    end else if (move_left) begin
+      move_column_low = full_column_low + 7'sd1;
+    end else if (move_down) begin
+      move_row_high = full_row_high - 9'sd4;
+    end else if (move_up) begin
+      move_row_low = full_row_low + 7'sd1;
+    end else begin
+      move_row_high = {full_row_low, 2'b01};
+    end
+  end
+
+  // The strip still arriving is cut from the new window as well. It lies
+  // on the edge of the new window or outside it, so one bound covers it.
+  assign older_open = current_open && (move_right || move_left || move_down || move_up);
+  assign older_row_high = {strip_row_high, 2'b01};
+
+  always_comb begin
+    both_column_low = move_column_low;
+    both_column_high = move_column_high;
+    both_row_low = move_row_low;
+    both_row_high = move_row_high;
+    if (older_open && strip_right && strip_column_high < move_column_high) begin
+      both_column_high = strip_column_high;
+    end
+    if (older_open && strip_left && strip_column_high + 7'sd1 > move_column_low) begin
+      both_column_low = strip_column_high + 7'sd1;
+    end
+    if (older_open && strip_down && older_row_high < move_row_high) begin
+      both_row_high = older_row_high;
+    end
+    if (older_open && strip_up && strip_row_high + 7'sd1 > move_row_low) begin
+      both_row_low = strip_row_high + 7'sd1;
+    end
+  end
 
   assign resident_column_low = {resident_column_low_high, 1'b1};
   assign resident_column_high = {resident_column_high_high, 1'b0};
@@ -428,28 +606,31 @@ module fetch_refill (
       resident_row_low_high <= '0;
       resident_row_high <= '1;
     end else if (start_move) begin
-      resident_column_low_high <= full_column_low;
-      resident_column_high_high <= full_column_high;
-      resident_row_low_high <= full_row_low;
-      resident_row_high <= full_row_high;
-      if (move_right) begin
-        resident_column_high_high <= full_column_high - 7'sd1;
-      end else if (move_left) begin
-        resident_column_low_high <= full_column_low + 7'sd1;
-      end else if (move_down) begin
-        resident_row_high <= full_row_high - 9'sd4;
-      end else if (move_up) begin
-        resident_row_low_high <= full_row_low + 7'sd1;
-      end else begin
-        resident_row_high <= {full_row_low, 2'b01};
-      end
-    end else if (last_unit) begin
+      resident_column_low_high <= both_column_low;
+      resident_column_high_high <= both_column_high;
+      resident_row_low_high <= both_row_low;
+      resident_row_high <= both_row_high;
+    end else if (older_unit && older_left == 6'd1) begin
+      resident_column_low_high <= base_column_low;
+      resident_column_high_high <= base_column_high;
+      resident_row_low_high <= base_row_low;
+      resident_row_high <= base_row_high;
+    end else if (current_unit && current_left == 6'd1) begin
       resident_column_low_high <= held_column_low;
       resident_column_high_high <= held_column_high;
       resident_row_low_high <= held_row_low;
       resident_row_high <= held_row_high;
-    end else if (unit_done && strip_progressive) begin
+    end else if (current_unit && strip_progressive) begin
       resident_row_high <= resident_row_high + 9'sd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_move) begin
+      base_column_low <= move_column_low;
+      base_column_high <= move_column_high;
+      base_row_low <= move_row_low;
+      base_row_high <= move_row_high;
     end
   end
 
