@@ -36,7 +36,8 @@ module order (
 
   output logic [2:0]      error_set,
   output logic            picture_open,
-  output logic            concealing
+  output logic            concealing,
+  output logic            held
 );
 
   typedef enum logic [4:0] {
@@ -222,6 +223,20 @@ module order (
   assign none_fire = (state == NONE) & completion_ready;
   assign completion_push = done_fire | none_fire;
   assign completion = none_fire ? {1'b1, 1'b0, channel, 11'h7FF} : {done_last, done_spatial, done_channel, done_number};
+
+  // macroblocks handed to the sequencer whose completions have not left
+  // At most seven: one in each sequencer stage and four awaiting completion.
+  logic [2:0] blocks_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_held <= '0;
+    end else begin
+      blocks_held <= blocks_held + 3'(mb_valid & mb_ready) - 3'(done_fire);
+    end
+  end
+
+  assign held = (blocks_held != 3'd0) | cpl_valid;
 
   skid_buffer #(
     .WIDTH(16)
