@@ -4,13 +4,18 @@ CLK_CORE_PERIOD ?= 6.45
 
 .PHONY: synth eqcheck
 
+# Synthesis and the equivalence reference read one copy of the sources, so
+# that an edit between the two steps can't set them apart.
+SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) \
-		gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $@ $(SLOW_LIBS) | tee $(SYNTH_DIR)/counts.txt
 
@@ -26,7 +31,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES) \
 		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -40 $(EQCHECK_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
