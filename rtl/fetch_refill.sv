@@ -51,6 +51,7 @@ module fetch_refill (
   typedef enum logic [1:0] {
     StateIdle,
     StateMultiply,
+    StateStart,
     StateRun
   } state_t;
 
@@ -212,8 +213,9 @@ module fetch_refill (
   logic [7:0]        last_column;
   logic [8:0]        last_row;
   logic [15:4]       stride;
-  logic [31:4]       luma_slot;
-  logic [31:4]       chroma_slot;
+  logic [31:4]       luma_plane;
+  logic [31:4]       chroma_plane;
+  logic [31:4]       slot_offset;
   logic              beyond_bottom;
   logic              start_move;
 
@@ -240,8 +242,9 @@ module fetch_refill (
       width_less <= picture_width - 6'd1;
       height_less <= picture_height - 6'd1;
       stride <= pair_stride[pending_channel];
-      luma_slot <= luma_base[pending_channel] + pending_offset;
-      chroma_slot <= chroma_base[pending_channel] + pending_offset;
+      luma_plane <= luma_base[pending_channel];
+      chroma_plane <= chroma_base[pending_channel];
+      slot_offset <= pending_offset;
       beyond_bottom <= start_row > signed'(last_row_next);
     end
   end
@@ -279,7 +282,7 @@ module fetch_refill (
   assign full_end = strip_column + (strip_wide ? 8'sd15 : 8'sd1);
 
   always_ff @(posedge clk) begin
-    if (state == StateMultiply) begin
+    if (state == StateStart) begin
       picture_half_end <= (half_end > signed'(last_column)) ? signed'(last_column) : half_end;
       picture_full_end <= (full_end > signed'(last_column)) ? signed'(last_column) : full_end;
     end
@@ -298,12 +301,27 @@ module fetch_refill (
   logic [31:4]       chroma_row;
   logic [8:0]        luma_boundary;
   logic [8:0]        chroma_boundary;
-  logic [31:4]       luma_first;
-  logic [31:4]       chroma_first;
 
-  assign luma_first = luma_slot + 28'({first_offset[19:0], 1'b0})
-                    + (beyond_bottom ? 28'(stride) : 28'd0);
-  assign chroma_first = chroma_slot + 28'(first_offset);
+  // first row addresses
+  // Carry-save adders bring the terms to two, which are added in two halves:
+  // the low one in the last cycle of the multiply, the high one after it.
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [55:0] luma_partial;
+  logic [55:0] luma_terms;
+  logic [55:0] chroma_terms;
+  logic [14:0] luma_low;
+  logic [14:0] chroma_low;
+  logic        luma_carry;
+  logic        chroma_carry;
+
+  assign luma_partial = compress(luma_plane, slot_offset, 28'({first_offset[19:0], 1'b0}));
+  assign luma_terms = compress(luma_partial[27:0], luma_partial[55:28], beyond_bottom ? 28'(stride) : 28'd0);
+  assign chroma_terms = compress(chroma_plane, slot_offset, 28'(first_offset));
+  assign luma_low = {1'b0, luma_terms[13:0]} + {1'b0, luma_terms[41:28]};
+  assign chroma_low = {1'b0, chroma_terms[13:0]} + {1'b0, chroma_terms[41:28]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,10 +345,16 @@ module fetch_refill (
   logic signed [7:0] run_next;
   logic signed [7:0] issue_next;
   logic              segment_done;
+  logic              walk_valid;
+  logic              walk_fire;
   logic              issue_fire;
   logic              issue_last;
   logic              row_inside;
   logic              row_before_last;
+  logic [12:0]       luma_step;
+  logic [12:0]       chroma_step;
+  logic              luma_settle;
+  logic              chroma_settle;
 
   assign segment_end = (issue_phase == 2'd1) ? half_end : full_end;
   assign picture_end = (issue_phase == 2'd1) ? picture_half_end : picture_full_end;
@@ -348,13 +372,48 @@ module fetch_refill (
   assign issue_next = (outside_left || outside_right) ? issue_column + 8'sd1 : run_next;
   assign segment_done = issue_next > segment_end;
 
-  assign issue_valid = state == StateRun && strip_released;
-  assign issue_address = row_address + 28'(clamped_column);
-  assign issue_length = (outside_left || outside_right) ? 4'd0 : 4'(run_end - issue_column);
+  // The walk fills an output register, which keeps the address add off the
+  // read channel's path.
+  assign walk_valid = state == StateRun && strip_released;
+  assign walk_fire = walk_valid && (!issue_valid || issue_ready);
   assign issue_fire = issue_valid && issue_ready;
-  assign issue_last = issue_fire && segment_done && issue_phase == 2'd3 && issue_units == 6'd1;
+  assign issue_last = walk_fire && segment_done && issue_phase == 2'd3 && issue_units == 6'd1;
   assign row_inside = issue_row >= 9'sd0 && issue_row <= signed'(last_row);
   assign row_before_last = issue_row >= 9'sd0 && issue_row < signed'(last_row);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (walk_fire) begin
+      issue_valid <= 1'b1;
+    end else if (issue_fire) begin
+      issue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_fire) begin
+      issue_address <= row_address + 28'(clamped_column);
+      issue_length <= (outside_left || outside_right) ? 4'd0 : 4'(run_end - issue_column);
+    end
+  end
+
+  // A row address adds the stride to its low twelve bits first and carries
+  // into the rest in the next cycle. The other plane's phase lies between,
+  // so the carry is in before the address is used again.
+  assign luma_step = {1'b0, luma_row[15:4]} + {1'b0, stride};
+  assign chroma_step = {1'b0, chroma_row[15:4]} + {1'b0, stride};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_settle <= 1'b0;
+      chroma_settle <= 1'b0;
+    end else begin
+      luma_settle <= walk_fire && segment_done
+                  && ((issue_phase == 2'd0 && row_inside) || (issue_phase == 2'd2 && row_before_last));
+      chroma_settle <= walk_fire && segment_done && issue_phase == 2'd3 && row_before_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == StateMultiply) begin
@@ -362,30 +421,41 @@ module fetch_refill (
       issue_column <= strip_column;
       issue_row <= strip_row;
       issue_units <= strip_units;
-      luma_row <= luma_first;
-      chroma_row <= chroma_first;
-      luma_boundary <= 9'd256 - {1'b0, luma_first[11:4]};
-      chroma_boundary <= 9'd256 - {1'b0, chroma_first[11:4]};
-    end else if (issue_fire) begin
-      issue_column <= issue_next;
-      if (segment_done) begin
-        issue_phase <= issue_phase + 2'd1;
-        issue_column <= (issue_phase == 2'd2) ? half_start : strip_column;
-        // row addresses move on as soon as the phase using them is over
-        if (issue_phase == 2'd0 && row_inside) begin
-          luma_row <= luma_row + 28'(stride);
-          luma_boundary <= 9'd256 - {1'b0, luma_row[11:4] + stride[11:4]};
-        end
-        if (issue_phase == 2'd2 && row_before_last) begin
-          luma_row <= luma_row + 28'(stride);
-          luma_boundary <= 9'd256 - {1'b0, luma_row[11:4] + stride[11:4]};
-        end
-        if (issue_phase == 2'd3) begin
-          issue_row <= issue_row + 9'sd1;
-          issue_units <= issue_units - 6'd1;
-          if (row_before_last) begin
-            chroma_row <= chroma_row + 28'(stride);
-            chroma_boundary <= 9'd256 - {1'b0, chroma_row[11:4] + stride[11:4]};
+      luma_row[17:4] <= luma_low[13:0];
+      chroma_row[17:4] <= chroma_low[13:0];
+      luma_carry <= luma_low[14];
+      chroma_carry <= chroma_low[14];
+      luma_boundary <= 9'd256 - {1'b0, luma_low[7:0]};
+      chroma_boundary <= 9'd256 - {1'b0, chroma_low[7:0]};
+    end else if (state == StateStart) begin
+      luma_row[31:18] <= luma_terms[27:14] + luma_terms[55:42] + 14'(luma_carry);
+      chroma_row[31:18] <= chroma_terms[27:14] + chroma_terms[55:42] + 14'(chroma_carry);
+    end else begin
+      if (luma_settle) begin
+        luma_row[31:16] <= luma_row[31:16] + 16'(luma_carry);
+      end
+      if (chroma_settle) begin
+        chroma_row[31:16] <= chroma_row[31:16] + 16'(chroma_carry);
+      end
+      if (walk_fire) begin
+        issue_column <= issue_next;
+        if (segment_done) begin
+          issue_phase <= issue_phase + 2'd1;
+          issue_column <= (issue_phase == 2'd2) ? half_start : strip_column;
+          // row addresses move on as soon as the phase using them is over
+          if ((issue_phase == 2'd0 && row_inside) || (issue_phase == 2'd2 && row_before_last)) begin
+            luma_row[15:4] <= luma_step[11:0];
+            luma_carry <= luma_step[12];
+            luma_boundary <= 9'd256 - {1'b0, luma_step[7:0]};
+          end
+          if (issue_phase == 2'd3) begin
+            issue_row <= issue_row + 9'sd1;
+            issue_units <= issue_units - 6'd1;
+            if (row_before_last) begin
+              chroma_row[15:4] <= chroma_step[11:0];
+              chroma_carry <= chroma_step[12];
+              chroma_boundary <= 9'd256 - {1'b0, chroma_step[7:0]};
+            end
           end
         end
       end
@@ -393,7 +463,7 @@ module fetch_refill (
   end
 
   // a window still to be read keeps fetch busy, even with nothing in flight
-  assign refill_active = pending_valid || state != StateIdle;
+  assign refill_active = pending_valid || state != StateIdle || issue_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,8 +477,11 @@ module fetch_refill (
         end
         StateMultiply: begin
           if (!multiply_busy) begin
-            state <= StateRun;
+            state <= StateStart;
           end
+        end
+        StateStart: begin
+          state <= StateRun;
         end
         default: begin
           if (issue_last) begin

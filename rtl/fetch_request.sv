@@ -75,6 +75,7 @@ module fetch_request (
   logic [17:0] row_offset;
   logic [10:0] number_offset;
   logic        stage_valid;
+  logic        terms_free;
 
   assign context_match = context_valid
                       && context_channel == rd_req_channel
@@ -84,7 +85,9 @@ module fetch_request (
                       && context_pair == pair_selected
                       && context_width == picture_width
                       && context_count == count_selected;
-  assign context_start = rd_req_valid && !context_match && !context_computing && !stage_valid;
+  // The slot offset is added at the issue, so a new context also waits
+  // for the request ahead to have formed its address.
+  assign context_start = rd_req_valid && !context_match && !context_computing && !stage_valid && terms_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,12 +201,7 @@ module fetch_request (
 
   // address terms
   logic [31:4] plane_base;
-  logic signed [21:0] stride;
-  logic signed [21:0] row_shifted;
-  logic signed [21:0] row_step;
-  logic signed [21:0] number_step;
-  logic signed [21:0] row_term;
-  logic signed [7:0]  column_term;
+  logic [21:0] stride;
 
   assign stride = 22'(pair_stride[stage_channel]);
 
@@ -216,44 +214,57 @@ module fetch_request (
     end
   end
 
+  // The row and column terms are only selected here. Their sum with the
+  // plane and slot offset is formed at the issue, where carry-save adders
+  // reduce the five terms to two. A negative step is taken as its complement
+  // with a carry into the low half.
+  logic [21:0] row_first;
+  logic [21:0] row_second;
+  logic [7:0]  column_term;
+  logic        step_negative;
+
   always_comb begin
-    row_shifted = (stage_kind == KindLuma) ? 22'(row_offset) << 3 : 22'(row_offset) << 2;
+    row_first = (stage_kind == KindLuma) ? 22'(row_offset) << 3 : 22'(row_offset) << 2;
+    step_negative = stage_side == SideAbove;
     case (stage_side)
-      SideAbove: row_step = -stride;
+      SideAbove: row_second = ~stride;
       SideLeft,
-      SideRight: row_step = '0;
-      default:   row_step = (stage_kind == KindLuma) ? stride << 3 : stride << 2;
+      SideRight: row_second = '0;
+      default:   row_second = (stage_kind == KindLuma) ? stride << 3 : stride << 2;
     endcase
     case (stage_side)
-      SideLeft:  number_step = '1;
-      SideRight: number_step = 22'sd1;
-      SideAbove: number_step = -22'(picture_width);
-      default:   number_step = 22'(picture_width);
+      SideLeft:  column_term = signed'({1'b0, stage_x, 1'b0}) - 8'sd1;
+      SideRight: column_term = signed'({1'b0, stage_x, 1'b0}) + 8'sd2;
+      default:   column_term = signed'({1'b0, stage_x, 1'b0});
     endcase
     if (stage_kind == KindVector) begin
-      row_term = 22'(number_offset) + 22'(stage_x) + number_step;
-      column_term = '0;
-    end else begin
-      row_term = row_shifted + row_step;
+      row_first = 22'(number_offset);
+      column_term = {2'b00, stage_x};
       case (stage_side)
-        SideLeft:  column_term = signed'({1'b0, stage_x, 1'b0}) - 8'sd1;
-        SideRight: column_term = signed'({1'b0, stage_x, 1'b0}) + 8'sd2;
-        default:   column_term = signed'({1'b0, stage_x, 1'b0});
+        SideLeft:  row_second = '1;
+        SideRight: row_second = 22'd1;
+        SideAbove: row_second = ~22'(picture_width);
+        default:   row_second = 22'(picture_width);
       endcase
     end
   end
 
   logic               terms_valid;
   logic [31:4]        terms_base;
-  logic signed [21:0] terms_row;
-  logic signed [7:0]  terms_column;
+  logic [21:0]        terms_row;
+  logic [21:0]        terms_step;
+  logic [7:0]         terms_column;
+  logic               terms_negative;
   logic               terms_single;
   logic               terms_luma;
   logic               terms_double;
   logic [3:0]         terms_count;
   logic [15:4] terms_stride;
-  logic        terms_free;
   logic        issue_load;
+  logic        issue_loading;
+  logic        issue_ready_next;
+  logic        issue_settle;
+  logic        issue_carry;
   logic [3:0]  issue_count;
   logic [15:4] issue_stride;
   logic        issue_fire;
@@ -264,11 +275,12 @@ module fetch_request (
   // single reads.
   assign issue_split = issue_pair && issue_address[11:4] == 8'hff;
   assign issue_double = issue_pair && !issue_split;
+  assign issue_valid = issue_ready_next && !issue_settle;
   assign issue_fire = issue_valid && issue_ready;
   assign terms_count = terms_single ? 4'd1 : (terms_luma ? 4'd8 : 4'd4);
   assign issue_end = issue_count == 4'd1 && !issue_split;
-  assign issue_load = terms_valid && (!issue_valid || (issue_fire && issue_end));
-  assign terms_free = !terms_valid || issue_load;
+  assign issue_load = terms_valid && !issue_loading && (!issue_ready_next || (issue_fire && issue_end));
+  assign terms_free = !terms_valid || issue_loading;
   assign stage_move = stage_valid && terms_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -276,16 +288,18 @@ module fetch_request (
       terms_valid <= 1'b0;
     end else if (stage_move) begin
       terms_valid <= 1'b1;
-    end else if (issue_load) begin
+    end else if (issue_loading) begin
       terms_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_move) begin
-      terms_base <= plane_base + slot_offset;
-      terms_row <= row_term;
+      terms_base <= plane_base;
+      terms_row <= row_first;
+      terms_step <= row_second;
       terms_column <= column_term;
+      terms_negative <= step_negative;
       terms_single <= stage_kind == KindVector || stage_side[1];
       terms_luma <= stage_kind == KindLuma;
       terms_double <= stage_kind != KindVector && stage_side[1];
@@ -293,29 +307,63 @@ module fetch_request (
     end
   end
 
+  // start address in two halves
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [55:0] first_terms;
+  logic [55:0] second_terms;
+  logic [55:0] address_terms;
+  logic [14:0] address_low;
+
+  assign first_terms = compress(terms_base, slot_offset, 28'(terms_row));
+  assign second_terms = compress(first_terms[27:0], first_terms[55:28], 28'(signed'(terms_step)));
+  assign address_terms = compress(second_terms[27:0], second_terms[55:28], 28'(signed'(terms_column)));
+  assign address_low = {1'b0, address_terms[13:0]} + {1'b0, address_terms[41:28]} + 15'(terms_negative);
+
   // read issue
+  // A step to the next beat adds the low twelve bits first and carries into
+  // the rest in the next cycle, in which no read is sent.
+  logic [12:0] issue_step;
+
+  assign issue_step = {1'b0, issue_address[15:4]} + (issue_split ? 13'd1 : {1'b0, issue_stride});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else if (issue_load) begin
-      issue_valid <= 1'b1;
-    end else if (issue_fire && issue_end) begin
-      issue_valid <= 1'b0;
+      issue_loading <= 1'b0;
+      issue_ready_next <= 1'b0;
+      issue_settle <= 1'b0;
+    end else begin
+      issue_loading <= issue_load;
+      if (issue_loading) begin
+        issue_ready_next <= 1'b1;
+      end else if (issue_fire && issue_end) begin
+        issue_ready_next <= 1'b0;
+      end
+      issue_settle <= issue_fire && !issue_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_address <= terms_base + 28'(terms_row) + 28'(terms_column);
+      issue_address[17:4] <= address_low[13:0];
+      issue_carry <= address_low[14];
       issue_count <= terms_count;
       issue_pair <= terms_double;
       issue_stride <= terms_stride;
-    end else if (issue_fire && issue_split) begin
-      issue_address <= issue_address + 28'd1;
-      issue_pair <= 1'b0;
+    end else if (issue_loading) begin
+      issue_address[31:18] <= address_terms[27:14] + address_terms[55:42] + 14'(issue_carry);
+    end else if (issue_settle) begin
+      issue_address[31:16] <= issue_address[31:16] + 16'(issue_carry);
     end else if (issue_fire) begin
-      issue_address <= issue_address + 28'(issue_stride);
-      issue_count <= issue_count - 4'd1;
+      issue_address[15:4] <= issue_step[11:0];
+      issue_carry <= issue_step[12];
+      if (issue_split) begin
+        issue_pair <= 1'b0;
+      end else begin
+        issue_count <= issue_count - 4'd1;
+      end
     end
   end
 

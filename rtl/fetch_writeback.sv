@@ -40,9 +40,11 @@ module fetch_writeback (
   output logic              write_error
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     StateIdle,
     StateMultiply,
+    StateLow,
+    StateHigh,
     StateAddress,
     StateRun
   } state_t;
@@ -122,19 +124,64 @@ module fetch_writeback (
   logic        address_fire;
   logic        address_done;
 
+  // The start addresses are sums of three or four terms. Carry-save adders
+  // bring each to two terms, which are added in two halves over two cycles.
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [55:0] luma_partial;
+  logic [55:0] luma_terms;
+  logic [55:0] chroma_partial;
+  logic [55:0] chroma_terms;
+  logic [55:0] record_terms;
+  logic [14:0] luma_low;
+  logic [14:0] chroma_low;
+  logic [14:0] record_low;
+  logic [2:0]  start_carry;
+
+  assign luma_partial = compress(luma_plane, slot_offset, 28'(row_offset) << 3);
+  assign luma_terms = compress(luma_partial[27:0], luma_partial[55:28], {21'd0, column, 1'b0});
+  assign chroma_partial = compress(chroma_plane, slot_offset, 28'(row_offset) << 2);
+  assign chroma_terms = compress(chroma_partial[27:0], chroma_partial[55:28], {21'd0, column, 1'b0});
+  assign record_terms = compress(vector_plane, slot_offset, 28'(number));
+  assign luma_low = {1'b0, luma_terms[13:0]} + {1'b0, luma_terms[41:28]};
+  assign chroma_low = {1'b0, chroma_terms[13:0]} + {1'b0, chroma_terms[41:28]};
+  assign record_low = {1'b0, record_terms[13:0]} + {1'b0, record_terms[41:28]};
+
   always_ff @(posedge clk) begin
-    if (state == StateMultiply) begin
-      luma_start <= luma_plane + slot_offset + (28'(row_offset) << 3) + {21'd0, column, 1'b0};
-      chroma_start <= chroma_plane + slot_offset + (28'(row_offset) << 2) + {21'd0, column, 1'b0};
-      record_start <= vector_plane + slot_offset + 28'(number);
+    if (state == StateLow) begin
+      luma_start[17:4] <= luma_low[13:0];
+      chroma_start[17:4] <= chroma_low[13:0];
+      record_start[17:4] <= record_low[13:0];
+      start_carry <= {record_low[14], chroma_low[14], luma_low[14]};
+    end
+    if (state == StateHigh) begin
+      luma_start[31:18] <= luma_terms[27:14] + luma_terms[55:42] + 14'(start_carry[0]);
+      chroma_start[31:18] <= chroma_terms[27:14] + chroma_terms[55:42] + 14'(start_carry[1]);
+      record_start[31:18] <= record_terms[27:14] + record_terms[55:42] + 14'(start_carry[2]);
     end
   end
 
+  // A stride step adds the low twelve bits first and carries into the rest
+  // in the next cycle, in which no burst is sent. The second half of a split
+  // burst starts the next page, taken from a register that follows the
+  // burst address.
+  logic        address_settle;
+  logic        address_carry;
+  logic [12:0] address_step;
+  logic [31:12] page_next;
+
+  assign address_step = {1'b0, burst_address[15:4]} + {1'b0, stride};
   assign split = burst != 4'd12 && burst_address[11:4] == 8'hff;
-  assign address_valid = state == StateRun && !address_done;
-  assign address = burst_address + 28'(second_half);
+  assign address_valid = state == StateRun && !address_done && !address_settle;
+  assign address = second_half ? {page_next, 8'h00} : burst_address;
   assign address_double = burst != 4'd12 && !split;
   assign address_fire = address_valid && address_ready;
+
+  always_ff @(posedge clk) begin
+    page_next <= burst_address[31:12] + 20'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,16 +203,27 @@ module fetch_writeback (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_settle <= 1'b0;
+    end else begin
+      address_settle <= address_fire && !(split && !second_half) && burst != 4'd7 && burst != 4'd11;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == StateAddress) begin
       burst_address <= luma_start;
+    end else if (address_settle) begin
+      burst_address[31:16] <= burst_address[31:16] + 16'(address_carry);
     end else if (address_fire && !(split && !second_half)) begin
       if (burst == 4'd7) begin
         burst_address <= chroma_start;
       end else if (burst == 4'd11) begin
         burst_address <= record_start;
       end else begin
-        burst_address <= burst_address + 28'(stride);
+        burst_address[15:4] <= address_step[11:0];
+        address_carry <= address_step[12];
       end
     end
   end
@@ -271,8 +329,14 @@ module fetch_writeback (
         end
         StateMultiply: begin
           if (!slot_busy && !row_busy) begin
-            state <= StateAddress;
+            state <= StateLow;
           end
+        end
+        StateLow: begin
+          state <= StateHigh;
+        end
+        StateHigh: begin
+          state <= StateAddress;
         end
         StateAddress: begin
           state <= StateRun;
