@@ -4,7 +4,7 @@ load_stage 3_place
 # The SRAMs stay on the register tree, so their clock arrives with the
 # capture registers at their pins.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
 # port budgets count from the built tree
@@ -18,10 +18,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
-# Hold into the SRAMs gets a wider margin than the registers: their input
-# hold is near a nanosecond at the slow corner.
-set sram_clocks [get_pins -of_objects [get_cells -filter "is_macro == 1" *] -filter "name == A_CLK"]
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $sram_clocks
+set_sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,13 @@ global_route -congestion_iterations 100 -congestion_report_file $results/5_conge
 
 estimate_parasitics -global_routing
 repair_timing -setup
+set_sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold delay cells in front of the macros can cost their inputs setup (a
+# slow edge at one output buffer pin left it 0.19 ns short), so both
+# repairs run once more.
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 detailed_placement
@@ -25,3 +32,7 @@ save_stage 5_global_route
 detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 0
 check_antennas -report_file $results/5_antenna.rpt
 save_stage 5_route
+
+# routed timing, on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route

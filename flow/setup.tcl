@@ -39,6 +39,13 @@ proc read_constraints {} {
   }
 }
 
+# Hold into the SRAMs gets a wider margin than the registers: their input
+# hold is near a nanosecond at the slow corner.
+proc set_sram_hold_margin {} {
+  set sram_clocks [get_pins -of_objects [get_cells -filter "is_macro == 1" *] -filter "name == A_CLK"]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $sram_clocks
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
   read_constraints
