@@ -191,9 +191,10 @@ ignore writes and complete without error.
      - [3:0] slots of the channel
 
 ``apb_irq`` is high while ``ERROR_STATUS & IRQ_ENABLE`` is not zero. IDLE is
-high when no picture is open or being concealed and no AXI transaction is
-outstanding. With STOP set, the block finishes the macroblock in progress,
-starts no other and accepts no descriptor. The counters wrap.
+high when fetch is not busy, the order unit holds no macroblock, and either
+no picture is open or being concealed or STOP is set. With STOP set, the block
+finishes the macroblocks that the sequencer has taken, starts no other and
+accepts no descriptor. The counters wrap.
 
 Configuration buses
 -------------------
@@ -204,12 +205,14 @@ arrays indexed by channel) ``luma_base[7:0][31:4]``, ``chroma_base``,
 ``vector_base``, ``slot_stride[7:0][31:4]``, ``pair_stride[7:0][15:4]``,
 ``slot_count[7:0][3:0]``. It takes one-cycle event pulses ``error_set[6:0]``
 (bit order as ERROR_STATUS), ``count_temporal``, ``count_spatial``,
-``count_read_error``, ``count_write_error``, and the level ``busy`` (for IDLE),
-``picture_open`` and ``concealing``.
+``count_read_error``, ``count_write_error``, and the levels ``busy`` and
+``held`` (for IDLE), ``picture_open`` and ``concealing``.
 
-The order unit drives ``error_set`` bits 0 to 2, ``picture_open`` and
-``concealing``. Fetch drives bits 3 to 6, ``count_read_error``,
-``count_write_error`` and ``busy`` (its ``fetch_busy``). The sequencer drives
+The order unit drives ``error_set`` bits 0 to 2, ``picture_open``,
+``concealing`` and ``held``, which is high while a macroblock handed to the
+sequencer has not had its completion accepted at ``cpl_ready``. Fetch drives
+bits 3 to 6, ``count_read_error``, ``count_write_error`` and ``busy`` (its
+``fetch_busy``). The sequencer drives
 ``count_temporal`` and ``count_spatial``. The register file decodes
 ``apb_paddr[11:2]`` and ignores the two low bits. The bridge sees the core reset
 through a two-flop synchronizer in ``clk_apb``, so an access that starts within
@@ -287,11 +290,20 @@ Window state lives in fetch. After a WINDOW request, fetch works out what the
 new window lacks: one luma strip and one chroma strip when the new macroblock
 is adjacent to the old one in the same reference picture, nothing when it is
 the same, and the whole window otherwise. It issues the reads that overwrite
-old tiles only while the level ``window_release`` from the sequencer is high.
-The sequencer raises it once every candidate of the previous macroblock avoids
-the leaving strips, or once the previous macroblock's fill has ended, and
-holds it until the next WINDOW request has been accepted. Fetch accepts the
-next WINDOW request only when the previous one has been completely written.
+old tiles only once the level ``window_release`` from the sequencer has been
+high after the request. The sequencer raises it once every candidate of the
+previous macroblock avoids the leaving strips, or once the previous
+macroblock's fill has ended, and holds it until the next WINDOW request has
+been accepted. A later release also allows the reads of an earlier window
+that are still to be issued, because the macroblock it waits for is older.
+
+Fetch holds one WINDOW request of its own, so ``rd_req_ready`` is high for a
+WINDOW request whenever that slot is empty, and a vector or edge request never
+waits behind one. The held request starts once every read of the strip before
+it has been issued, the strip before that has been written, and no whole
+reload is still being written. Two strips can therefore be in flight, and the
+reads of the next one follow the previous ones on the read channel without a
+gap.
 
 Residency and failed tiles are asked on ``area_valid``/``area_ready`` with
 ``area_x[10:0]``, ``area_y[10:0]`` (signed picture coordinates of the
@@ -302,7 +314,9 @@ luma and chroma tile of the area holds the current picture data) and
 sequencer also passes the chroma area's top-left ``area_chroma_x[9:0]``,
 ``area_chroma_y[9:0]`` (``xIntC``, ``yIntC``, 9 by 9 pairs).
 Residency counts from the strips written so far: a strip counts once all its
-beats, luma and chroma, are in the window.
+beats, luma and chroma, are in the window. A strip still arriving from the
+window before is left out of the newest window as well, and no area is
+resident while a WINDOW request waits in fetch.
 
 ``rd_req_new_picture`` is high on the first WINDOW request of a picture and is
 ignored on other kinds. Fetch then reloads the whole window even when the
@@ -340,7 +354,8 @@ bursts of two tiles and the record, and reports ``wb_done`` with
 order. ``wb_buffer_free`` pulses when fetch has read the whole output buffer.
 ``wb_outstanding[1:0]`` counts write-backs accepted and not yet done; at most two
 are outstanding (``wb_ready`` low otherwise). ``fetch_busy`` is high while any
-AXI transaction is outstanding.
+AXI transaction is outstanding or a window has reads still to issue, since a
+window can outlast the macroblock that asked for it.
 
 window ports
 ------------
