@@ -19,6 +19,24 @@ def lef_files():
         [sram / f"{name}.lef" for name in MACROS]
 
 
+# The viewer draws signal wires whatever its display controls say, so a
+# picture of the cells alone is drawn from a copy of the DEF without them.
+def without_wires(source, target):
+    in_nets = False
+    with open(source) as lines, open(target, "w") as out:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                in_nets = True
+            elif words[:2] == ["END", "NETS"]:
+                in_nets = False
+            elif in_nets and (words[:2] in (["+", "ROUTED"], ["+", "FIXED"]) or words[:1] == ["NEW"]):
+                if line.rstrip().endswith(";"):
+                    out.write("      ;\n")
+                continue
+            out.write(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -27,11 +45,13 @@ def main():
     parser.add_argument("--routing", action="store_true", help="show signal wires as well as cells")
     args = parser.parse_args()
 
-    lines = [f"read_lef {lef}" for lef in lef_files()]
-    lines.append(f"read_def {args.def_file.resolve()}")
+    def_file = args.def_file.resolve()
     if not args.routing:
-        lines += ["gui::set_display_controls {Layers/*} visible false",
-                  "gui::set_display_controls {Nets/*} visible false"]
+        handle, def_file = tempfile.mkstemp(suffix=".def")
+        os.close(handle)
+        without_wires(args.def_file, def_file)
+    lines = [f"read_lef {lef}" for lef in lef_files()]
+    lines.append(f"read_def {def_file}")
     lines += ["gui::set_display_controls {Instances/*} visible true",
               "gui::set_display_controls {Misc/Instances/Names} visible false",
               f"save_image -width {args.width} {args.png.resolve()}"]
@@ -44,6 +64,8 @@ def main():
                                 env=environment, capture_output=True, text=True)
     finally:
         os.unlink(script.name)
+        if not args.routing:
+            os.unlink(def_file)
     if result.returncode != 0 or not args.png.exists():
         sys.stderr.write(result.stdout[-3000:] + result.stderr[-3000:])
         return 1
