@@ -15,19 +15,22 @@ module fetch_fifo #(
   localparam int Depth = 1 << ADDRESS_WIDTH;
 
   logic [Depth-1:0][WIDTH-1:0] storage;
-  logic [ADDRESS_WIDTH:0]      write_pointer;
-  logic [ADDRESS_WIDTH:0]      read_pointer;
+  logic [ADDRESS_WIDTH-1:0]    write_pointer;
+  logic [ADDRESS_WIDTH-1:0]    read_pointer;
   logic [ADDRESS_WIDTH:0]      count;
+  logic [ADDRESS_WIDTH:0]      count_next;
 
-  assign count = write_pointer - read_pointer;
-  assign empty = write_pointer == read_pointer;
-  assign full = count[ADDRESS_WIDTH];
-  assign head = storage[read_pointer[ADDRESS_WIDTH-1:0]];
+  // the flags come from flops, because ready and issue paths start at them
+  assign count_next = count + (ADDRESS_WIDTH+1)'(push) - (ADDRESS_WIDTH+1)'(pop);
+  assign head = storage[read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      count <= '0;
+      empty <= 1'b1;
+      full <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -35,12 +38,15 @@ module fetch_fifo #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
+      count <= count_next;
+      empty <= count_next == '0;
+      full <= count_next[ADDRESS_WIDTH];
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_pointer[ADDRESS_WIDTH-1:0]] <= push_data;
+      storage[write_pointer] <= push_data;
     end
   end
 

@@ -48,8 +48,9 @@ module fetch_refill (
   // Rows are chroma tile rows; chroma tile row r covers luma row pairs 2r
   // and 2r+1, so one row unit refills two luma pairs and one chroma row.
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     StateIdle,
+    StateBase,
     StateMultiply,
     StateStart,
     StateRun
@@ -69,6 +70,7 @@ module fetch_refill (
   logic [31:4] pending_offset;
   logic        pending_new_picture;
   logic        pending_released;
+  logic        pending_settled;
   logic        take;
   logic [5:0]  current_left;
   logic [5:0]  older_left;
@@ -76,13 +78,14 @@ module fetch_refill (
 
   assign window_ready = !pending_valid;
   assign window_waiting = pending_valid;
-  assign take = pending_valid && state == StateIdle && older_left == 6'd0
+  assign take = pending_settled && state == StateIdle && older_left == 6'd0
              && (current_left == 6'd0 || !strip_progressive);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_released <= 1'b0;
+      pending_settled <= 1'b0;
     end else begin
       if (window_start) begin
         pending_valid <= 1'b1;
@@ -94,6 +97,7 @@ module fetch_refill (
       end else if (window_release) begin
         pending_released <= 1'b1;
       end
+      pending_settled <= pending_valid && !window_start && !take;
     end
   end
 
@@ -116,6 +120,8 @@ module fetch_refill (
   logic [3:0] held_reference;
 
   // move decision
+  // It is registered from the waiting request and the window held, so a
+  // request starts no earlier than its second cycle in the slot.
   logic signed [6:0] delta_x;
   logic signed [6:0] delta_y;
   logic              same_picture;
@@ -124,6 +130,10 @@ module fetch_refill (
   logic              move_left;
   logic              move_down;
   logic              move_up;
+  logic              step_right;
+  logic              step_left;
+  logic              step_down;
+  logic              step_up;
   logic signed [7:1] full_column_low;
   logic signed [7:1] full_column_high;
   logic signed [8:2] full_row_low;
@@ -137,11 +147,18 @@ module fetch_refill (
   assign delta_y = signed'({1'b0, pending_y}) - signed'({1'b0, held_y});
   assign same_picture = held_valid && !pending_new_picture
                      && pending_channel == held_channel && pending_reference == held_reference;
-  assign move_same = same_picture && delta_x == 7'sd0 && delta_y == 7'sd0;
-  assign move_right = same_picture && delta_x == 7'sd1 && delta_y == 7'sd0;
-  assign move_left = same_picture && delta_x == -7'sd1 && delta_y == 7'sd0;
-  assign move_down = same_picture && delta_y == 7'sd1 && delta_x == 7'sd0;
-  assign move_up = same_picture && delta_y == -7'sd1 && delta_x == 7'sd0;
+  assign step_right = same_picture && delta_x == 7'sd1 && delta_y == 7'sd0;
+  assign step_left = same_picture && delta_x == -7'sd1 && delta_y == 7'sd0;
+  assign step_down = same_picture && delta_y == 7'sd1 && delta_x == 7'sd0;
+  assign step_up = same_picture && delta_y == -7'sd1 && delta_x == 7'sd0;
+
+  always_ff @(posedge clk) begin
+    move_same <= same_picture && delta_x == 7'sd0 && delta_y == 7'sd0;
+    move_right <= step_right;
+    move_left <= step_left;
+    move_down <= step_down;
+    move_up <= step_up;
+  end
 
   // window bounds without their fixed low bits: columns 2x-7 to 2x+8, rows
   // 4y-14 to 4y+17
@@ -213,9 +230,11 @@ module fetch_refill (
   logic [7:0]        last_column;
   logic [8:0]        last_row;
   logic [15:4]       stride;
-  logic [31:4]       luma_plane;
-  logic [31:4]       chroma_plane;
-  logic [31:4]       slot_offset;
+  logic [31:4]       luma_slot;
+  logic [31:4]       chroma_slot;
+  logic [14:0]       luma_slot_low;
+  logic [14:0]       chroma_slot_low;
+  logic [1:0]        slot_carry;
   logic              beyond_bottom;
   logic              start_move;
 
@@ -225,6 +244,18 @@ module fetch_refill (
   assign strip_units = strip_short ? 6'd4 : 6'd32;
   assign last_column = {1'b0, width_less, 1'b1};
   assign last_row = {1'b0, height_less, 2'b11};
+
+  // The slot bases are added in two halves, the high one in the cycle after
+  // the start, while the request is still in the pending registers.
+  assign luma_slot_low = {1'b0, luma_base[pending_channel][17:4]} + {1'b0, pending_offset[17:4]};
+  assign chroma_slot_low = {1'b0, chroma_base[pending_channel][17:4]} + {1'b0, pending_offset[17:4]};
+
+  always_ff @(posedge clk) begin
+    if (state == StateBase) begin
+      luma_slot[31:18] <= luma_base[pending_channel][31:18] + pending_offset[31:18] + 14'(slot_carry[0]);
+      chroma_slot[31:18] <= chroma_base[pending_channel][31:18] + pending_offset[31:18] + 14'(slot_carry[1]);
+    end
+  end
 
   // PICTURE_SIZE holds while any read is outstanding, so a strip still
   // arriving shares the picture bounds of the one being issued.
@@ -242,9 +273,9 @@ module fetch_refill (
       width_less <= picture_width - 6'd1;
       height_less <= picture_height - 6'd1;
       stride <= pair_stride[pending_channel];
-      luma_plane <= luma_base[pending_channel];
-      chroma_plane <= chroma_base[pending_channel];
-      slot_offset <= pending_offset;
+      luma_slot[17:4] <= luma_slot_low[13:0];
+      chroma_slot[17:4] <= chroma_slot_low[13:0];
+      slot_carry <= {chroma_slot_low[14], luma_slot_low[14]};
       beyond_bottom <= start_row > signed'(last_row_next);
     end
   end
@@ -303,25 +334,22 @@ module fetch_refill (
   logic [8:0]        chroma_boundary;
 
   // first row addresses
-  // Carry-save adders bring the terms to two, which are added in two halves:
-  // the low one in the last cycle of the multiply, the high one after it.
+  // They are added in two halves, the low one in the last cycle of the
+  // multiply and the high one after it. A carry-save adder takes in the
+  // extra luma row of a strip that starts below the picture.
   function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  logic [55:0] luma_partial;
   logic [55:0] luma_terms;
-  logic [55:0] chroma_terms;
   logic [14:0] luma_low;
   logic [14:0] chroma_low;
   logic        luma_carry;
   logic        chroma_carry;
 
-  assign luma_partial = compress(luma_plane, slot_offset, 28'({first_offset[19:0], 1'b0}));
-  assign luma_terms = compress(luma_partial[27:0], luma_partial[55:28], beyond_bottom ? 28'(stride) : 28'd0);
-  assign chroma_terms = compress(chroma_plane, slot_offset, 28'(first_offset));
+  assign luma_terms = compress(luma_slot, 28'({first_offset[19:0], 1'b0}), beyond_bottom ? 28'(stride) : 28'd0);
   assign luma_low = {1'b0, luma_terms[13:0]} + {1'b0, luma_terms[41:28]};
-  assign chroma_low = {1'b0, chroma_terms[13:0]} + {1'b0, chroma_terms[41:28]};
+  assign chroma_low = {1'b0, chroma_slot[17:4]} + {1'b0, first_offset[13:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,7 +457,7 @@ module fetch_refill (
       chroma_boundary <= 9'd256 - {1'b0, chroma_low[7:0]};
     end else if (state == StateStart) begin
       luma_row[31:18] <= luma_terms[27:14] + luma_terms[55:42] + 14'(luma_carry);
-      chroma_row[31:18] <= chroma_terms[27:14] + chroma_terms[55:42] + 14'(chroma_carry);
+      chroma_row[31:18] <= chroma_slot[31:18] + 14'(first_offset[20:14]) + 14'(chroma_carry);
     end else begin
       if (luma_settle) begin
         luma_row[31:16] <= luma_row[31:16] + 16'(luma_carry);
@@ -472,8 +500,11 @@ module fetch_refill (
       case (state)
         StateIdle: begin
           if (start_move) begin
-            state <= StateMultiply;
+            state <= StateBase;
           end
+        end
+        StateBase: begin
+          state <= StateMultiply;
         end
         StateMultiply: begin
           if (!multiply_busy) begin
@@ -626,21 +657,22 @@ module fetch_refill (
   logic signed [8:0] older_row_high;
   logic              older_open;
 
-  always_comb begin
-    move_column_low = full_column_low;
-    move_column_high = full_column_high;
-    move_row_low = full_row_low;
-    move_row_high = full_row_high;
-    if (move_right) begin
-      move_column_high = full_column_high - 7'sd1;
-    end else if (move_left) begin
-      move_column_low = full_column_low + 7'sd1;
-    end else if (move_down) begin
-      move_row_high = full_row_high - 9'sd4;
-    end else if (move_up) begin
-      move_row_low = full_row_low + 7'sd1;
+  // new window less its strip, registered with the move decision
+  always_ff @(posedge clk) begin
+    move_column_low <= full_column_low;
+    move_column_high <= full_column_high;
+    move_row_low <= full_row_low;
+    move_row_high <= full_row_high;
+    if (step_right) begin
+      move_column_high <= full_column_high - 7'sd1;
+    end else if (step_left) begin
+      move_column_low <= full_column_low + 7'sd1;
+    end else if (step_down) begin
+      move_row_high <= full_row_high - 9'sd4;
+    end else if (step_up) begin
+      move_row_low <= full_row_low + 7'sd1;
     end else begin
-      move_row_high = {full_row_low, 2'b01};
+      move_row_high <= {full_row_low, 2'b01};
     end
   end
 

@@ -75,7 +75,6 @@ module fetch_request (
   logic [17:0] row_offset;
   logic [10:0] number_offset;
   logic        stage_valid;
-  logic        terms_free;
 
   assign context_match = context_valid
                       && context_channel == rd_req_channel
@@ -85,9 +84,7 @@ module fetch_request (
                       && context_pair == pair_selected
                       && context_width == picture_width
                       && context_count == count_selected;
-  // The slot offset is added at the issue, so a new context also waits
-  // for the request ahead to have formed its address.
-  assign context_start = rd_req_valid && !context_match && !context_computing && !stage_valid && terms_free;
+  assign context_start = rd_req_valid && !context_match && !context_computing && !stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,10 +211,9 @@ module fetch_request (
     end
   end
 
-  // The row and column terms are only selected here. Their sum with the
-  // plane and slot offset is formed at the issue, where carry-save adders
-  // reduce the five terms to two. A negative step is taken as its complement
-  // with a carry into the low half.
+  // Carry-save adders reduce the plane, slot offset, row, step and column
+  // terms to two, which the issue adds in two halves. A negative step is
+  // taken as its complement with a one in the free low bit of the carries.
   logic [21:0] row_first;
   logic [21:0] row_second;
   logic [7:0]  column_term;
@@ -249,17 +245,28 @@ module fetch_request (
     end
   end
 
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [55:0] first_terms;
+  logic [55:0] second_terms;
+  logic [55:0] address_terms;
+
+  assign first_terms = compress(plane_base, slot_offset, 28'(row_first));
+  assign second_terms = compress(first_terms[27:0], first_terms[55:28], 28'(signed'(row_second)));
+  assign address_terms = compress(second_terms[27:0], second_terms[55:28], 28'(signed'(column_term)));
+
   logic               terms_valid;
-  logic [31:4]        terms_base;
-  logic [21:0]        terms_row;
-  logic [21:0]        terms_step;
-  logic [7:0]         terms_column;
-  logic               terms_negative;
+  logic [31:4]        terms_sum;
+  logic [31:4]        terms_carry;
+  logic               terms_free;
   logic               terms_single;
   logic               terms_luma;
   logic               terms_double;
   logic [3:0]         terms_count;
   logic [15:4] terms_stride;
+  logic [14:0] address_low;
   logic        issue_load;
   logic        issue_loading;
   logic        issue_ready_next;
@@ -295,11 +302,8 @@ module fetch_request (
 
   always_ff @(posedge clk) begin
     if (stage_move) begin
-      terms_base <= plane_base;
-      terms_row <= row_first;
-      terms_step <= row_second;
-      terms_column <= column_term;
-      terms_negative <= step_negative;
+      terms_sum <= address_terms[27:0];
+      terms_carry <= address_terms[55:28] | 28'(step_negative);
       terms_single <= stage_kind == KindVector || stage_side[1];
       terms_luma <= stage_kind == KindLuma;
       terms_double <= stage_kind != KindVector && stage_side[1];
@@ -307,20 +311,7 @@ module fetch_request (
     end
   end
 
-  // start address in two halves
-  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
-    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
-  endfunction
-
-  logic [55:0] first_terms;
-  logic [55:0] second_terms;
-  logic [55:0] address_terms;
-  logic [14:0] address_low;
-
-  assign first_terms = compress(terms_base, slot_offset, 28'(terms_row));
-  assign second_terms = compress(first_terms[27:0], first_terms[55:28], 28'(signed'(terms_step)));
-  assign address_terms = compress(second_terms[27:0], second_terms[55:28], 28'(signed'(terms_column)));
-  assign address_low = {1'b0, address_terms[13:0]} + {1'b0, address_terms[41:28]} + 15'(terms_negative);
+  assign address_low = {1'b0, terms_sum[17:4]} + {1'b0, terms_carry[17:4]};
 
   // read issue
   // A step to the next beat adds the low twelve bits first and carries into
@@ -353,7 +344,7 @@ module fetch_request (
       issue_pair <= terms_double;
       issue_stride <= terms_stride;
     end else if (issue_loading) begin
-      issue_address[31:18] <= address_terms[27:14] + address_terms[55:42] + 14'(issue_carry);
+      issue_address[31:18] <= terms_sum[31:18] + terms_carry[31:18] + 14'(issue_carry);
     end else if (issue_settle) begin
       issue_address[31:16] <= issue_address[31:16] + 16'(issue_carry);
     end else if (issue_fire) begin

@@ -44,6 +44,7 @@ module fetch_writeback (
     StateIdle,
     StateMultiply,
     StateLow,
+    StateMiddle,
     StateHigh,
     StateAddress,
     StateRun
@@ -125,7 +126,8 @@ module fetch_writeback (
   logic        address_done;
 
   // The start addresses are sums of three or four terms. Carry-save adders
-  // bring each to two terms, which are added in two halves over two cycles.
+  // bring each to two terms, which are added in three parts over three
+  // cycles, because the adders sit behind two levels of carry-save logic.
   function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
@@ -135,9 +137,12 @@ module fetch_writeback (
   logic [55:0] chroma_partial;
   logic [55:0] chroma_terms;
   logic [55:0] record_terms;
-  logic [14:0] luma_low;
-  logic [14:0] chroma_low;
-  logic [14:0] record_low;
+  logic [10:0] luma_low;
+  logic [10:0] chroma_low;
+  logic [10:0] record_low;
+  logic [9:0]  luma_middle;
+  logic [9:0]  chroma_middle;
+  logic [9:0]  record_middle;
   logic [2:0]  start_carry;
 
   assign luma_partial = compress(luma_plane, slot_offset, 28'(row_offset) << 3);
@@ -145,21 +150,30 @@ module fetch_writeback (
   assign chroma_partial = compress(chroma_plane, slot_offset, 28'(row_offset) << 2);
   assign chroma_terms = compress(chroma_partial[27:0], chroma_partial[55:28], {21'd0, column, 1'b0});
   assign record_terms = compress(vector_plane, slot_offset, 28'(number));
-  assign luma_low = {1'b0, luma_terms[13:0]} + {1'b0, luma_terms[41:28]};
-  assign chroma_low = {1'b0, chroma_terms[13:0]} + {1'b0, chroma_terms[41:28]};
-  assign record_low = {1'b0, record_terms[13:0]} + {1'b0, record_terms[41:28]};
+  assign luma_low = {1'b0, luma_terms[9:0]} + {1'b0, luma_terms[37:28]};
+  assign chroma_low = {1'b0, chroma_terms[9:0]} + {1'b0, chroma_terms[37:28]};
+  assign record_low = {1'b0, record_terms[9:0]} + {1'b0, record_terms[37:28]};
+  assign luma_middle = {1'b0, luma_terms[18:10]} + {1'b0, luma_terms[46:38]} + 10'(start_carry[0]);
+  assign chroma_middle = {1'b0, chroma_terms[18:10]} + {1'b0, chroma_terms[46:38]} + 10'(start_carry[1]);
+  assign record_middle = {1'b0, record_terms[18:10]} + {1'b0, record_terms[46:38]} + 10'(start_carry[2]);
 
   always_ff @(posedge clk) begin
     if (state == StateLow) begin
-      luma_start[17:4] <= luma_low[13:0];
-      chroma_start[17:4] <= chroma_low[13:0];
-      record_start[17:4] <= record_low[13:0];
-      start_carry <= {record_low[14], chroma_low[14], luma_low[14]};
+      luma_start[13:4] <= luma_low[9:0];
+      chroma_start[13:4] <= chroma_low[9:0];
+      record_start[13:4] <= record_low[9:0];
+      start_carry <= {record_low[10], chroma_low[10], luma_low[10]};
+    end
+    if (state == StateMiddle) begin
+      luma_start[22:14] <= luma_middle[8:0];
+      chroma_start[22:14] <= chroma_middle[8:0];
+      record_start[22:14] <= record_middle[8:0];
+      start_carry <= {record_middle[9], chroma_middle[9], luma_middle[9]};
     end
     if (state == StateHigh) begin
-      luma_start[31:18] <= luma_terms[27:14] + luma_terms[55:42] + 14'(start_carry[0]);
-      chroma_start[31:18] <= chroma_terms[27:14] + chroma_terms[55:42] + 14'(start_carry[1]);
-      record_start[31:18] <= record_terms[27:14] + record_terms[55:42] + 14'(start_carry[2]);
+      luma_start[31:23] <= luma_terms[27:19] + luma_terms[55:47] + 9'(start_carry[0]);
+      chroma_start[31:23] <= chroma_terms[27:19] + chroma_terms[55:47] + 9'(start_carry[1]);
+      record_start[31:23] <= record_terms[27:19] + record_terms[55:47] + 9'(start_carry[2]);
     end
   end
 
@@ -333,6 +347,9 @@ module fetch_writeback (
           end
         end
         StateLow: begin
+          state <= StateMiddle;
+        end
+        StateMiddle: begin
           state <= StateHigh;
         end
         StateHigh: begin
