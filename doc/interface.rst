@@ -228,7 +228,7 @@ about two core and three APB cycles after PENABLE.
    * - ENABLE cleared while a picture is open or concealed
      - the picture is finished; only new descriptors are refused
    * - STOP set
-     - the macroblocks in progress are finished and written, no other is started, no descriptor is taken; IDLE rises once every transaction has completed and the completions of those macroblocks have been accepted. Clearing STOP resumes.
+     - the macroblocks in progress are finished and written, no other is started, no descriptor is taken; IDLE rises once every transaction has completed. Clearing STOP resumes.
 
 Every macroblock that the block has taken when STOP is written is finished.
 This includes the next macroblock, which the block can take while the one

@@ -191,10 +191,10 @@ ignore writes and complete without error.
      - [3:0] slots of the channel
 
 ``apb_irq`` is high while ``ERROR_STATUS & IRQ_ENABLE`` is not zero. IDLE is
-high when fetch is not busy, the order unit holds no macroblock, and either
-no picture is open or being concealed or STOP is set. With STOP set, the block
-finishes the macroblocks that the sequencer has taken, starts no other and
-accepts no descriptor. The counters wrap.
+high when no picture is open or being concealed and no AXI transaction is
+outstanding. With STOP set, the block finishes the macroblocks that the
+sequencer has taken, starts no other and accepts no descriptor. The counters
+wrap.
 
 Configuration buses
 -------------------
@@ -205,8 +205,8 @@ arrays indexed by channel) ``luma_base[7:0][31:4]``, ``chroma_base``,
 ``vector_base``, ``slot_stride[7:0][31:4]``, ``pair_stride[7:0][15:4]``,
 ``slot_count[7:0][3:0]``. It takes one-cycle event pulses ``error_set[6:0]``
 (bit order as ERROR_STATUS), ``count_temporal``, ``count_spatial``,
-``count_read_error``, ``count_write_error``, and the levels ``busy`` and
-``held`` (for IDLE), ``picture_open`` and ``concealing``.
+``count_read_error``, ``count_write_error``, and the level ``busy`` (for IDLE),
+``picture_open`` and ``concealing``.
 
 The order unit drives ``error_set`` bits 0 to 2, ``picture_open``,
 ``concealing`` and ``held``, which is high while a macroblock handed to the
