@@ -61,7 +61,8 @@ module fetch_refill (
   // window request waiting for the refill
   // A request is taken at once, so that vector and edge requests behind it
   // never wait. It starts once the reads of the strip before it have all
-  // been issued and the strip before that has been written.
+  // been issued, the strip before that has been written and no whole reload
+  // is still arriving.
   logic        pending_valid;
   logic [5:0]  pending_x;
   logic [5:0]  pending_y;
