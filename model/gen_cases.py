@@ -54,9 +54,9 @@ PRESSURE_ALL = 0x3F
 ALL_ERRORS = 0x7F
 
 
-def channel_registers(channel, slots, width, pair_padding=0):
+def channel_registers(channel, slots, width, pair_padding=0, base_offset=0):
     """Each channel has 32 MB: luma, chroma and vectors 8 MB apart, slots 512 KB apart."""
-    region = 0x10000000 + channel * 0x02000000
+    region = 0x10000000 + channel * 0x02000000 + base_offset
     return {
         m.channel_register(m.LUMA_BASE, channel): region,
         m.channel_register(m.CHROMA_BASE, channel): region + 0x00800000,
@@ -96,9 +96,9 @@ class Case:
     def size(self, width, height):
         self.write(m.PICTURE_SIZE, height << 8 | width)
 
-    def channel(self, channel, slots, pair_padding=0):
+    def channel(self, channel, slots, pair_padding=0, base_offset=0):
         width, _ = self.model.picture_size()
-        for address, value in channel_registers(channel, slots, width, pair_padding).items():
+        for address, value in channel_registers(channel, slots, width, pair_padding, base_offset).items():
             self.write(address, value)
         self.channels.add(channel)
 
@@ -122,6 +122,11 @@ class Case:
 
     def wait_completions(self):
         self.op(WAIT_COMPLETIONS, 0, len(self.model.completions))
+
+    def settle(self):
+        """Wait for the completions so far and for IDLE, before the picture size, threshold or a channel changes."""
+        self.wait_completions()
+        self.wait_status(IDLE, IDLE)
 
     def wait_status(self, mask, value):
         self.op(WAIT_STATUS, mask, value)
@@ -216,8 +221,9 @@ def random_traffic():
     width, height = 11, 7
     common_setup(case, width, height, latency=24, pressure=PRESSURE_ALL)
     layout = {1: 4, 4: 3, 6: 4, 7: 3}
+    # bases 40 KB into the region, so that read addresses under back-pressure have bit 15 set
     for channel, slots in layout.items():
-        case.channel(channel, slots, pair_padding=32 * rng.randrange(0, 3))
+        case.channel(channel, slots, pair_padding=32 * rng.randrange(0, 3), base_offset=0xA000)
         case.fill(channel, *range(slots))
     case.enable()
     for slot in (1, 2):
@@ -246,14 +252,14 @@ def corners():
     # slow write responses, so that a finished block waits for a write-back slot
     case.set(WRITE_LATENCY, 1000)
     case.picture(4, 1, [(0, 24)])
-    case.wait_completions()
+    case.settle()
     case.set(WRITE_LATENCY, 4)
     # a picture of a single macroblock
     case.size(1, 1)
     case.channel(5, 2)
     case.fill(5, 0, 1)
     case.picture(5, 1, [(0, 1)])
-    case.wait_completions()
+    case.settle()
     # A pair stride of 272 bytes puts tile 0 of row pair 15 at the last beat of a 4 KB page, so the write of
     # block (0, 1) and the edge read above block (0, 2) are split there.
     case.size(8, 5)
@@ -278,16 +284,16 @@ def scene_cut():
     case.fill(6, 0, 1)
     case.enable()
     case.picture(5, 2, [(8, 8)])
-    case.wait_completions()
+    case.settle()
     cut_spatial = case.spatial_count()
     case.write(m.THRESHOLD, 255)
     case.picture(5, 2, [(24, 8)])
-    case.wait_completions()
+    case.settle()
     assert case.spatial_count() == cut_spatial
     # a threshold between the costs of the cut, so that a spatial block has a temporal neighbour
     case.write(m.THRESHOLD, 20)
     case.picture(5, 2, [(40, 8)])
-    case.wait_completions()
+    case.settle()
     case.write(m.THRESHOLD, 16)
     lone = surrounded_by_intra(6, 1, width, height)[0]
     case.picture(6, 1, [(lone, 2)])
@@ -321,7 +327,7 @@ def window():
     case.picture(0, 1, [(12, 1), (20, 2)])
     # the same block in consecutive pictures
     case.picture(0, 2, [(16, 1)])
-    case.wait_completions()
+    case.settle()
     # neighbours below with vertical components of +40 and -40 samples
     case.size(width, 6)
     case.fill(3, 0, 1)
@@ -354,6 +360,18 @@ def pictures():
     # a slot count of 1, and a slot at the slot count
     case.picture(7, 1, [(3, 4)])
     case.picture(2, 3, [(0, 50)])
+    case.settle()
+    # Rows 1 and 9 go before rows 0 and 8, so blocks look up recovered neighbours in the edge cache
+    # whose numbers differ from other cached blocks in bit 7 (131 and 3) or in bit 9 (36 and 548).
+    case.size(16, 11)
+    case.channel(0, 2)
+    case.fill(0, 0, 1)
+    case.picture(0, 1, [(0, 4), (16, 4), (128, 4), (144, 4)])
+    case.settle()
+    case.size(32, 19)
+    case.channel(4, 2)
+    case.fill(4, 0, 1)
+    case.picture(4, 1, [(3, 5), (35, 5), (547, 5)])
     case.wait_completions()
     case.finish()
     assert case.final_registers[m.ERROR_STATUS] == m.DESC_SLOT
@@ -404,7 +422,7 @@ def errors(window_policy="every", chroma_fault=None):
     case.enable()
     case.picture(0, 1, [(16, 8)])
     case.picture(6, 1, [(surrounded_by_intra(6, 1, width, height)[0], 1)])
-    case.wait_completions()
+    case.settle()
     # the whole of a small picture lost
     case.size(2, 2)
     case.channel(4, 2)
