@@ -30,9 +30,15 @@ report_stage 5_global_route
 save_stage 5_global_route
 
 detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+
+# The incremental route after the last repairs can leave paths short again
+# (0.38 ns in chroma, on extracted wires), so timing is repaired once more
+# on the routed design.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
 check_antennas -report_file $results/5_antenna.rpt
 save_stage 5_route
 
 # routed timing, on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing {*}$extraction
 report_stage 5_route

@@ -42,7 +42,7 @@ proc read_constraints {} {
 # Hold into the SRAMs gets a wider margin than the registers: their input
 # hold is near a nanosecond at the slow corner.
 proc set_sram_hold_margin {} {
-  set sram_clocks [get_pins -of_objects [get_cells -filter "is_macro == 1" *] -filter "name == A_CLK"]
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"]
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $sram_clocks
 }
 
