@@ -269,8 +269,21 @@ def corners():
     case.picture(6, 1, [(16, 1)])
     # row 1 goes first, so row 0 finds its recovered neighbour below in the edge cache
     case.picture(6, 1, [(3, 5), (9, 5)])
+    case.settle()
+    # lost rows around rows 11 and 27, whose best counts change as the rows below them are recovered
+    case.size(6, 30)
+    case.fill(2, 0, 1)
+    case.fill(4, 0, 1)
+    case.picture(2, 1, [(61, 4), (67, 4), (73, 4), (157, 4), (163, 4), (169, 4)])
+    case.picture(4, 1, [(67, 4), (72, 6), (163, 4), (168, 6)])
+    # seven adjoining vectors of -34 samples and, last, the true -2, which is the same but for bit 7
+    case.channel(7, 2)
+    case.fill(7, 0, 1)
+    case.picture(7, 1, [(56, 1)])
     case.wait_completions()
     case.finish()
+    winner = [d for d in case.model.decisions if d["channel"] == 7 and d["mb"] == 56][0]
+    assert len(winner["candidates"]) == 3 and winner["winner"] == (-8, 8)
     return case
 
 

@@ -28,6 +28,11 @@ SPLIT_MVX = (0, 0, 0, 152, 0, 0, 0, 0)
 SPLIT_ROW = (64, 64, 64, 3, 64, 64, 64, 64)
 SPLIT_MVY = (0, 0, 0, 160, 0, 0, 0, 0)
 
+# from macroblock row DECOY_ROW on, records are inter with DECOY_MVX and no jitter, except word 1 (top right)
+# from two rows further on, which keeps RECORD_MVX
+DECOY_ROW = (64, 64, 64, 64, 64, 64, 64, 8)
+DECOY_MVX = (0, 0, 0, 0, 0, 0, 0, -136)
+
 # one record in INTRA_MODULUS is intra, 0 for none
 INTRA_MODULUS = (13, 13, 13, 0, 13, 13, 2, 13)
 
@@ -84,6 +89,9 @@ def record_word(channel, slot, mbx, mby, word):
     position = mbx + 64 * mby
     record_hash = int(mix(position, slot + 16 * channel, 77))
     word_hash = int(mix(position, 4 * slot + word + 64 * channel, 99))
+    if mby >= DECOY_ROW[channel]:
+        mvx = RECORD_MVX[channel] if word == 1 and mby >= DECOY_ROW[channel] + 2 else DECOY_MVX[channel]
+        return (1 << 31) | ((RECORD_MVY[channel] & 0x7FFF) << 15) | (mvx & 0x7FFF)
     modulus = INTRA_MODULUS[channel]
     if modulus and record_hash % modulus == 0:
         return word_hash & 0x3FFFFFFF
