@@ -47,7 +47,7 @@ def main():
                 points.append(f'["TopMetal1", {x / scale:.2f}, {y:.2f}]')
                 y += pitch
         print(f"sources.{net} = [")
-        for point in points:
+        for point in dict.fromkeys(points):
             print(f"  {point},")
         print("]")
 

@@ -1,6 +1,13 @@
 # scripts/power_sources.py build/layout/3_place.def --pitch 200
 [power]
 sources.VDD = [
+  ["TopMetal1", 15.32, 231.94],
+  ["TopMetal1", 15.32, 631.94],
+  ["TopMetal1", 15.32, 831.94],
+  ["TopMetal1", 15.32, 1031.94],
+  ["TopMetal1", 15.32, 1231.94],
+  ["TopMetal1", 15.32, 1431.94],
+  ["TopMetal1", 15.32, 1631.94],
   ["TopMetal1", 85.68, 31.94],
   ["TopMetal1", 85.68, 231.94],
   ["TopMetal1", 85.68, 431.94],
@@ -408,8 +415,21 @@ sources.VDD = [
   ["TopMetal1", 2807.28, 1631.94],
   ["TopMetal1", 2807.28, 1831.94],
   ["TopMetal1", 2807.28, 2031.94],
+  ["TopMetal1", 2856.20, 631.94],
+  ["TopMetal1", 2856.20, 831.94],
+  ["TopMetal1", 2856.20, 1031.94],
+  ["TopMetal1", 2856.20, 1231.94],
+  ["TopMetal1", 2856.20, 1431.94],
+  ["TopMetal1", 2856.20, 1631.94],
 ]
 sources.VSS = [
+  ["TopMetal1", 19.88, 231.94],
+  ["TopMetal1", 19.88, 631.94],
+  ["TopMetal1", 19.88, 831.94],
+  ["TopMetal1", 19.88, 1031.94],
+  ["TopMetal1", 19.88, 1231.94],
+  ["TopMetal1", 19.88, 1431.94],
+  ["TopMetal1", 19.88, 1631.94],
   ["TopMetal1", 47.88, 31.94],
   ["TopMetal1", 47.88, 231.94],
   ["TopMetal1", 47.88, 431.94],
@@ -828,4 +848,10 @@ sources.VSS = [
   ["TopMetal1", 2845.08, 1631.94],
   ["TopMetal1", 2845.08, 1831.94],
   ["TopMetal1", 2845.08, 2031.94],
+  ["TopMetal1", 2860.76, 631.94],
+  ["TopMetal1", 2860.76, 831.94],
+  ["TopMetal1", 2860.76, 1031.94],
+  ["TopMetal1", 2860.76, 1231.94],
+  ["TopMetal1", 2860.76, 1431.94],
+  ["TopMetal1", 2860.76, 1631.94],
 ]
