@@ -306,8 +306,15 @@ module fetch_refill (
   logic signed [7:0] half_start;
   logic signed [7:0] half_end;
   logic signed [7:0] full_end;
+  logic signed [7:0] segment_half_start;
+  logic signed [7:0] segment_half_end;
+  logic signed [7:0] segment_full_end;
   logic signed [7:0] picture_half_end;
   logic signed [7:0] picture_full_end;
+  logic signed [7:0] picture_half_next;
+  logic signed [7:0] picture_full_next;
+  logic              half_whole;
+  logic              full_whole;
 
   assign half_start = strip_column + (strip_wide ? 8'sd8 : 8'sd1);
   assign half_end = half_start - 8'sd1;
@@ -315,8 +322,15 @@ module fetch_refill (
 
   always_ff @(posedge clk) begin
     if (state == StateStart) begin
+      segment_half_start <= half_start;
+      segment_half_end <= half_end;
+      segment_full_end <= full_end;
       picture_half_end <= (half_end > signed'(last_column)) ? signed'(last_column) : half_end;
       picture_full_end <= (full_end > signed'(last_column)) ? signed'(last_column) : full_end;
+      picture_half_next <= (half_end > signed'(last_column)) ? signed'(last_column) + 8'sd1 : half_start;
+      picture_full_next <= (full_end > signed'(last_column)) ? signed'(last_column) + 8'sd1 : full_end + 8'sd1;
+      half_whole <= half_end <= signed'(last_column);
+      full_whole <= full_end <= signed'(last_column);
     end
   end
 
@@ -364,6 +378,8 @@ module fetch_refill (
 
   logic signed [7:0] segment_end;
   logic signed [7:0] picture_end;
+  logic signed [7:0] picture_next;
+  logic              picture_whole;
   logic [8:0]        boundary;
   logic [31:4]       row_address;
   logic              outside_left;
@@ -371,7 +387,6 @@ module fetch_refill (
   logic [6:0]        clamped_column;
   logic              cut;
   logic signed [7:0] run_end;
-  logic signed [7:0] run_next;
   logic signed [7:0] issue_next;
   logic              segment_done;
   logic              walk_valid;
@@ -385,8 +400,10 @@ module fetch_refill (
   logic              luma_settle;
   logic              chroma_settle;
 
-  assign segment_end = (issue_phase == 2'd1) ? half_end : full_end;
+  assign segment_end = (issue_phase == 2'd1) ? segment_half_end : segment_full_end;
   assign picture_end = (issue_phase == 2'd1) ? picture_half_end : picture_full_end;
+  assign picture_next = (issue_phase == 2'd1) ? picture_half_next : picture_full_next;
+  assign picture_whole = (issue_phase == 2'd1) ? half_whole : full_whole;
   assign boundary = issue_phase[0] ? chroma_boundary : luma_boundary;
   assign row_address = issue_phase[0] ? chroma_row : luma_row;
   assign outside_left = issue_column < 8'sd0;
@@ -394,12 +411,14 @@ module fetch_refill (
   assign clamped_column = outside_left ? 7'd0 : (outside_right ? last_column[6:0] : issue_column[6:0]);
 
   // A burst of the run stops short of a 4 KB boundary, and the rest of the
-  // run follows as a second burst.
+  // run follows as a second burst. A run ends the segment unless it is cut
+  // there or the segment reaches past the picture, whose columns beyond the
+  // edge go out one beat each.
   assign cut = {1'b0, issue_column} < boundary && boundary <= {1'b0, picture_end};
   assign run_end = cut ? signed'(boundary[7:0] - 8'd1) : picture_end;
-  assign run_next = run_end + 8'sd1;
-  assign issue_next = (outside_left || outside_right) ? issue_column + 8'sd1 : run_next;
-  assign segment_done = issue_next > segment_end;
+  assign issue_next = (outside_left || outside_right) ? issue_column + 8'sd1
+                    : (cut ? signed'(boundary[7:0]) : picture_next);
+  assign segment_done = (outside_left || outside_right) ? issue_column >= segment_end : !cut && picture_whole;
 
   // The walk fills an output register, which keeps the address add off the
   // read channel's path.
@@ -470,7 +489,7 @@ module fetch_refill (
         issue_column <= issue_next;
         if (segment_done) begin
           issue_phase <= issue_phase + 2'd1;
-          issue_column <= (issue_phase == 2'd2) ? half_start : strip_column;
+          issue_column <= (issue_phase == 2'd2) ? segment_half_start : strip_column;
           // row addresses move on as soon as the phase using them is over
           if ((issue_phase == 2'd0 && row_inside) || (issue_phase == 2'd2 && row_before_last)) begin
             luma_row[15:4] <= luma_step[11:0];
