@@ -21,7 +21,7 @@ define run_layout
 	@grep -h "^stage \|^scan: \|^floorplan: " $(LAYOUT_DIR)/$(2).log || true
 endef
 
-.PHONY: layout layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
+.PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
 
 layout: $(LAYOUT_DIR)/6_final.gds
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -52,3 +52,6 @@ layout-picture: $(PLACED_DEF)
 
 layout-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+layout-outline: $(LAYOUT_INPUT)
+	python3 flow/outline.py $(LAYOUT_INPUT)
