@@ -35,7 +35,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.666, "target_ns": 6.45},
+    {"port": "clk_core", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

@@ -18,8 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan_mode hands the reset to the port, and the and-or form cannot glitch
-  // while released is low in reset
-  assign rst_out_n = rst_in_n & (released | scan_mode);
+  // a library mux, so that synthesis cannot fold the raw reset into every
+  // register's clear: in functional mode only the chain above sees it
+  sg13g2_mux2_1 u_bypass (
+    .A0(released),
+    .A1(rst_in_n),
+    .S(scan_mode),
+    .X(rst_out_n)
+  );
 
 endmodule
