@@ -191,8 +191,9 @@ ignore writes and complete without error.
      - [3:0] slots of the channel
 
 ``apb_irq`` is high while ``ERROR_STATUS & IRQ_ENABLE`` is not zero. IDLE is
-high when no picture is open or being concealed and no AXI transaction is
-outstanding. With STOP set, the block finishes the macroblocks that the
+high when no macroblock is held by the sequencer, no AXI transaction is
+outstanding, and either no picture is open or being concealed or STOP is
+set. With STOP set, the block finishes the macroblocks that the
 sequencer has taken, starts no other and accepts no descriptor. The counters
 wrap.
 

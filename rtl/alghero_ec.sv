@@ -86,6 +86,7 @@ module alghero_ec #(
   logic                fetch_busy;
   logic                picture_open;
   logic                concealing;
+  logic                held;
 
   // order to sequencer
   logic                mb_valid;
@@ -260,7 +261,8 @@ module alghero_ec #(
     .count_write_error(count_write_error),
     .busy(fetch_busy),
     .picture_open(picture_open),
-    .concealing(concealing)
+    .concealing(concealing),
+    .held(held)
   );
 
   order u_order (
@@ -296,7 +298,8 @@ module alghero_ec #(
     .done_last(done_last),
     .error_set(descriptor_error),
     .picture_open(picture_open),
-    .concealing(concealing)
+    .concealing(concealing),
+    .held(held)
   );
 
   sequencer u_sequencer (

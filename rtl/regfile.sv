@@ -33,7 +33,8 @@ module regfile (
   input  logic              count_write_error,
   input  logic              busy,
   input  logic              picture_open,
-  input  logic              concealing
+  input  logic              concealing,
+  input  logic              held
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4543_0100;
@@ -89,7 +90,8 @@ module regfile (
   assign common_index = access_address[7:2];
   assign channel = access_address[7:5];
   assign channel_index = access_address[4:2];
-  assign idle = ~busy & ~picture_open & ~concealing;
+  // with STOP set, idle once the blocks in progress and their transactions are done
+  assign idle = ~busy & ~held & (stop | ~picture_open & ~concealing);
 
   // common registers
   always_ff @(posedge clk or negedge rst_n) begin
