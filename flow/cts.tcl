@@ -4,7 +4,7 @@ load_stage 3_place
 # The SRAMs stay on the register tree, so their clock arrives with the
 # capture registers at their pins.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # port budgets count from the built tree

@@ -27,6 +27,9 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 repair_timing -setup
 
+# Sign-off wants a buffer at every port, and later repairs took out some.
+set_dont_touch [get_cells {input* output*}]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

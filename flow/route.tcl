@@ -33,12 +33,16 @@ detailed_route -output_drc $results/5_route_drc.rpt -droute_end_iter 64 -verbose
 
 # The incremental route after the last repairs can leave paths short again
 # (0.38 ns in chroma, on extracted wires), so timing is repaired once more
-# on the routed design.
+# on the routed design where the make include gives a step for it.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+if {[info procs repair_routed] ne ""} {
+  repair_routed $extraction
+}
 check_antennas -report_file $results/5_antenna.rpt
 save_stage 5_route
 
 # routed timing, on extracted wires
-extract_parasitics -for_timing {*}$extraction
+extract_parasitics {*}$extraction
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
 report_stage 5_route

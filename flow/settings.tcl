@@ -53,6 +53,7 @@ set clock_target 6.45
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.25
+set cts_options {}
 set hold_margin 0.05
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
