@@ -1,8 +1,8 @@
 # synthesis: gatesyn
-SYNTH_THREADS ?= 8
+SYNTH_THREADS ?= 4
 CLK_CORE_PERIOD ?= 6.45
 
-.PHONY: synth eqcheck
+.PHONY: synth equiv eqcheck eqcheck-layout
 
 # Synthesis and the equivalence reference read one copy of the sources, so
 # that an edit between the two steps can't set them apart.
@@ -21,19 +21,25 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraint
 
 # equivalence: eqcheck, against a reference written from the RTL
 # It refuses symbolic links and inputs in its own folder, so it runs in the
-# real build folder with every input one level below.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+# real build folder with every input one level below. A layout netlist is
+# not a prerequisite, so that a change in flow/ doesn't start the layout
+# again under the check.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 4
-EQCHECK_WALL_S ?= 3600
+EQCHECK_WALL_S ?= 900
 
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equiv: eqcheck
+eqcheck-layout: equiv-layout
+
+eqcheck: $(SYNTH_NETLIST)
+	test -f $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_SOURCES) \
 		> $(EQCHECK_DIR)/ref.log 2>&1 || { tail -40 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck_netlist.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v scan_out
+	python3 tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	python3 tools/eqcheck_job.py --top $(TOP) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
 		--findings $(EQCHECK_DIR)/in/ref.findings $(SLOW_LIBS) > $(EQCHECK_DIR)/job.yaml
