@@ -15,7 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
-.PHONY: all ci signoff signoff-design early early-synth eqcheck-layout
+.PHONY: all ci signoff signoff-design early early-synth equiv-layout
 
 all: synth
 
@@ -32,17 +32,23 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # The equivalence check runs on the last netlist that the layout flow wrote:
-# the final one, or else the placed one, written from its DEF.
+# the final one, or else the placed one, written from its DEF. The reference
+# and the search hints come from the synthesis in $(SYNTH_DIR), so a layout
+# of any other netlist is refused at once.
 PLACED_NETLIST := $(PLACED_DEF:.def=.v)
 
-eqcheck-layout:
-	if [ $(LAYOUT_NETLIST) -nt $(PLACED_DEF) ]; then \
-		$(MAKE) eqcheck EQCHECK_NETLIST=$(LAYOUT_NETLIST); \
-	else \
+equiv-layout: $(SYNTH_NETLIST)
+	if [ $(LAYOUT_NETLIST) -nt $(PLACED_DEF) ]; then layout=$(LAYOUT_NETLIST); else layout=$(PLACED_DEF); fi; \
+	if [ ! $$layout -nt $(SYNTH_NETLIST) ]; then \
+		echo "$$layout is older than $(SYNTH_NETLIST): lay out the new netlist first"; exit 1; \
+	fi; \
+	if [ $$layout = $(PLACED_DEF) ]; then \
 		FLOW_HOME=$(FLOW_HOME) DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) openroad -exit -no_splash scripts/def_to_verilog.tcl > $(PLACED_NETLIST).log 2>&1 \
 			|| { tail -20 $(PLACED_NETLIST).log; exit 1; }; \
-		$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST); \
-	fi
+	fi; \
+	netlist=$${layout%.*}.v; \
+	python3 scripts/same_registers.py $(SYNTH_NETLIST) $$netlist $(SLOW_LIBS) \
+		&& $(MAKE) equiv EQUIV_NETLIST=$$netlist
 
 signoff:
 	$(SIGNOFF)
