@@ -1,10 +1,14 @@
 include = ["signoff/alghero_ec.limits.toml", "signoff/alghero_ec.power.toml"]
 design = "design.json"
 
+# a scratch build is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/alghero_ec.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/alghero_ec.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
 
 [[mode]]
 name = "func"
