@@ -33,5 +33,86 @@ fan-out wire estimate.
      - not routed
      - not routed
      - 2,992,006 (cells and macros)
+   * - layout-r1
+     - placement, 60 um pin channels
+     - -0.175
+     - -0.3
+     - ideal clocks
+     - 21,246 tracks over capacity, fails
+     - not routed
+     - 4,088,592
+   * - layout-r2
+     - placement, 150 um channels at a 35% density limit
+     - -4.968
+     - -439.7
+     - ideal clocks
+     - not routed
+     - not routed
+     - 4,086,013
+   * - layout-r3
+     - placement, 110 um fenced channels
+     - +0.489
+     - 0.0
+     - ideal clocks
+     - 794 tracks over capacity, fails
+     - not routed
+     - 4,067,741
+   * - layout-r4
+     - placement, routing lanes beside the columns
+     - +0.484
+     - 0.0
+     - ideal clocks
+     - none (418 tracks over the adjusted capacity)
+     - not routed
+     - 4,068,223
+   * - layout-r5
+     - placement, 170 um output buffer channel
+     - +0.420
+     - 0.0
+     - ideal clocks
+     - none (132 tracks over the adjusted capacity)
+     - not routed
+     - 4,067,434
+   * - layout-r5
+     - detailed route, without the SRAM hold margin
+     - +0.106
+     - 0.0
+     - +0.043
+     - none
+     - 0
+     - 4,152,876
+   * - layout-r6
+     - clock tree and repair
+     - +0.016
+     - 0.0
+     - +0.056
+     -
+     -
+     - 4,139,201
+   * - layout-r6
+     - global route and repair
+     - -1.029
+     - -10.7
+     - +0.087
+     - none
+     -
+     - 4,175,306
+   * - layout-r6
+     - detailed route, repaired on extracted wires
+     - +0.081
+     - 0.0
+     - +0.103
+     - none
+     - 0
+     - 4,176,124
 
-Records: ``trial-synthesis.rst``.
+Layout rows give the cell and macro area of the stage. Overflow is the
+demand over the adjusted capacity of global routing, summed over its
+congestion report, and whether the route closes. Hold before the clock tree
+is not timed. After it, hold is the worst of the slow and fast corners and
+includes the 0.1 ns of extra margin at the SRAM clock pins.
+
+Records: ``trial-synthesis.rst``, ``layout-r1.rst`` (first layout of the
+real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels) and
+``layout-r6.rst`` (layout-r4 to layout-r6, routed layout). The layout-r6
+placement is that of layout-r5.
