@@ -120,3 +120,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# the kit's extra rules take over an hour on this die and a release leaves
+# them out above 10,000 cells
+[decks]
+extra_rules = false
