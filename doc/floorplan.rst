@@ -66,18 +66,16 @@ to whole sites (0.48 um) and the height to whole rows (3.78 um).
 
    * - quantity
      - value
-   * - standard cells (24,390 registers)
-     - 145,699 cells, 2,321,155 um2
+   * - standard cells (25,266 registers), frozen RTL
+     - 150,069 cells, 2,390,334 um2
    * - macros
      - 15, 1,289,963 um2
    * - core
-     - 2856.00 x 2041.20 um (5.830 mm2), 61.9% utilization
+     - 2882.88 x 2060.10 um (5.939 mm2), 62.0% utilization
    * - die (core with a 10.08 um and 11.34 um margin)
-     - 2876.16 x 2063.88 um (5.936 mm2)
+     - 2903.04 x 2082.78 um (6,046,393 um2)
    * - with scan flops swapped in
-     - 2,675,180 um2 of cells, 68.0% utilization
-   * - after placement and after routing
-     - 69.8% and 71.6% (cells and macros over core)
+     - 2,757,075 um2 of cells, 68.1% utilization
 
 The west column sets the height of the macro stack. From the top it holds
 the status map, a 40 um gap, three facing pairs (each 2 x 118.78 um of
@@ -116,7 +114,8 @@ Regions
 
 The predict unit is about half of the standard cells and must sit between the
 luma pairs, whose read data it consumes at 1,024 bits a cycle. The placed
-densities below are cell area over row area in each region, with scan flops
+densities below, from run layout-r6 on the earlier 2856.00 x 2041.20 um
+core, are cell area over row area in each region, with scan flops
 and placement repair included. The west column is low because its pin
 channels take only their own logic and the lanes beside it are kept free.
 

@@ -367,5 +367,8 @@ register at the macro pins. A transport register carries each luma macro's
 Physical plan
 -------------
 
-The floorplan, power grid, clocking budgets and their derivation are in the
-floorplan document.
+The outline was fixed at RTL freeze from the frozen netlist (150,069 cells,
+2.390 mm2 of cells and 1.290 mm2 of macros) for 62% utilization at 1.4:1: a
+core of 2882.88 x 2060.10 um in a die of 2903.04 x 2082.78 um
+(6,046,393 um2). The floorplan, power grid, clocking budgets and their
+derivation are in the floorplan document.
