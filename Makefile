@@ -21,6 +21,7 @@ all: synth
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/views.mk
 
 signoff-design:
 	$(SIGNOFF) --only lock,design --out $(BUILD)/signoff-design
