@@ -6,6 +6,18 @@ set_signoff_parts -noise_cures 0
 set ::cts_options [list -max_skew $::cts_max_skew]
 
 # repair on extracted wires, routing again after each round
-proc repair_routed {extraction} {
-  repair_routed_timing -hold_margin $::hold_margin -extract_args $extraction
+proc repair_routed {extraction {checks {setup hold}}} {
+  set options [list -extract_args $extraction]
+  if {"hold" in $checks} {
+    lappend options -hold_margin $::hold_margin
+  } else {
+    lappend options -skip_hold
+  }
+
+  # A luma capture register takes the SRAM's output straight from its pin,
+  # so only a later capture clock can close a narrow miss there.
+  if {"setup" in $checks} {
+    lappend options -all_gains
+  }
+  repair_routed_timing {*}$options
 }
