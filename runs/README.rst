@@ -105,14 +105,34 @@ fan-out wire estimate.
      - none
      - 0
      - 4,176,124
+   * - layout-r7
+     - detailed route, frozen netlist
+     - +0.031
+     - 0.0
+     - +0.082
+     - none
+     - 0
+     - 4,231,897
+   * - layout-r8
+     - detailed route, repaired on sign-off's parasitics
+     - +0.055
+     - 0.0
+     - +0.025
+     - none
+     - 0
+     - 4,233,925
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
 congestion report, and whether the route closes. Hold before the clock tree
 is not timed. After it, hold is the worst of the slow and fast corners and
-includes the 0.1 ns of extra margin at the SRAM clock pins.
+includes the 0.1 ns of extra margin at the SRAM clock pins. From
+layout-r8 on, routed setup is timed with the slow corner's capacitance
+scaled by 1.12 and hold with the fast corner's scaled by 0.88, as sign-off
+extracts them.
 
 Records: ``trial-synthesis.rst``, ``layout-r1.rst`` (first layout of the
-real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels) and
-``layout-r6.rst`` (layout-r4 to layout-r6, routed layout). The layout-r6
-placement is that of layout-r5.
+real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels),
+``layout-r6.rst`` (layout-r4 to layout-r6, routed layout) and
+``layout-r8.rst`` (layout-r7 and layout-r8, load limits and the routed
+repair). The layout-r6 placement is that of layout-r5.
