@@ -224,7 +224,7 @@ def main():
     plusargs = []
     for index, chain in enumerate(chains):
         plusargs += [f"+length{index}={chain['length']}", f"+invert{index}={chain['inverted']}"]
-    command = ["make", "--no-print-directory", "-f", "tools/poppy.mk", "scan-shift",
+    command = ["make", "--no-print-directory", "-f", "tools/simulation.mk", "scan-shift",
                f"SCAN_NETLIST={arguments.netlist}", f"SCAN_DIR={arguments.out}", "SCAN_ARGS=" + " ".join(plusargs)]
     return subprocess.run(command).returncode
 

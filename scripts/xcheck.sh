@@ -19,4 +19,4 @@ print(" ".join(os.path.join(rtl_dir, os.path.relpath(name, "rtl")) for name in n
 PYTHON
 )
 
-make --no-print-directory -f tools/poppy.mk xcheck XCHECK_RTL="$files" XCHECK_DIR="$out_dir"
+make --no-print-directory -f tools/simulation.mk xcheck XCHECK_RTL="$files" XCHECK_DIR="$out_dir"
