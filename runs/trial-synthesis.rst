@@ -46,5 +46,6 @@ the design holds 147,605 cells, within the specification's cell limit of
 Both runs missed 6.45 ns by about 1.1 to 1.3 ns in synthesis. The worst
 paths were the write-back and read address adders of the fetch unit
 (28-bit sums over 22 levels of ripple logic) and the centre sums of the
-six-tap filters, all mapped for area. They were addressed by pipelining in
-the fetch unit and by mapping for speed.
+six-tap filters, all mapped for area. The fetch unit's adders were then split over
+two or three cycles. The filter sums were left as written: placement and
+repair met 6.45 ns on them (layout runs from layout-r3 on).
