@@ -22,15 +22,17 @@ check() {
     fi
 }
 
-check design signoff run signoff/alghero_ec.toml --only lock,design,bench,mutants --out build/signoff-ci -j 4
+check design signoff run signoff/alghero_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 check placement make layout-place
 check early make early
 check floorplan make layout-check
 check layout make layout
 
-# Macros, supply grid, routing and slack of the routed layout, where only
+# Macros, supply grid, routing, slack, loads and clocks of the routed layout, where only
 # the open list may excuse a failure.
-check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack --out build/signoff-routed -j 4
+check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack,electrical,clocks --out build/signoff-routed -j 4
+check reset bash scripts/xcheck.sh
+check scan python3 scripts/scan_shift.py build/layout/6_final.v --out build/ci/scan
 check equivalence make equiv-layout
 
 echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
