@@ -51,8 +51,12 @@ equiv-layout: $(SYNTH_NETLIST)
 	python3 scripts/same_registers.py $(SYNTH_NETLIST) $$netlist $(SLOW_LIBS) \
 		&& $(MAKE) equiv EQUIV_NETLIST=$$netlist
 
-signoff:
+# from a clean checkout: synthesis, layout, the whole sign-off, then the
+# project's own reset and scan checks
+signoff: $(LAYOUT_DIR)/6_final.gds
 	$(SIGNOFF)
+	bash scripts/xcheck.sh
+	python3 scripts/scan_shift.py $(LAYOUT_NETLIST) --out $(BUILD)/scan
 
 ci:
 	bash scripts/ci_checks.sh
