@@ -310,10 +310,20 @@ def scene_cut():
     case.write(m.THRESHOLD, 16)
     lone = surrounded_by_intra(6, 1, width, height)[0]
     case.picture(6, 1, [(lone, 2)])
+    case.settle()
+    # two lone blocks 128 samples apart, the first filled spatially: its best
+    # candidate's window tiles must be freed although no commit pass follows
+    case.size(16, 3)
+    case.write(m.THRESHOLD, 0)
+    case.channel(7, 2)
+    case.fill(7, 0, 1)
+    case.picture(7, 1, [(16 + 5, 1), (16 + 13, 1)])
     case.wait_completions()
     case.finish()
 
     decisions = case.model.decisions
+    lone_pair = [d for d in decisions if d["channel"] == 7 and d["mb"] in (21, 29)]
+    assert len(lone_pair) == 2 and lone_pair[0]["spatial"] and lone_pair[0]["costs"]
     assert cut_spatial == 8, "threshold 0 on a scene cut fills spatially"
     followed = [(a["mb"], b["mb"]) for a, b in zip(decisions, decisions[1:])
                 if a["spatial"] and not a["costs"] and a["channel"] == b["channel"] == 6 and b["mb"] == a["mb"] + 1]
