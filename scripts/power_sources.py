@@ -25,6 +25,19 @@ def supply_straps(text, net):
     return sorted(straps)
 
 
+def strap_wires(text, net):
+    # pins can span a strap's breaks, so keep only points on its wires
+    block = re.search(rf"^\s*- {net}\b.*?;\s*$", text.split("SPECIALNETS", 1)[1], re.M | re.S)
+    if not block:
+        return None
+    return [(int(x), int(y1), int(y2)) for x, y1, y2 in re.findall(
+        r"TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( \1 (-?\d+) \)", block.group(0))]
+
+
+def on_wire(wires, x, y):
+    return any(wx == x and min(y1, y2) <= y <= max(y1, y2) for wx, y1, y2 in wires)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -39,12 +52,14 @@ def main():
     print("[power]")
     for net in ("VDD", "VSS"):
         points = []
+        wires = strap_wires(text, net)
         for x, bottom, top in supply_straps(text, net):
             low, high = bottom / scale, top / scale
             first = centre - pitch * int((centre - low) / pitch)
             y = first
             while y <= high:
-                points.append(f'["TopMetal1", {x / scale:.2f}, {y:.2f}]')
+                if wires is None or on_wire(wires, round(x), round(y * scale)):
+                    points.append(f'["TopMetal1", {x / scale:.2f}, {y:.2f}]')
                 y += pitch
         print(f"sources.{net} = [")
         for point in dict.fromkeys(points):

@@ -1,4 +1,4 @@
-# scripts/power_sources.py build/layout/3_place.def --pitch 200
+# scripts/power_sources.py build/layout/6_final.def --pitch 200
 [power]
 sources.VDD = [
   ["TopMetal1", 15.32, 241.39],
@@ -857,6 +857,5 @@ sources.VSS = [
   ["TopMetal1", 2890.40, 841.39],
   ["TopMetal1", 2890.40, 1041.39],
   ["TopMetal1", 2890.40, 1241.39],
-  ["TopMetal1", 2890.40, 1441.39],
   ["TopMetal1", 2890.40, 1641.39],
 ]
