@@ -121,6 +121,14 @@ fan-out wire estimate.
      - none
      - 0
      - 4,233,925
+   * - signoff-base-3
+     - whole sign-off of layout-r8, ``clk_core`` at 6.666 ns, sign-off's extraction
+     - +0.282
+     - 0.0
+     - +0.090
+     - none
+     - 0
+     - 4,233,925
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -135,4 +143,4 @@ Records: ``trial-synthesis.rst``, ``layout-r1.rst`` (first layout of the
 real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels),
 ``layout-r6.rst`` (layout-r4 to layout-r6, routed layout) and
 ``layout-r8.rst`` (layout-r7 and layout-r8, load limits and the routed
-repair). The layout-r6 placement is that of layout-r5.
+repair), ``signoff-base.rst`` (the whole sign-off runs). The layout-r6 placement is that of layout-r5.
