@@ -50,7 +50,14 @@ Third run (commit ``34fb797``, with ``--record``)
 
 The east VSS strap on TopMetal1 has breaks that its pin spans, and one feed
 point fell in a break. ``scripts/power_sources.py`` now places points on the
-strap wires only, and power and drop were run again (``--only power,ir``).
+strap wires only, and power and drop were run again (``--only power,ir``,
+run signoff-ir at commit ``5a0ff88``):
+
+::
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=206.42, ir_drop_pct=0.18, ir_drop_mv=2.18
 
 .. list-table::
    :header-rows: 1
