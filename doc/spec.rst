@@ -12,7 +12,8 @@ concealed macroblock is reported on the completion port.
 
 The block is one flat level, ``alghero_ec``, in IHP SG13G2. It has 15 SRAM
 macros and is sized by ``PIXELS_PER_CYCLE``, the number of luma pixels that the
-interpolator produces a cycle (32, 16 or 8). Ports, registers and the exact
+interpolator produces a cycle (32, 16 or 8; the design is built at 8). Ports,
+registers and the exact
 behaviour at each port are given in the interface document. This document
 defines the function, the units and the physical plan.
 
@@ -296,7 +297,28 @@ waiting on itself:
   once ``n``'s commit pass and chroma copy (or spatial fill) have ended. The
   best-so-far candidate is one of them, so its luma and chroma stay until they
   have been read. After a spatial fill nothing is held.
-* ``n``'s commit pass and chroma copy always go before ``n+1``'s first job.
+* A commit pass never waits behind a job that waits for residency.
+
+Job order
+---------
+
+The median candidate of macroblock ``n+1``, always tested first, uses the
+vector just chosen for ``n`` when ``n`` is its neighbour. The first job of
+``n+1`` goes before ``n``'s commit pass when all of these hold:
+
+* ``n`` is recovered temporally (its winner is written),
+* ``n+1`` is adjacent to ``n`` and ``n`` is not the last macroblock of its
+  picture,
+* every tile that the median's reference area touches holds ``n+1``'s window,
+  and no tile of the window is marked failed.
+
+In that case the path from ``n``'s final cost (the ``result_valid`` of its last
+candidate pass) to the first window read of ``n+1``'s median pass
+(``luma_read_enable`` of the predict unit) takes at most 6 cycles, and ``n``'s
+commit pass follows ``n+1``'s median pass with no job between them. In every
+other case ``n``'s commit pass and chroma copy (or its spatial fill) go
+first. The best candidate's four edges are kept from its candidate pass, so
+``n+1`` is matched against them before ``n``'s commit pass has run.
 
 The fetch unit issues a strip's reads only once the strip may be overwritten,
 so a refill beat never waits on the in-order read channel, and it issues a
@@ -324,14 +346,14 @@ from memory once the writes in flight have completed.
 Throughput
 ----------
 
-At 32 pixels a cycle one candidate pass takes 11 cycles (two 21-sample rows in,
-two 16-sample rows out) and the commit pass about 47, one output buffer word a cycle after the pipeline fills. A move to an adjacent
-macroblock reads 128 luma beats and 64 chroma beats of strip, up to 4 vector
-beats and up to 20 edge beats, about 216 beats, so with 64 reads in flight the
-read channel sets the rate near 230 cycles a macroblock at a read latency of
-40 cycles. The target is 240 cycles a macroblock in the workload run (two lost
-macroblock rows of a 45x36 picture), measured from the first completion to the
-last and divided by 89.
+The design is built at 8 pixels a cycle. One candidate pass then reads 42
+rows of 8 samples, and a block with up to ten candidates spends most of its
+time in passes, so the passes rather than window refill set the rate. A move
+to an adjacent macroblock reads 128 luma beats and 64 chroma beats of strip,
+up to 4 vector beats and up to 20 edge beats, and these arrive during the
+passes. The workload run (two lost macroblock rows of a 45x36 picture, memory
+read latency 40 cycles) measures the time from the first completion to the
+last, divided by 89, against a target of 920 cycles a macroblock.
 
 Eight channels losing half of each 1,620-macroblock picture at 25 pictures a
 second need 162,000 macroblocks a second, 926 cycles each at 150 MHz.

@@ -1,5 +1,5 @@
 module alghero_ec #(
-  parameter int PIXELS_PER_CYCLE = 32
+  parameter int PIXELS_PER_CYCLE = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
