@@ -1,0 +1,140 @@
+include = ["signoff/alghero_ec.limits.toml", "signoff/alghero_ec.power.toml"]
+design = "design.json"
+
+# the 155 MHz revision: the routed base after the ECO rounds
+# a scratch build is judged with -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/alghero_ec.v"
+def = "$build/eco/final/alghero_ec.def"
+gds = "$build/eco/final/alghero_ec.gds"
+
+# The ECO is held to the routed base. Placement is not kept, because new and
+# resized cells are legalized and the fill is placed again.
+[frozen]
+start = "$build/layout/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# clk_core at 155 MHz in functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { clk_core_period = "6.45" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[goal]]
+figure = "period_ns"
+max = 6.45
+
+# clocks and resets come from the chip through the same buffers as the other ports
+[[timing.port]]
+name = ["clk_core", "clk_apb", "rst_core_n", "rst_apb_n"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+# the tester's scan ports, at 40% of the period that clocks them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# In shift the functional ports keep their budgets, of which the scheduler's is the tightest.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arcache", "m_axi_arprot", "m_axi_arqos", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos"]
+reason = "The AXI attributes are fixed at normal non-cacheable bufferable, unprivileged secure access and no QoS."
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]"]
+reason = "Every burst starts on a 16-byte beat."
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "Reads are at most 16 beats long and writes at most two."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32 bits wide at word addresses."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "The bridge takes an access from PSEL in its setup phase and answers no earlier than the access phase, so PENABLE adds nothing."
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[29]", "desc_data[30]"]
+reason = "Descriptor bits 30 and 29 are ignored."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_apb_bridge.request", "u_regfile.u_apb_bridge.acknowledge", "u_regfile.irq_level"]
+reason = "The bridge's four-phase request and acknowledge and the registered interrupt level each enter a two-stage sync_bit."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_apb_bridge.access_*"]
+reason = "Address, direction and write data are held from before the request rises until the acknowledge returns, and the core reads them only in the cycle after the request synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_apb_bridge.read_data_held"]
+to = ["apb_prdata"]
+reason = "Read data are held from the edge that raises the acknowledge, and PRDATA is enabled only after the acknowledge synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "Each reset port is asserted asynchronously and released through its two-stage reset_sync."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.released"]
+modes = ["func"]
+reason = "The synchronized core reset clears the core-running synchronizer of the APB side, so that accesses during a core reset end at once with PSLVERR."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, and the tester holds the resets steady while it shifts."
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# the kit's extra rules take over an hour on this die and a release leaves
+# them out above 10,000 cells
+[decks]
+extra_rules = false
