@@ -1,0 +1,224 @@
+set eco_dir [file dirname [file normalize [info script]]]
+set ::env(LAYOUT_DIR) $::env(ECO_OUT)
+source [file join $eco_dir .. flow setup.tcl]
+set_thread_count $::env(ECO_THREADS)
+
+set top alghero_ec
+set eco_start $::env(ECO_START)
+set eco_out $::env(ECO_OUT)
+set cap_scales {slow 1.12 fast 0.88}
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# The flow's estimates lower the via resistances tenfold. Extraction and
+# the repair on extracted wires take the technology LEF's values.
+proc restore_via_resistance {} {
+  dict for {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+proc read_parasitics {folder} {
+  dict for {corner scale} $::cap_scales {
+    read_spef -corner $corner $folder/${::top}_$corner.spef
+  }
+}
+
+proc report_round {name} {
+  set report $::eco_out/$name.rpt
+  report_tns > $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_timing_histogram -setup -num_bins 20 >> $report
+  report_timing_histogram -hold -num_bins 20 >> $report
+  report_checks -path_delay max -group_path_count 20 -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+  report_check_types -max_capacitance -max_slew -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts "eco $name: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+
+# start of a round
+proc load_start {} {
+  read_db $::eco_start/$::top.odb
+  read_constraints
+  set_propagated_clock [all_clocks]
+  restore_via_resistance
+  read_parasitics $::eco_start
+}
+
+# Registers and the clock network are kept as they are, so that no register
+# moves and the tree stays as built. The network is traced from the clock
+# ports through buffers, inverters and clock gates.
+proc freeze_sequential_and_clocks {} {
+  set registers [all_registers -cells]
+  set_dont_touch $registers
+
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk_core clk_apb} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set tree_nets {}
+  set tree_cells {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $tree_nets [$net getName]]} {
+      continue
+    }
+    dict set tree_nets [$net getName] 1
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set gate [regexp {lgcp} $master]
+      if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {!$gate && ![regexp {_(buf|inv)_} $master]} {
+        continue
+      }
+      dict set tree_cells [$inst getName] 1
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "eco: [llength $registers] registers, [dict size $tree_cells] clock tree cells and [dict size $tree_nets] clock nets kept"
+}
+
+proc snapshot_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc snapshot_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Cells that the repair left with their master go back to their place and
+# are locked while the new and resized cells are legalized.
+proc legalize_changes {cells_before} {
+  set held {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr changed
+      continue
+    }
+    lassign [dict get $cells_before $name] master location orient status
+    if {[[$inst getMaster] getName] ne $master} {
+      incr changed
+      continue
+    }
+    if {$status in {PLACED}} {
+      $inst setLocation {*}$location
+      $inst setOrient $orient
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: $changed new or resized cells legalized, [llength $held] cells held"
+}
+
+# Each net whose pins changed, or whose cells are new, resized or moved,
+# loses its wires, so that the router draws it again.
+proc destroy_changed_wires {cells_before nets_before} {
+  set cells_after [snapshot_cells]
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins $inst_name/[[$iterm getMTerm] getName]
+      if {![dict exists $cells_before $inst_name]} {
+        set touched 1
+      } elseif {[lrange [dict get $cells_before $inst_name] 0 2] ne [lrange [dict get $cells_after $inst_name] 0 2]} {
+        set touched 1
+      }
+    }
+    if {!$touched && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins])} {
+      set touched 1
+    }
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed"
+  return $destroyed
+}
+
+# end of a round: route the touched nets, fill, write and time the result
+proc finish_round {} {
+  global eco_out top platform_dir sram_dir macro_masters fill_cells antenna_diode
+
+  detailed_route -output_drc $eco_out/route_drc.rpt -droute_end_iter 64 -verbose 0
+  check_antennas -report_file $eco_out/antenna.rpt
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  write_db $eco_out/$top.odb
+  write_def $eco_out/$top.def
+  write_verilog $eco_out/$top.v
+  write_sdc $eco_out/$top.sdc
+
+  # layouts of the cells and macros merged into the routed DEF
+  set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+  set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+  foreach master $macro_masters {
+    lappend gds_files $sram_dir/gds/$master.gds
+    lappend lef_files $sram_dir/lef/$master.lef
+  }
+  exec klayout -zz -rd def_file=$eco_out/$top.def -rd gds_out=$eco_out/$top.gds \
+    -rd layer_map=$platform_dir/sg13g2.map -rd lefs=[join $lef_files ,] \
+    -rd cells=[join $gds_files ,] -rd allow_empty=$::gds_allow_empty \
+    -r [file join $::eco_dir .. flow stream.py] >@ stdout 2>@ stderr
+
+  # each corner on its own extraction
+  dict for {corner scale} $::cap_scales {
+    extract_parasitics -ext_model_file $::eco_start/${top}_$corner.rules
+    write_spef $eco_out/${top}_$corner.spef
+    file copy -force $::eco_start/${top}_$corner.rules $eco_out/${top}_$corner.rules
+  }
+  read_parasitics $eco_out
+  report_round after
+}

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] common.tcl]
+load_start
+report_round start
