@@ -21,6 +21,7 @@ all: synth
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/views.mk
 
 signoff-design:
@@ -51,12 +52,31 @@ equiv-layout: $(SYNTH_NETLIST)
 	python3 scripts/same_registers.py $(SYNTH_NETLIST) $$netlist $(SLOW_LIBS) \
 		&& $(MAKE) equiv EQUIV_NETLIST=$$netlist
 
-# from a clean checkout: synthesis, layout, the whole sign-off, then the
-# project's own reset and scan checks
-signoff: $(LAYOUT_DIR)/6_final.gds
-	$(SIGNOFF)
+# From a clean checkout: synthesis, the base layout and the ECO rounds, the
+# whole sign-off of both revisions, then the project's own checks. Every
+# step runs even when one before it fails, and any failure fails the target.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) --out $(BUILD)/signoff/$(2)
+
+.PHONY: signoff-base signoff-eco scan-shift scan-shift-eco xcheck
+
+signoff:
+	$(MAKE) -k signoff-base signoff-eco xcheck scan-shift scan-shift-eco eco-equiv eco-limits layout-utilization layout-skew
+
+signoff-base: $(LAYOUT_DIR)/6_final.gds
+	$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),$(TOP))
+
+signoff-eco: $(ECO_FINAL)/$(TOP).odb
+	$(call SIGNOFF_RUN,$(ECO_SIGNOFF_CONFIG),$(TOP)_eco)
+
+xcheck:
 	bash scripts/xcheck.sh
+
+scan-shift: $(LAYOUT_DIR)/6_final.gds
 	python3 scripts/scan_shift.py $(LAYOUT_NETLIST) --out $(BUILD)/scan
+
+scan-shift-eco: $(ECO_FINAL)/$(TOP).odb
+	python3 scripts/scan_shift.py $(ECO_NETLIST) --out $(BUILD)/scan-eco
 
 ci:
 	bash scripts/ci_checks.sh
