@@ -132,6 +132,8 @@ module alghero_ec #(
   logic                area_result_valid;
   logic                area_resident;
   logic                area_failed;
+  logic                area_resident_now;
+  logic                window_failed;
   logic                wb_valid;
   logic                wb_ready;
   logic [2:0]          wb_channel;
@@ -176,8 +178,8 @@ module alghero_ec #(
   logic                result_valid;
   logic [3:0]          result_index;
   logic [13:0]         result_cost;
+  logic [511:0]        result_edges;
   logic                commit_done;
-  logic [511:0]        commit_edges;
   logic                chroma_start;
   logic [14:0]         chroma_mvx;
   logic [14:0]         chroma_mvy;
@@ -350,6 +352,8 @@ module alghero_ec #(
     .area_result_valid(area_result_valid),
     .area_resident(area_resident),
     .area_failed(area_failed),
+    .area_resident_now(area_resident_now),
+    .window_failed(window_failed),
     .wb_valid(wb_valid),
     .wb_ready(wb_ready),
     .wb_channel(wb_channel),
@@ -373,8 +377,8 @@ module alghero_ec #(
     .result_valid(result_valid),
     .result_index(result_index),
     .result_cost(result_cost),
+    .result_edges(result_edges),
     .commit_done(commit_done),
-    .commit_edges(commit_edges),
     .chroma_start(chroma_start),
     .chroma_mvx(chroma_mvx),
     .chroma_mvy(chroma_mvy),
@@ -449,6 +453,8 @@ module alghero_ec #(
     .area_result_valid(area_result_valid),
     .area_resident(area_resident),
     .area_failed(area_failed),
+    .area_resident_now(area_resident_now),
+    .window_failed(window_failed),
     .wb_valid(wb_valid),
     .wb_ready(wb_ready),
     .wb_channel(wb_channel),
@@ -543,8 +549,8 @@ module alghero_ec #(
     .result_valid(result_valid),
     .result_index(result_index),
     .result_cost(result_cost),
+    .result_edges(result_edges),
     .commit_done(commit_done),
-    .commit_edges(commit_edges),
     .luma_read_enable(luma_read_enable),
     .luma_read_address(luma_read_address),
     .luma_read_data(luma_read_data),

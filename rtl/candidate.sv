@@ -3,6 +3,7 @@ module candidate (
   input  logic             rst_n,
 
   input  logic             start,
+  input  logic             start_bounds,
   input  logic [7:0]       adjoining_inter,
   input  logic [7:0][14:0] adjoining_x,
   input  logic [7:0][14:0] adjoining_y,
@@ -11,7 +12,15 @@ module candidate (
   output logic             adjoining_empty,
   output logic [9:0]       keep,
   output logic [9:0][8:0]  entry_x,
-  output logic [9:0][8:0]  entry_y
+  output logic [9:0][8:0]  entry_y,
+
+  output logic             bounds_done,
+  output logic             bounds_low_valid,
+  output logic [8:0]       bounds_low_x,
+  output logic [8:0]       bounds_low_y,
+  output logic             bounds_high_valid,
+  output logic [8:0]       bounds_high_x,
+  output logic [8:0]       bounds_high_y
 );
 
   localparam logic signed [14:0] Limit = 15'sd192;
@@ -26,6 +35,7 @@ module candidate (
   endfunction
 
   logic [3:0]      step;
+  logic [3:0]      bounds_step;
   logic [7:0]      filled;
   logic [2:0]      target;
   logic [7:0][8:0] list_x;
@@ -36,15 +46,19 @@ module candidate (
   logic [8:0]      median_y;
 
   // stage valids
+  // A bounds run shares the pipeline and only loads the bound registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd0;
+      bounds_step <= 4'd0;
     end else begin
-      step <= {step[2:0], start};
+      step <= {step[2:0], start || start_bounds};
+      bounds_step <= {bounds_step[2:0], start_bounds};
     end
   end
 
-  assign done = step[3];
+  assign done = step[3] && !bounds_step[3];
+  assign bounds_done = bounds_step[2];
 
   // clamp and pack the inter vectors
   logic [7:0][3:0] position;
@@ -75,7 +89,7 @@ module candidate (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start || start_bounds) begin
       list_x <= packed_x;
       list_y <= packed_y;
       for (int i = 0; i < 8; i++)
@@ -102,15 +116,23 @@ module candidate (
     end
   end
 
-  // lower median by rank
+  // lower median by rank, and the ranks either side of it
   logic [7:0][3:0] rank_x;
   logic [7:0][3:0] rank_y;
   logic [8:0]      select_x;
   logic [8:0]      select_y;
+  logic [8:0]      select_low_x;
+  logic [8:0]      select_low_y;
+  logic [8:0]      select_high_x;
+  logic [8:0]      select_high_y;
 
   always_comb begin
     select_x = '0;
     select_y = '0;
+    select_low_x = '0;
+    select_low_y = '0;
+    select_high_x = '0;
+    select_high_y = '0;
     for (int i = 0; i < 8; i++) begin
       rank_x[i] = 4'd0;
       rank_y[i] = 4'd0;
@@ -128,6 +150,14 @@ module candidate (
         select_x = select_x | list_x[i];
       if (filled[i] && rank_y[i] == 4'(target))
         select_y = select_y | list_y[i];
+      if (filled[i] && rank_x[i] + 4'd1 == 4'(target))
+        select_low_x = select_low_x | list_x[i];
+      if (filled[i] && rank_y[i] + 4'd1 == 4'(target))
+        select_low_y = select_low_y | list_y[i];
+      if (filled[i] && rank_x[i] == 4'(target) + 4'd1)
+        select_high_x = select_high_x | list_x[i];
+      if (filled[i] && rank_y[i] == 4'(target) + 4'd1)
+        select_high_y = select_high_y | list_y[i];
     end
   end
 
@@ -135,6 +165,20 @@ module candidate (
     if (step[1]) begin
       median_x <= select_x;
       median_y <= select_y;
+    end
+  end
+
+  // With two equal entries added, the lower median of the whole list is the
+  // new entry held between these bounds. The one below the median exists from
+  // three entries on, the one above it from two.
+  always_ff @(posedge clk) begin
+    if (bounds_step[1]) begin
+      bounds_low_valid <= filled[2];
+      bounds_low_x <= select_low_x;
+      bounds_low_y <= select_low_y;
+      bounds_high_valid <= filled[1];
+      bounds_high_x <= select_high_x;
+      bounds_high_y <= select_high_y;
     end
   end
 

@@ -63,6 +63,8 @@ module fetch (
   output logic              area_result_valid,
   output logic              area_resident,
   output logic              area_failed,
+  output logic              area_resident_now,
+  output logic              window_failed,
 
   input  logic              wb_valid,
   output logic              wb_ready,
@@ -396,7 +398,9 @@ module fetch (
     .area_chroma_y        (area_chroma_y[9:1]),
     .area_result_valid    (area_result_valid),
     .area_resident        (area_resident),
-    .area_failed          (area_failed)
+    .area_failed          (area_failed),
+    .area_resident_now    (area_resident_now),
+    .window_failed        (window_failed)
   );
 
   // write-back

@@ -24,23 +24,32 @@ module fetch_area (
   input  logic [9:1]        area_chroma_y,
   output logic              area_result_valid,
   output logic              area_resident,
-  output logic              area_failed
+  output logic              area_failed,
+  output logic              area_resident_now,
+  output logic              window_failed
 );
 
   // failed bits, one a window tile, by tile column
-  // They need no reset because a tile only counts once it is resident, and
-  // a resident tile has been written.
+  // They are reset so that the flag over all of them is known before the
+  // first window has been written.
   logic [15:0][63:0] luma_failed;
   logic [15:0][31:0] chroma_failed;
 
-  always_ff @(posedge clk) begin
-    if (luma_failed_valid) begin
-      luma_failed[luma_failed_column][luma_failed_pair] <= failed_error;
-    end
-    if (chroma_failed_valid) begin
-      chroma_failed[chroma_failed_column][chroma_failed_row] <= failed_error;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_failed <= '0;
+      chroma_failed <= '0;
+    end else begin
+      if (luma_failed_valid) begin
+        luma_failed[luma_failed_column][luma_failed_pair] <= failed_error;
+      end
+      if (chroma_failed_valid) begin
+        chroma_failed[chroma_failed_column][chroma_failed_row] <= failed_error;
+      end
     end
   end
+
+  assign window_failed = |luma_failed || |chroma_failed;
 
   assign area_ready = 1'b1;
 
@@ -70,39 +79,51 @@ module fetch_area (
 
   // tile ranges in columns and chroma tile rows
   // The luma area spans 11 row pairs and 3 or 4 tile columns, the chroma
-  // area 5 tile rows and 3 tile columns.
-  logic signed [8:0]  luma_column_low;
-  logic signed [8:0]  luma_column_high;
-  logic signed [9:0]  luma_row_low;
-  logic signed [9:0]  luma_row_high;
-  logic signed [8:0]  chroma_column_low;
-  logic signed [8:0]  chroma_column_high;
-  logic signed [9:0]  chroma_row_low;
-  logic signed [9:0]  chroma_row_high;
-  logic               resident;
+  // area 5 tile rows and 3 tile columns. The low bits dropped from the
+  // request never carry into the ends, because the area sizes (20 luma
+  // samples, 8 chroma pairs) are multiples of the dropped units.
+  function automatic logic within_window(input logic signed [10:2] x, input logic signed [10:1] y,
+                                  input logic signed [9:2] chroma_x, input logic signed [9:1] chroma_y,
+                                  input logic signed [7:0] column_low, input logic signed [7:0] column_high,
+                                  input logic signed [8:0] row_low, input logic signed [8:0] row_high);
+    logic signed [8:0] luma_column_low;
+    logic signed [8:0] luma_column_high;
+    logic signed [9:0] luma_row_low;
+    logic signed [9:0] luma_row_high;
+    logic signed [8:0] chroma_column_low;
+    logic signed [8:0] chroma_column_high;
+    logic signed [9:0] chroma_row_low;
+    logic signed [9:0] chroma_row_high;
 
-  // The low bits dropped from the request never carry into the ends,
-  // because the area sizes (20 luma samples, 8 chroma pairs) are multiples
-  // of the dropped units.
-  assign luma_column_low = 9'(request_x >>> 1);
-  assign luma_column_high = 9'((10'(request_x) + 10'sd5) >>> 1);
-  assign luma_row_low = 10'(request_y >>> 1);
-  assign luma_row_high = 10'((11'(request_y) + 11'sd10) >>> 1);
-  assign chroma_column_low = 9'(request_chroma_x);
-  assign chroma_column_high = chroma_column_low + 9'sd2;
-  assign chroma_row_low = 10'(request_chroma_y);
-  assign chroma_row_high = chroma_row_low + 10'sd4;
+    luma_column_low = 9'(x >>> 1);
+    luma_column_high = 9'((10'(x) + 10'sd5) >>> 1);
+    luma_row_low = 10'(y >>> 1);
+    luma_row_high = 10'((11'(y) + 11'sd10) >>> 1);
+    chroma_column_low = 9'(chroma_x);
+    chroma_column_high = chroma_column_low + 9'sd2;
+    chroma_row_low = 10'(chroma_y);
+    chroma_row_high = chroma_row_low + 10'sd4;
+    return luma_column_low >= 9'(column_low)
+        && luma_column_high <= 9'(column_high)
+        && chroma_column_low >= 9'(column_low)
+        && chroma_column_high <= 9'(column_high)
+        && luma_row_low >= 10'(row_low)
+        && luma_row_high <= 10'(row_high)
+        && chroma_row_low >= 10'(row_low)
+        && chroma_row_high <= 10'(row_high);
+  endfunction
 
   // nothing counts as resident while a window request waits for the refill
+  logic resident;
+
   assign resident = !window_waiting
-                 && luma_column_low >= 9'(resident_column_low)
-                 && luma_column_high <= 9'(resident_column_high)
-                 && chroma_column_low >= 9'(resident_column_low)
-                 && chroma_column_high <= 9'(resident_column_high)
-                 && luma_row_low >= 10'(resident_row_low)
-                 && luma_row_high <= 10'(resident_row_high)
-                 && chroma_row_low >= 10'(resident_row_low)
-                 && chroma_row_high <= 10'(resident_row_high);
+                 && within_window(request_x, request_y, request_chroma_x, request_chroma_y,
+                           resident_column_low, resident_column_high, resident_row_low, resident_row_high);
+
+  // the area on the inputs, answered in the same cycle
+  assign area_resident_now = !window_waiting
+                          && within_window(area_x, area_y, area_chroma_x, area_chroma_y,
+                                    resident_column_low, resident_column_high, resident_row_low, resident_row_high);
 
   // masks in window coordinates
   logic [63:0] luma_row_rotate;

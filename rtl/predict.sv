@@ -22,9 +22,9 @@ module predict #(
   output logic              result_valid,
   output logic [3:0]        result_index,
   output logic [13:0]       result_cost,
+  output logic [511:0]      result_edges,
 
   output logic              commit_done,
-  output logic [511:0]      commit_edges,
 
   output logic [7:0]        luma_read_enable,
   output logic [7:0][7:0]   luma_read_address,
@@ -781,29 +781,31 @@ module predict #(
     assign busy_spill = 1'b0;
   end
 
-  // outer rows and columns of the committed block
-  logic [3:0][15:0][7:0] commit_sides;
+  // outer rows and columns of each pass
+  // They hold from the last row of a pass until the first output row of the
+  // next, which comes at least three cycles after result_valid.
+  logic [3:0][15:0][7:0] pass_sides;
 
-  assign commit_edges = commit_sides;
+  assign result_edges = pass_sides;
 
   // written by element index, because Yosys turns a part select written at a variable
   // offset into a select at a negative offset, which Verilator reads as zero offset
   always_ff @(posedge clk) begin
-    if (sample_valid && sample_tag.commit) begin
+    if (sample_valid) begin
       for (int row = 0; row < Rows; row++) begin
         logic [3:0] position;
 
         position = 4'(Rows * int'(sample_group) + row);
         for (int column = 0; column < Columns; column++) begin
           if (position == 4'd0)
-            commit_sides[0][Columns * int'(sample_sweep) + column] <= sample[row][column];
+            pass_sides[0][Columns * int'(sample_sweep) + column] <= sample[row][column];
           if (position == 4'd15)
-            commit_sides[1][Columns * int'(sample_sweep) + column] <= sample[row][column];
+            pass_sides[1][Columns * int'(sample_sweep) + column] <= sample[row][column];
         end
         if (!sample_sweep)
-          commit_sides[2][position] <= sample[row][0];
+          pass_sides[2][position] <= sample[row][0];
         if (Sweeps == 1 || sample_sweep)
-          commit_sides[3][position] <= sample[row][Columns - 1];
+          pass_sides[3][position] <= sample[row][Columns - 1];
       end
     end
   end

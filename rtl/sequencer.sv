@@ -51,6 +51,8 @@ module sequencer (
   input  logic         area_result_valid,
   input  logic         area_resident,
   input  logic         area_failed,
+  input  logic         area_resident_now,
+  input  logic         window_failed,
 
   output logic         wb_valid,
   input  logic         wb_ready,
@@ -76,8 +78,8 @@ module sequencer (
   input  logic         result_valid,
   input  logic [3:0]   result_index,
   input  logic [13:0]  result_cost,
+  input  logic [511:0] result_edges,
   input  logic         commit_done,
-  input  logic [511:0] commit_edges,
 
   output logic         chroma_start,
   output logic [14:0]  chroma_mvx,
@@ -155,8 +157,8 @@ module sequencer (
     MiddleJob,
     MiddleResults,
     MiddleDecide,
+    MiddleFast,
     MiddleCommit,
-    MiddleCommitIssue,
     MiddleSpatial
   } middle_state_t;
 
@@ -258,10 +260,10 @@ module sequencer (
   logic [2:0]  queue_count;
   logic [2:0]  queue_done;
 
-  // own results of the last block that finished its fill
-  // Its edges are read from predict or spatial, which hold them until their
-  // next commit pass or fill, and both of those start only after the next
-  // block has taken them and the edge cache has stored them.
+  // own results of the block last decided
+  // Its vector and edges are known at the decision. The edges are the best
+  // candidate's, held by the middle stage until the next block's first
+  // result, or the spatial fill's, held until the next fill.
   logic [511:0] own_edges;
   logic [18:0]  own_vector;
   logic         own_spatial;
@@ -269,13 +271,14 @@ module sequencer (
   logic         own_capture;
   logic [18:0]  own_captured;
   logic [3:0]   previous_side;
+  logic         decide_temporal;
 
-  assign own_edges = own_spatial ? fill_edges : commit_edges;
+  assign own_edges = own_spatial ? fill_edges : best_edges;
 
   // The next block's side next to this one takes the vector as soon as it
   // is known, which keeps the select off the path into the candidate unit.
-  assign own_capture = (tail_state == TailCommit && commit_done) || (tail_state == TailFillWait && spatial_done);
-  assign own_captured = tail_state == TailCommit ? {1'b1, tail_mvy, tail_mvx} : 19'd0;
+  assign own_capture = middle_state == MiddleDecide;
+  assign own_captured = decide_temporal ? {1'b1, best_y, best_x} : 19'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -284,6 +287,13 @@ module sequencer (
       own_current <= 1'b1;
     else if (handoff)
       own_current <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_capture) begin
+      own_spatial <= !decide_temporal;
+      own_vector <= own_captured;
+    end
   end
 
   // previous block position
@@ -445,8 +455,8 @@ module sequencer (
   logic middle_checked;
 
   assign middle_checked = middle_state == MiddleIdle || middle_state == MiddleResults
-                          || middle_state == MiddleDecide || middle_state == MiddleCommit
-                          || middle_state == MiddleCommitIssue || middle_state == MiddleSpatial;
+                          || middle_state == MiddleDecide || middle_state == MiddleFast
+                          || middle_state == MiddleCommit || middle_state == MiddleSpatial;
 
   always_comb begin
     front_request_valid = 1'b0;
@@ -465,7 +475,8 @@ module sequencer (
   // before it is looked up, or a miss would read memory it has not written.
   logic tail_inserted;
 
-  assign tail_inserted = tail_state == TailWrite || tail_state == TailFinish;
+  assign tail_inserted = tail_state == TailCommit || tail_state == TailChroma
+                         || tail_state == TailWrite || tail_state == TailFinish;
   assign tail_older = tail_state != TailIdle && !tail_inserted && tail_parity != parity;
   assign lookup_allowed = !tail_older;
   assign cache_lookup_valid = front_state == FrontLookup && lookup_allowed;
@@ -544,6 +555,8 @@ module sequencer (
   end
 
   // candidate list
+  logic [7:0]       next_inter;
+  logic [7:0]       previous_slots;
   logic [7:0]       adjoining_inter;
   logic [7:0][14:0] adjoining_x;
   logic [7:0][14:0] adjoining_y;
@@ -555,10 +568,14 @@ module sequencer (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      adjoining_inter[i] = next_vector[0][i][30];
-      adjoining_inter[2+i] = next_vector[2][i][30];
-      adjoining_inter[4+i] = next_vector[1][i][30];
-      adjoining_inter[6+i] = next_vector[3][i][30];
+      next_inter[i] = next_vector[0][i][30];
+      next_inter[2+i] = next_vector[2][i][30];
+      next_inter[4+i] = next_vector[1][i][30];
+      next_inter[6+i] = next_vector[3][i][30];
+      previous_slots[i] = front_previous[0];
+      previous_slots[2+i] = front_previous[2];
+      previous_slots[4+i] = front_previous[1];
+      previous_slots[6+i] = front_previous[3];
       adjoining_x[i] = next_vector[0][i][14:0];
       adjoining_x[2+i] = next_vector[2][i][14:0];
       adjoining_x[4+i] = next_vector[1][i][14:0];
@@ -568,12 +585,14 @@ module sequencer (
       adjoining_y[4+i] = next_vector[1][i][29:15];
       adjoining_y[6+i] = next_vector[3][i][29:15];
     end
+    adjoining_inter = bounds_start ? next_inter & ~previous_slots : next_inter;
   end
 
   candidate u_candidate (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (handoff),
+    .start_bounds    (bounds_start),
     .adjoining_inter (adjoining_inter),
     .adjoining_x     (adjoining_x),
     .adjoining_y     (adjoining_y),
@@ -581,7 +600,14 @@ module sequencer (
     .adjoining_empty (adjoining_empty),
     .keep            (keep),
     .entry_x         (entry_x),
-    .entry_y         (entry_y)
+    .entry_y         (entry_y),
+    .bounds_done       (bounds_done),
+    .bounds_low_valid  (bounds_low_valid),
+    .bounds_low_x      (bounds_low_x),
+    .bounds_low_y      (bounds_low_y),
+    .bounds_high_valid (bounds_high_valid),
+    .bounds_high_x     (bounds_high_x),
+    .bounds_high_y     (bounds_high_y)
   );
 
   // strips that the candidates avoid, by side of the previous block
@@ -614,6 +640,10 @@ module sequencer (
   logic        middle_parity;
   logic [3:0]  middle_avoid;
   logic        middle_avoid_valid;
+  logic [9:0]  middle_keep;
+  logic [9:0][8:0] middle_entry_x;
+  logic [9:0][8:0] middle_entry_y;
+  logic        median_sent;
   logic [13:0] limit;
   logic [3:0]  walk_index;
   logic [3:0]  jobs_issued;
@@ -622,20 +652,42 @@ module sequencer (
   logic [3:0]  best_index;
   logic [8:0]  best_x;
   logic [8:0]  best_y;
+  logic [511:0] best_edges;
   logic [8:0]  current_x;
   logic [8:0]  current_y;
   logic        buffer_free;
   logic        better;
   logic        result_seen;
+  logic        final_result;
   logic [3:0]  result_seen_index;
   logic [13:0] result_seen_cost;
+  logic        commit_waiting;
+  logic        job_accept;
+  logic        middle_issue;
+  logic        fast_issue;
+  logic        tail_issue;
+  logic        fast_ready;
+  logic        fast_handoff;
+  logic        bounds_start;
+  logic        bounds_busy;
+  logic        bounds_valid;
+  logic        bounds_done;
+  logic        bounds_low_valid;
+  logic [8:0]  bounds_low_x;
+  logic [8:0]  bounds_low_y;
+  logic        bounds_high_valid;
+  logic [8:0]  bounds_high_x;
+  logic [8:0]  bounds_high_y;
+  logic [8:0]  fast_x;
+  logic [8:0]  fast_y;
 
-  assign tail_edges_free = tail_state == TailIdle || tail_state == TailChroma
-                           || tail_state == TailInsert || tail_state == TailWrite
-                           || tail_state == TailFinish;
-  assign handoff = front_ready && middle_state == MiddleIdle && tail_edges_free;
-  assign tail_load = (middle_state == MiddleCommitIssue && job_ready)
-                     || (middle_state == MiddleSpatial && tail_state == TailIdle);
+  assign tail_edges_free = tail_state == TailIdle || tail_state == TailCommit
+                           || tail_state == TailChroma || tail_state == TailInsert
+                           || tail_state == TailWrite || tail_state == TailFinish;
+  assign fast_handoff = middle_state == MiddleFast && area_resident_now && !window_failed && tail_state == TailIdle;
+  assign handoff = (front_ready && middle_state == MiddleIdle && tail_edges_free) || fast_handoff;
+  assign tail_load = fast_handoff
+                     || ((middle_state == MiddleCommit || middle_state == MiddleSpatial) && tail_state == TailIdle);
 
   // results are registered before the compare, which is on a long path
   always_ff @(posedge clk or negedge rst_n) begin
@@ -652,41 +704,88 @@ module sequencer (
 
   assign better = results_seen == 4'd0 || result_seen_cost < best_cost
                   || (result_seen_cost == best_cost && result_seen_index < best_index);
+  assign final_result = result_seen && results_seen + 4'd1 == jobs_issued;
+  assign decide_temporal = jobs_issued != 4'd0 && best_cost <= limit;
+
+  // next block's median with this block's winner entered twice
+  always_comb begin
+    fast_x = best_x;
+    fast_y = best_y;
+    if (bounds_low_valid && $signed(best_x) < $signed(bounds_low_x))
+      fast_x = bounds_low_x;
+    else if (bounds_high_valid && $signed(best_x) > $signed(bounds_high_x))
+      fast_x = bounds_high_x;
+    if (bounds_low_valid && $signed(best_y) < $signed(bounds_low_y))
+      fast_y = bounds_low_y;
+    else if (bounds_high_valid && $signed(best_y) > $signed(bounds_high_y))
+      fast_y = bounds_high_y;
+  end
+
+  // The next block's median goes ahead of this block's commit when the
+  // next block is beside this one and the tail is free to take this one.
+  // Its residency is asked of fetch in the following cycle.
+  assign fast_ready = decide_temporal && front_ready && front_adjacent && front_previous != 4'd0
+                      && bounds_valid && tail_state == TailIdle && !job_valid;
+
+  // bounds of the next block's list without this block's vectors
+  assign bounds_start = front_ready && front_previous != 4'd0 && !bounds_valid && !bounds_busy
+                        && (middle_state == MiddleLoad || middle_state == MiddleArea
+                            || middle_state == MiddleAreaWait || middle_state == MiddleJob
+                            || middle_state == MiddleResults);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bounds_busy <= 1'b0;
+      bounds_valid <= 1'b0;
+    end else if (handoff) begin
+      bounds_busy <= 1'b0;
+      bounds_valid <= 1'b0;
+    end else if (bounds_start) begin
+      bounds_busy <= 1'b1;
+    end else if (bounds_done) begin
+      bounds_busy <= 1'b0;
+      bounds_valid <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       middle_state <= MiddleIdle;
       middle_avoid_valid <= 1'b0;
+      median_sent <= 1'b0;
       parity <= 1'b0;
       walk_index <= NoCandidate;
       jobs_issued <= 4'd0;
       results_seen <= 4'd0;
       area_valid <= 1'b0;
-      job_valid <= 1'b0;
-      job_commit <= 1'b0;
       buffer_free <= 1'b1;
     end else begin
       if (result_seen)
         results_seen <= results_seen + 4'd1;
-      if ((middle_state == MiddleCommitIssue && job_ready) || spatial_start)
+      if (job_accept && !job_commit)
+        jobs_issued <= jobs_issued + 4'd1;
+      if ((job_accept && job_commit) || spatial_start)
         buffer_free <= 1'b0;
       else if (wb_buffer_free)
         buffer_free <= 1'b1;
 
+      if (handoff) begin
+        parity <= !parity;
+        middle_avoid_valid <= 1'b0;
+        median_sent <= fast_handoff;
+        jobs_issued <= 4'd0;
+        results_seen <= 4'd0;
+      end
+
       case (middle_state)
         MiddleIdle: begin
-          if (handoff) begin
-            parity <= !parity;
-            middle_avoid_valid <= 1'b0;
-            jobs_issued <= 4'd0;
-            results_seen <= 4'd0;
+          if (handoff)
             middle_state <= MiddleBuild;
-          end
         end
         MiddleBuild: begin
           if (list_done) begin
             middle_avoid_valid <= 1'b1;
-            walk_index <= next_kept(keep, 4'd0, 1'b1);
+            walk_index <= next_kept(keep, 4'd0, !median_sent);
             if (adjoining_empty && middle_available != 4'd0)
               middle_state <= MiddleSpatial;
             else
@@ -694,9 +793,10 @@ module sequencer (
           end
         end
         MiddleLoad: begin
+          // a commit still to be issued goes first
           if (walk_index == NoCandidate) begin
             middle_state <= MiddleResults;
-          end else begin
+          end else if (!commit_waiting) begin
             area_valid <= 1'b1;
             middle_state <= MiddleArea;
           end
@@ -713,46 +813,36 @@ module sequencer (
               area_valid <= 1'b1;
               middle_state <= MiddleArea;
             end else if (area_failed) begin
-              walk_index <= next_kept(keep, walk_index, 1'b0);
+              walk_index <= next_kept(middle_keep, walk_index, 1'b0);
               middle_state <= MiddleLoad;
             end else begin
-              job_valid <= 1'b1;
-              job_commit <= 1'b0;
               middle_state <= MiddleJob;
             end
           end
         end
         MiddleJob: begin
           if (job_ready) begin
-            job_valid <= 1'b0;
-            jobs_issued <= jobs_issued + 4'd1;
-            walk_index <= next_kept(keep, walk_index, 1'b0);
+            walk_index <= next_kept(middle_keep, walk_index, 1'b0);
             middle_state <= MiddleLoad;
           end
         end
         MiddleResults: begin
-          if (results_seen == jobs_issued)
+          if (final_result || (results_seen == jobs_issued && !result_seen))
             middle_state <= MiddleDecide;
         end
         MiddleDecide: begin
-          if (jobs_issued != 4'd0 && best_cost <= limit)
-            middle_state <= MiddleCommit;
-          else
+          if (!decide_temporal)
             middle_state <= MiddleSpatial;
+          else if (fast_ready)
+            middle_state <= MiddleFast;
+          else
+            middle_state <= MiddleCommit;
         end
-        MiddleCommit: begin
-          if (buffer_free && tail_state == TailIdle) begin
-            job_valid <= 1'b1;
-            job_commit <= 1'b1;
-            middle_state <= MiddleCommitIssue;
-          end
-        end
-        MiddleCommitIssue: begin
-          if (job_ready) begin
-            job_valid <= 1'b0;
-            job_commit <= 1'b0;
-            middle_state <= MiddleIdle;
-          end
+        MiddleFast: begin
+          if (fast_handoff)
+            middle_state <= MiddleBuild;
+          else
+            middle_state <= MiddleCommit;
         end
         default: begin
           if (tail_state == TailIdle)
@@ -766,8 +856,8 @@ module sequencer (
   logic [8:0] walk_x;
   logic [8:0] walk_y;
 
-  assign walk_x = pick(entry_x, walk_index);
-  assign walk_y = pick(entry_y, walk_index);
+  assign walk_x = pick(middle_entry_x, walk_index);
+  assign walk_y = pick(middle_entry_y, walk_index);
 
   always_ff @(posedge clk) begin
     if (handoff) begin
@@ -785,8 +875,12 @@ module sequencer (
         edge_valid[EdgeSlot[s]] <= next_edge_valid[s];
       end
     end
-    if (middle_state == MiddleBuild && list_done)
+    if (middle_state == MiddleBuild && list_done) begin
       middle_avoid <= list_avoid;
+      middle_keep <= keep;
+      middle_entry_x <= entry_x;
+      middle_entry_y <= entry_y;
+    end
     if (middle_state == MiddleLoad) begin
       current_x <= walk_x;
       current_y <= walk_y;
@@ -794,33 +888,86 @@ module sequencer (
       area_y <= {1'b0, middle_y, 4'b0000} + {{4{walk_y[8]}}, walk_y[8:2]} - 11'd2;
       area_chroma_x <= {1'b0, middle_x, 3'b000} + {{4{walk_x[8]}}, walk_x[8:3]};
       area_chroma_y <= {1'b0, middle_y, 3'b000} + {{4{walk_y[8]}}, walk_y[8:3]};
-    end
-    if (middle_state == MiddleAreaWait && area_result_valid) begin
-      job_index <= walk_index;
-      job_mvx <= widen(current_x);
-      job_mvy <= widen(current_y);
-    end
-    if (middle_state == MiddleCommit) begin
-      job_index <= best_index;
-      job_mvx <= widen(best_x);
-      job_mvy <= widen(best_y);
+    end else if (middle_state == MiddleDecide) begin
+      area_x <= {1'b0, front_x, 4'b0000} + {{4{fast_x[8]}}, fast_x[8:2]} - 11'd2;
+      area_y <= {1'b0, front_y, 4'b0000} + {{4{fast_y[8]}}, fast_y[8:2]} - 11'd2;
+      area_chroma_x <= {1'b0, front_x, 3'b000} + {{4{fast_x[8]}}, fast_x[8:3]};
+      area_chroma_y <= {1'b0, front_y, 3'b000} + {{4{fast_y[8]}}, fast_y[8:3]};
     end
     if (result_seen && better) begin
       best_cost <= result_seen_cost;
       best_index <= result_seen_index;
-      best_x <= pick(entry_x, result_seen_index);
-      best_y <= pick(entry_y, result_seen_index);
+      best_x <= pick(middle_entry_x, result_seen_index);
+      best_y <= pick(middle_entry_y, result_seen_index);
+      best_edges <= result_edges;
     end
   end
 
-  assign job_x = middle_x;
-  assign job_y = middle_y;
+  // job port
+  // The tail's commit job takes the port first. The middle starts no area
+  // check while a commit is still to be issued, so no job of the next block
+  // comes between the median job and the commit.
+  assign job_accept = job_valid && job_ready;
+  assign middle_issue = middle_state == MiddleAreaWait && area_result_valid && area_resident && !area_failed;
+  assign fast_issue = fast_handoff;
+  assign tail_issue = commit_waiting && buffer_free && !(job_valid && job_commit) && (!job_valid || job_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      job_commit <= 1'b0;
+      commit_waiting <= 1'b0;
+    end else begin
+      if (tail_issue) begin
+        job_valid <= 1'b1;
+        job_commit <= 1'b1;
+      end else if (middle_issue || fast_issue) begin
+        job_valid <= 1'b1;
+        job_commit <= 1'b0;
+      end else if (job_ready) begin
+        job_valid <= 1'b0;
+        job_commit <= 1'b0;
+      end
+      if (tail_load && middle_state != MiddleSpatial)
+        commit_waiting <= 1'b1;
+      else if (job_accept && job_commit)
+        commit_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_issue) begin
+      job_index <= 4'd0;
+      job_mvx <= widen(tail_mvx);
+      job_mvy <= widen(tail_mvy);
+      job_x <= tail_x;
+      job_y <= tail_y;
+    end else if (middle_issue) begin
+      job_index <= walk_index;
+      job_mvx <= widen(current_x);
+      job_mvy <= widen(current_y);
+      job_x <= middle_x;
+      job_y <= middle_y;
+    end else if (middle_state == MiddleDecide && fast_ready) begin
+      job_index <= 4'd0;
+      job_mvx <= widen(fast_x);
+      job_mvy <= widen(fast_y);
+      job_x <= front_x;
+      job_y <= front_y;
+    end
+  end
 
   // tail: fill, cache insert and write-back
+  // A temporal block enters the cache first, while the middle stage still
+  // holds its edges, which the next block's first result replaces at least
+  // 55 cycles after its first job.
+  logic commit_seen;
+
   assign tail_response = rd_rsp_valid && rd_rsp_kind == ChromaEdge;
   assign tail_request_valid = tail_state == TailEdgeRequest && tail_request != 4'd0;
   assign tail_request_side = lowest(tail_request);
-  assign tail_reading = tail_state == TailCommit || tail_state == TailChroma;
+  assign tail_reading = (tail_state == TailInsert && tail_temporal) || tail_state == TailCommit
+                        || tail_state == TailChroma;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -830,27 +977,32 @@ module sequencer (
       chroma_start <= 1'b0;
       spatial_start <= 1'b0;
       chroma_edge_valid <= 4'd0;
+      commit_seen <= 1'b0;
     end else begin
       chroma_start <= 1'b0;
       spatial_start <= 1'b0;
       tail_outstanding <= tail_outstanding + 3'(tail_grant) - 3'(tail_response);
       if (tail_response)
         chroma_edge_valid[EdgeSlot[rd_rsp_side]] <= !rd_rsp_error;
+      if (tail_load)
+        commit_seen <= 1'b0;
+      else if (commit_done)
+        commit_seen <= 1'b1;
 
       case (tail_state)
         TailIdle: begin
           if (tail_load)
-            tail_state <= middle_state == MiddleSpatial ? TailDrain : TailCommit;
+            tail_state <= middle_state == MiddleSpatial ? TailDrain : TailInsert;
         end
         TailCommit: begin
-          if (commit_done) begin
+          if (commit_done || commit_seen) begin
             chroma_start <= 1'b1;
             tail_state <= TailChroma;
           end
         end
         TailChroma: begin
           if (chroma_done)
-            tail_state <= TailInsert;
+            tail_state <= TailWrite;
         end
         TailDrain: begin
           // chroma edges of neighbours are read only once their writes are done
@@ -882,7 +1034,7 @@ module sequencer (
         end
         TailInsert: begin
           if (cache_insert_ready)
-            tail_state <= TailWrite;
+            tail_state <= tail_temporal ? TailCommit : TailWrite;
         end
         TailWrite: begin
           if (wb_valid && wb_ready)
@@ -911,10 +1063,6 @@ module sequencer (
       tail_mvx <= best_x;
       tail_mvy <= best_y;
       tail_avoid <= middle_avoid;
-    end
-    if (own_capture) begin
-      own_spatial <= tail_state == TailFillWait;
-      own_vector <= own_captured;
     end
     // constant offsets only: a select at a signal offset reads back shifted in one simulator
     if (tail_response) begin
@@ -956,8 +1104,8 @@ module sequencer (
     .insert_ready  (cache_insert_ready),
     .insert_flush  (tail_last),
     .insert_tag    ({tail_channel, tail_slot, tail_number}),
-    .insert_vector (own_vector),
-    .insert_edges  (own_edges),
+    .insert_vector (tail_temporal ? {1'b1, tail_mvy, tail_mvx} : 19'd0),
+    .insert_edges  (tail_temporal ? best_edges : fill_edges),
     .lookup_valid  (cache_lookup_valid),
     .lookup_ready  (cache_lookup_ready),
     .lookup_tag    ({front_channel, front_slot, cache_lookup_number}),
