@@ -121,12 +121,15 @@ module order_scan (
       stage_last <= columns_left <= 7'sd8;
       for (int t = 0; t < 3; t++) begin
         for (int b = 0; b < 8; b++) begin
+          logic [9:0] row_and_carry;
           logic left_lost;
           logic left_available;
           logic right_available;
           logic above_available;
           logic below_available;
-          left_lost = (b == 0) ? carry[t+1] : extract[t+1][b-1];
+          // the carry stands left of column 0, so no read reaches index -1
+          row_and_carry = {extract[t+1], carry[t+1]};
+          left_lost = row_and_carry[b];
           left_available = ((group_index != 3'd0) | (b != 0)) & ~left_lost;
           right_available = in_row[b+1] & ~extract[t+1][b+1];
           above_available = row_present[t] & ~extract[t][b];
