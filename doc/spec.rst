@@ -310,7 +310,9 @@ vector just chosen for ``n`` when ``n`` is its neighbour. The first job of
 * ``n+1`` is adjacent to ``n`` and ``n`` is not the last macroblock of its
   picture,
 * every tile that the median's reference area touches holds ``n+1``'s window,
-  and no tile of the window is marked failed.
+  and no tile of the window store is marked failed,
+* ``n+1``'s vectors and edges have arrived, and the fill of the block before
+  ``n`` has ended (its write-back has been requested).
 
 In that case the path from ``n``'s final cost (the ``result_valid`` of its last
 candidate pass) to the first window read of ``n+1``'s median pass

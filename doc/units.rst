@@ -48,9 +48,8 @@ Top-level hierarchy
 Shared wrappers: ``sram_256x64``, ``sram_256x16``, ``sram_64x64`` (each holds
 the kit macro as ``u_macro``, BIST pins tied off, ``A_DLY`` tied high),
 ``clock_gate`` (``sg13g2_slgcp_1`` as ``u_cell``), ``sync_bit`` (two-stage
-synchronizer), ``reset_sync`` (two stages, bypassed by ``scan_mode``). The
-package ``alghero_pkg`` (``rtl/alghero_pkg.sv``) holds shared widths and
-constants.
+synchronizer), ``reset_sync`` (two stages, bypassed by ``scan_mode``). There
+is no shared package: each module declares its own widths and constants.
 
 ``skid_buffer`` (parameter ``WIDTH``) takes ``s_valid``, ``s_ready`` and
 ``s_data`` and gives ``m_valid``, ``m_ready`` and ``m_data``, with ``s_ready``,
@@ -335,7 +334,14 @@ the block handed out just before, is not read.
 Fetch looks at ``window_release`` from the cycle after the WINDOW handshake,
 so the sequencer must drop it at that handshake at the latest. The first
 window after reset also waits for it. ``area_ready`` is always high and
-``area_result_valid`` follows the handshake by three cycles. Fetch takes a
+``area_result_valid`` follows the handshake by three cycles.
+
+Fetch also answers two questions in the same cycle, without a handshake.
+``area_resident_now`` is the residency of the area presented on ``area_x``,
+``area_y``, ``area_chroma_x`` and ``area_chroma_y`` in that cycle, counted as
+for ``area_resident``. ``window_failed`` is high while any tile of the store,
+luma or chroma, has its failed bit set. The failed bits are reset, so the flag
+is low until a refill beat returns an error. Fetch takes a
 vector or edge request at most every second cycle and holds up to 16 of them
 until their responses. A two-beat read or write whose first beat ends a 4 KB
 page is sent as two single-beat bursts, so a write-back can have more than 13
@@ -388,13 +394,19 @@ predict
 
 ``job_valid``/``job_ready``, ``job_commit``, ``job_index[3:0]``,
 ``job_mvx[14:0]``, ``job_mvy[14:0]`` (clamped), ``job_x[5:0]``, ``job_y[5:0]``.
+Every field belongs to its job: a commit job carries the position of the block
+it commits, which can differ from that of the candidate job before it.
 Edge registers ``edge_samples[511:0]`` (above, below, left, right, 16 samples
 each, above in [127:0]) and ``edge_valid[3:0]`` (above, below, left, right)
 come from the sequencer and hold still while jobs run. Results:
-``result_valid``, ``result_index``, ``result_cost[13:0]`` for each candidate
-pass, and ``commit_done`` with ``commit_edges[511:0]`` (the block's own row 0,
-row 15, column 0, column 15) after the commit pass has written output buffer
-words 0 to 31.
+``result_valid``, ``result_index``, ``result_cost[13:0]`` and
+``result_edges[511:0]`` (the pass's own row 0, row 15, column 0 and column 15,
+laid out as ``edge_samples``) for each candidate pass, and ``commit_done``
+after the commit pass has written output buffer words 0 to 31.
+``result_edges`` is valid from the cycle of ``result_valid`` to at least three
+cycles after it, because the next pass overwrites it only from its first
+output row. The sequencer keeps the edges of the best candidate so far with
+its cost.
 
 Of the job fields only ``job_mvx[8:0]``, ``job_mvy[8:0]``, ``job_x[2:0]`` and
 ``job_y[2:0]`` are read, which is exact modulo the 128-sample window. The unit
@@ -410,8 +422,7 @@ The commit pass writes each of the output buffer words 0 to 31 once, at most
 one a cycle, through ``write_valid``, ``write_address[5:0]`` and
 ``write_data[63:0]`` from flops (``predict_write_*`` at the output buffer).
 Words come in increasing order, except at 8 pixels a cycle, where the even
-words come first. ``commit_done`` follows the write of word 31 by one cycle,
-and ``commit_edges`` holds from then until the next commit job is accepted.
+words come first. ``commit_done`` follows the write of word 31 by one cycle.
 ``busy`` is high from the cycle after a job is accepted up to and including
 the cycle of the last ``result_valid`` or ``commit_done``.
 
@@ -444,6 +455,68 @@ idle unit. With no refused read:
 
 A latency is counted from the cycle in which ``job_valid`` and ``job_ready``
 are both high to the cycle in which the output is high.
+
+Job order
+---------
+
+The sequencer holds a block in each of three stages: the front gathers the
+next block's vectors and edges, the middle issues the candidate jobs and
+decides, and the tail issues the commit job and runs the chroma copy or the
+spatial fill, the cache entry and the write-back. The tail's commit job takes
+the job port first, and the middle starts no area check while a commit job
+is still to be issued.
+
+The median job of block ``n+1`` is issued before the commit job of ``n`` (the
+fast order) when, at ``n``'s decision:
+
+* ``n`` is temporal,
+* ``n+1`` is in the front with all its reads answered and its WINDOW request
+  accepted, is adjacent to ``n`` in the same picture and has ``n`` as an
+  available neighbour,
+* the tail is idle, so that it can take ``n``,
+* ``area_resident_now`` is high for the median's area and ``window_failed``
+  is low, one cycle after the decision.
+
+The median of ``n+1`` with ``n``'s winner ``v`` entered twice is, for each
+component, ``min(max(v, L), U)``, where ``L`` and ``U`` are the entries just
+below and just above the lower median of ``n+1``'s other adjoining vectors
+(``L`` exists from three such vectors, ``U`` from two). The candidate unit
+finds ``L`` and ``U`` in a run of its own while ``n`` is still in its passes,
+and builds ``n+1``'s full list during the median pass. Otherwise the tail takes
+``n`` when it is free and issues its commit job first.
+
+The path is measured at the ports of ``predict`` (``u_predict``): from the
+cycle of ``n``'s last ``result_valid`` to the first cycle after it in which
+``luma_read_enable`` is not zero for a pass of ``n+1``. In the fast order
+``n``'s commit job is accepted next, with no job between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - fast order
+   * - T
+     - ``result_valid`` of ``n``'s last candidate pass
+   * - T+1
+     - result compared with the best so far, best cost, vector and edges loaded
+   * - T+2
+     - decision, ``n``'s vector passed to the front, median and its area loaded
+   * - T+3
+     - ``area_resident_now`` and ``window_failed`` checked, ``job_valid`` of the
+       median, ``n+1`` into the middle, ``n`` into the tail
+   * - T+4
+     - median job accepted
+   * - T+5
+     - commit job of ``n`` presented, accepted once the median pass has started
+   * - T+6
+     - first ``luma_read_enable`` of the median pass
+
+The window release counts ``n`` as reading from its decision until its chroma
+copy has ended, so the best candidate's luma and chroma strips stay in the
+window until the commit pass and the chroma copy have read them. A temporal
+block enters the edge cache as soon as the tail takes it, from the middle's
+best edges, which the next block's first result replaces no earlier than 55
+cycles after its first job. A spatial block enters after its fill.
 
 chroma, spatial
 ---------------
