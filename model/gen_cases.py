@@ -448,6 +448,10 @@ def errors(window_policy="every", chroma_fault=None):
     }
     if chroma_fault is not None:
         read_faults.add(chroma_fault)
+    # Reference chroma tile under the chroma area of candidate (-161, 0) alone in block (4, 3), the
+    # second of two blocks of channel 3. The next candidate, (-161, -160), reads chroma rows 20 above, so
+    # each skip depends on the chroma area of the candidate itself.
+    read_faults.add(layout(3, 0, width).chroma_tile(3, 14))
     write_faults = {current.luma_tile(2 * 6 + 1, 2 * 8 + 3)}
 
     case = Case("errors", read_faults=read_faults, write_faults=write_faults)
@@ -460,6 +464,9 @@ def errors(window_policy="every", chroma_fault=None):
     case.enable()
     case.picture(0, 1, [(16, 8)])
     case.picture(6, 1, [(surrounded_by_intra(6, 1, width, height)[0], 1)])
+    case.channel(3, 2)
+    case.fill(3, 0, 1)
+    case.picture(3, 1, [(3 * width + 3, 2)])
     case.settle()
     # the whole of a small picture lost
     case.size(2, 2)
@@ -487,6 +494,10 @@ def error_case():
     assert registers[m.COUNT_WRITE_ERROR] == 1
     decisions = case.model.decisions
     assert decisions[-4]["mb"] == 0 and decisions[-4]["spatial"], "zero vector of block 0 skipped"
+    vertical = [d for d in decisions if d["channel"] == 3]
+    assert [d["mb"] for d in vertical] == [27, 28] and vertical[0]["winner"] == (-161, 0)
+    assert vertical[1]["candidates"][:2] == [(-161, 0), (-161, -160)] and vertical[1]["costs"][0] is None
+    assert vertical[1]["winner"] == (-161, -160), "skipped on its chroma area"
     return case
 
 
