@@ -210,7 +210,10 @@ switch $step {
     read_verilog $::env(VIEWS_NETLIST)
     link_design $top
     read_sdc $views_dir/${top}_$::env(VIEWS_MODE).sdc
-    check_setup -verbose
+
+    # every check but missing input delays: the two resets are asynchronous
+    # and are bounded by a maximum delay instead
+    check_setup -verbose -no_clock -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
     puts "sdc $::env(VIEWS_MODE): [llength [all_clocks]] clocks, [llength [all_registers]] registers"
   }
 }
