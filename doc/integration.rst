@@ -1,18 +1,44 @@
 Alghero-EC integration views
 ============================
 
-``alghero_ec`` is handed to the chip as one routed block of 2903.04 x
-2082.78 um in IHP SG13G2. Signals use Metal1 to Metal5, the block's power
-grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip. The
-deblocking filter abuts the east edge, which therefore has no pins.
+``alghero_ec`` is handed to the chip as one routed block in IHP SG13G2, in
+two revisions with the same netlist function, outline, pins, power grid
+and clock tree. The base revision runs ``clk_core`` at 150 MHz and ships
+first. The 155 MHz revision is the routed base after at most three timing
+ECO rounds, which only resize cells, add or remove buffers, clone gates and
+swap like pins. Signals use Metal1 to Metal5, the block's power grid uses
+Metal5 and TopMetal1, and TopMetal2 is left to the chip. The deblocking
+filter abuts the east edge, which therefore has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``clk_core``
+     - database
+     - sign-off configuration
+     - views
+   * - base
+     - 6.666 ns (150 MHz)
+     - ``build/layout/6_final.odb``
+     - ``signoff/alghero_ec.toml``
+     - ``build/views/base``
+   * - 155 MHz
+     - 6.45 ns (155 MHz)
+     - ``build/eco/final/alghero_ec.odb``, the last ECO round
+     - ``signoff/alghero_ec_eco.toml``
+     - ``build/views/eco``
 
 Views
 -----
 
-``make views`` writes the views from the final layout database to
-``build/views``, and ``make views-check`` reads them back. The views follow
-the layout as it stands, so the layout must be rebuilt first when it is out
-of date.
+``make views`` writes both revisions' views from their final databases,
+and ``make views-check`` reads them back. The views follow each database as
+it stands, so a layout or ECO round that is out of date must be rebuilt
+first. Every file has the same name in both folders. A view is told apart
+by its folder and, in Liberty, by its library name
+(``alghero_ec_base_CORNER`` or ``alghero_ec_eco_CORNER``). The cell is
+``alghero_ec`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +52,26 @@ of date.
        pins, every used layer blocked over the die
    * - ``alghero_ec.v``
      - the routed netlist, scan chains included
-   * - ``alghero_ec.sdc``
-     - the layout's constraints, without driving cells
+   * - ``alghero_ec_func.sdc``, ``alghero_ec_shift.sdc``
+     - each mode's constraints as sign-off reads them, at the revision's
+       period, with the port budgets resolved against the extracted clock
+       tree and without driving cells
+   * - ``alghero_ec_model.sdc``
+     - the functional constraints with ``scan_en`` free, from which the
+       timing models are written
    * - ``alghero_ec_CORNER.lib``
      - timing model: port checks, clock-to-output arcs, clock tree delays,
        pin loads and limits
    * - ``alghero_ec_CORNER.spef``
      - parasitics of the routed block at that corner
+
+The read-back loads the abstract with the three models, checks that both
+give the same signal pins and times one input and one output through the
+model at each corner. It then links the netlist with the kit's slow views
+and applies each mode's SDC. A name that matches nothing, an unconstrained
+endpoint, a missing output delay or any error fails it. Inputs without an
+input delay are not reported, because the two resets are asynchronous and
+are bounded by a maximum delay instead.
 
 Corners
 -------
@@ -63,46 +102,59 @@ The chip must give the real drivers at its own level.
      - ``fast_1p32V_m55C``
      - nominal rules - 12%
 
-Extraction uses the technology LEF's via resistances. The SDC times
-``clk_core`` at 6.45 ns, the period of the 155 MHz revision. It holds
-``scan_mode`` at 0 and leaves ``scan_en`` free, so the models also carry
-the scan shift arcs.
-
-The model leaves out exceptions that end at a pin (``-to``) or pass one
-(``-through``), which can make it tighter than the block. The only such
-exception at a port is the 20 ns bound from the held read data to
-``apb_prdata``. The model gives ``apb_prdata`` arcs from ``clk_apb`` alone.
+Extraction uses the technology LEF's via resistances. The models leave out
+exceptions that end at a pin (``-to``) or pass one (``-through``), which
+can make them tighter than the block. The only such exception at a port is
+the 20 ns bound from the held read data to ``apb_prdata``. The models give
+``apb_prdata`` arcs from ``clk_apb`` alone.
 
 Pins
 ----
 
-Signal pins are on Metal2 on the north and south edges and on Metal3 on the
-west edge. The AXI4 port alone has 374 pins: 53 for each address channel,
-133 for read data, 131 for write data and 4 for the write response.
+The figures below are read from the abstract of the resized base's routed
+database (run eco-round0). Pins are placed before placement and are frozen
+for the ECO, so they hold for both revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
      - pins
    * - north
+     - Metal2
      - ``m_axi_*``, between 15% and 85% of the die width
      - 374
    * - west
-     - ``desc_*``, ``cpl_*``, above the status map
+     - Metal3
+     - ``desc_*`` (34), ``cpl_*`` (18), above the status map
      - 52
    * - south
-     - clocks and resets at the centre, APB west of them, scan ports
+     - Metal2
+     - clocks and resets (4) between 46% and 54% of the die width, APB
+       (82) between 30% and 45%, scan ports (34)
      - 120
    * - east
+     -
      - none
      - 0
 
+The die is 2632.32 x 1890.00 um. The AXI4 port has 53 pins for each address
+channel, 133 for read data, 131 for write data and 4 for the write
+response.
+
+Supplies
+--------
+
 The supply pins VDD and VSS are the TopMetal1 straps, 2.2 um wide at a
-75.6 um pitch. The chip's TopMetal2 straps must land on them. The block's
-static drop is computed with the supply fed at these pins and is within 3%
-on each rail (Floorplan, clocking and power, section Power).
+75.6 um pitch (43 VDD and 40 VSS pin shapes in the abstract). The chip's
+TopMetal2 straps must land on them and feed every strap. The block's
+static drop is computed with the supply fed at these pins at the workload's
+activity, and it is held to 3% of the supply on each rail. That 3% is the
+block's own share. The drop in the chip's grid down to the TopMetal1 pins
+adds to it and must be budgeted at the chip level. The block's drop has not
+been measured on the resized layout yet.
 
 Clocks and port budgets
 -----------------------
@@ -114,18 +166,21 @@ Clocks and port budgets
      - period
      - ports timed on it
    * - ``clk_core``
-     - 6.666 ns (150 MHz), 6.45 ns (155 MHz) after the ECO
+     - 6.666 ns (base), 6.45 ns (155 MHz revision)
      - ``m_axi_*``, ``desc_*``, ``cpl_*``, ``scan_in[14:0]``,
        ``scan_out[14:0]``
    * - ``clk_apb``
-     - 20 ns (50 MHz)
+     - 20 ns (50 MHz), both revisions
      - ``apb_*``, ``scan_in[15]``, ``scan_out[15]``
 
-The two clocks are asynchronous. Both enter on the south edge. Every
+The two clocks are asynchronous and both enter on the south edge. Every
 ``m_axi_*``, ``desc_*`` and ``cpl_*`` port has its own flip-flop next to
-its pin. The delays below are the chip's share of the period. They count
-from the mean clock arrival at the port registers, which the chip balances
-against the fabric (Floorplan, clocking and power, section Clocking).
+its pin. The delays below are the chip's share of the period, the same in
+both revisions. They count from the mean clock arrival at the block's port
+registers, which the chip must balance against the fabric and the frame
+scheduler (Floorplan, clocking and power, section Clocking). The chip's
+path to or from a port must therefore fit the maximum delay given, measured
+from the mean arrival, and must not be shorter than the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -151,42 +206,18 @@ against the fabric (Floorplan, clocking and power, section Clocking).
      - 40% of the period of their clock
      - 0
 
-Outputs are timed with a load of 0.02 pF. The block's sign-off assumes an
-``sg13g2_buf_4`` in front of every input and clock. The models take the
-slew that the chip gives instead.
+The fabric budget is fixed in nanoseconds, which is 63% of the period in
+the base and 65% in the 155 MHz revision. Outputs are timed with a load of
+0.02 pF. The block's sign-off assumes an ``sg13g2_buf_4`` in front of every
+input and clock. The models take the slew that the chip gives instead.
 
-The figures below are read from the models of the current layout, at zero
-input slew and the smallest load. Insertion delay is the ``clk_core`` clock
-tree path from the pin to the registers. Input hold is the time that
-``m_axi_rvalid`` must stay after the clock edge at the block's pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - insertion delay, min to max
-     - minimum period
-     - ``clk_core`` to ``m_axi_arvalid``
-     - input hold at ``m_axi_rvalid``
-   * - ``slow_1p08V_125C``
-     - 2.02 to 2.49 ns
-     - 6.48 ns
-     - 2.88 ns
-     - 1.45 ns
-   * - ``typ_1p20V_25C``
-     - 1.28 to 1.61 ns
-     - 3.98 ns
-     - 1.82 ns
-     - 0.95 ns
-   * - ``fast_1p32V_m40C``
-     - 0.87 to 1.12 ns
-     - 2.60 ns
-     - 1.23 ns
-     - 0.67 ns
-
-The slow minimum period comes from the luma SRAM read path
-(``u_window.luma_read_data``), which has -0.03 ns of slack at 6.45 ns with
-the 12% capacitance. It is below the 6.666 ns of the 150 MHz revision.
+The port registers of each group are kept within 2% of the period or
+0.3 ns of their mean clock arrival (3% or 0.5 ns where a macro is on the
+path). The ``clk_core`` tree has 2,933 cells in both revisions (run
+eco-round0), since the ECO rounds keep it as built. Its insertion delay at
+each corner, and the port register skew, are read from the timing models
+and from sign-off once the base is routed clean. They are not measured yet
+on the resized layout.
 
 Resets
 ------
@@ -195,11 +226,78 @@ Resets
 asynchronously and released through a two-stage synchronizer in its own
 clock, which ``scan_mode`` bypasses (Alghero-EC specification, section
 Clocks and resets). Inside the block the path from each reset pin to its
-registers is bounded to 6.0 ns without clock latency, and the reset pins
-have no hold check. The chip therefore needs no timing relation between a
-reset and either clock.
+registers is bounded to 6.0 ns without clock latency, which is under the
+core period of both revisions, and the reset pins have no hold check. The
+chip therefore needs no timing relation between a reset and either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - behaviour
+   * - ``rst_core_n`` alone
+     - every register returns to its reset value and the open picture is
+       dropped. The AXI4 valid and ready outputs and ``cpl_valid`` stay low,
+       and APB accesses complete at once with PSLVERR.
+   * - ``rst_apb_n`` alone
+     - the APB bridge returns to idle and the configuration is kept.
+       PREADY is low during the reset.
 
 The fabric must reset the AXI4 port with ``rst_core_n`` as its ARESETn. A
 core reset in mid-picture drops that picture, and the frame scheduler must
 send it again from its first descriptor (Alghero-EC interface, section
-Resets). ``scan_en`` and ``scan_mode`` must be held at 0 in functional use.
+Resets).
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``.
+Chains 0 to 14 are clocked by ``clk_core`` and chain 15 by ``clk_apb``, so
+no chain mixes clocks. The tester shifts at 25 MHz (40 ns) on both clock
+ports with ``scan_en`` and ``scan_mode`` at 1, and holds the resets steady.
+``scan_en`` and ``scan_mode`` must be held at 0 in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops each
+   * - 0 to 14
+     - 1,252 or 1,253
+   * - 15
+     - 58
+
+The lengths are those that the base layout stitched (run eco-round0). The
+ECO rounds neither add nor remove a flip-flop, so the chains are the same
+in both revisions.
+
+East edge
+---------
+
+The deblocking filter abuts the east edge. That edge has no signal pins,
+and the abstract blocks every used layer over the whole die, so the filter
+may route up to the edge but not into the block. The TopMetal1 straps run
+north to south, so no supply shape crosses the east edge and the filter's
+grid is joined to the block's only through the chip's TopMetal2. The
+rows end 10.08 um inside the east die edge and the macros of the east
+column 30.14 um inside it (placed layout of run eco-round0). The spacing of the two blocks' shapes
+across the edge has not been checked by a DRC run of the abutted pair.
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - 155 MHz revision
+   * - setup and hold slack, both modes, every corner
+     - not measured: the base route does not close (eco-round0)
+     - not measured: no ECO round has run
+   * - static drop on each rail
+     - not measured on the resized layout
+     - not measured
+   * - insertion delay, port register skew
+     - not measured on the resized layout
+     - not measured
