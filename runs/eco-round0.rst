@@ -15,10 +15,9 @@ ended with overflow around one spot of the centre column:
    the least that the routes held; 70 gcell edges have more wires than free
    tracks, and the tightest area is near (849.6, 1180.8) um.
 
-Detailed routing then stopped with 1,502 violations after three starts, of
-which shorts are the most (1,676 of the 2,396 in the first call's
-report, metal spacing
-637). The routed repair does nothing on such a route, and the extraction
+Detailed routing then stopped with 1,502 violations after three starts.
+Shorts are the most common (1,676 of the 2,396 in the first call's report,
+against 637 of metal spacing). The routed repair does nothing on such a route, and the extraction
 for the routed timing refuses the layout:
 
 ::
