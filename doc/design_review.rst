@@ -27,14 +27,14 @@ none) and the test or run that covers it. Bench runs are named by their
      - n's commit pass and chroma copy always go before n+1's first job.
        Strip reads are issued only once the strip may be overwritten, and a
        move's vector and edge reads go first.
-     - ``+test=alias``
+     - ``+test=window``
    * - R2
      - A winner whose reference lay in the leaving strip was read after the
        refill had overwritten the strip.
      - high
      - Old tiles are overwritten only when every candidate of n avoids them
        or n's fill has ended, so the best candidate's luma and chroma stay.
-     - ``+test=alias``
+     - ``+test=window``
    * - R3
      - A picture started while its reference (the previous picture of the
        channel) still had writes pending. A slot count of 1 made a picture its
