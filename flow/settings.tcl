@@ -14,8 +14,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set threads 8
 
 # floorplan
-set core_width 2882.88
-set core_height 2060.10
+set core_width 2645.28
+set core_height 1890.00
 set core_margin 10.0
 set north_band 150.0
 set south_band 110.0
