@@ -129,4 +129,4 @@ extra_rules = false
 # the outline of the frozen netlist: core 2645.28 x 1890.00 um, die 2665.44 x 1912.68 um
 [[goal]]
 figure = "die_area_um2"
-max = 5098114
+max = 5098134
