@@ -3,8 +3,12 @@ load_stage 3_place
 
 # The SRAMs stay on the register tree, so their clock arrives with the
 # capture registers at their pins.
+# Leaf clusters are kept to 60 um so that none straddles a macro: one of
+# 100 um around the output buffer was routed round it as 1,052 um of wire
+# and broke the 150 ps clock slew limit at three register pins.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size {*}$cts_options
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter 60 -max_sink_slew 0.15 {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # port budgets count from the built tree
