@@ -40,8 +40,11 @@ proc report_round {name} {
 }
 
 # start of a round
+# Port budgets count from the mean clock arrival at the port registers, which
+# the constraints take from the built tree only when told that it exists.
 proc load_start {} {
   read_db $::eco_start/$::top.odb
+  set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
   restore_via_resistance
