@@ -24,7 +24,9 @@ none) and the test or run that covers it. Bench runs are named by their
        adjacent move with opposing vectors, n+1's median waited on a strip
        held by n's commit, and the in-order read channel stalled behind it.
      - high
-     - n's commit pass and chroma copy always go before n+1's first job.
+     - n's commit pass and chroma copy go first whenever n+1 is not
+       adjacent, n is last in its picture or n+1's median is not resident,
+       and a commit never waits behind a job that waits for residency.
        Strip reads are issued only once the strip may be overwritten, and a
        move's vector and edge reads go first.
      - ``+test=window``
@@ -71,7 +73,7 @@ none) and the test or run that covers it. Bench runs are named by their
      - medium
      - The decision sits beside the winner compare. A spatial block is intra
        and its own outer rows and columns enter the edge registers and cache.
-     - ``+test=scenecut``
+     - ``+test=scene``
    * - R8
      - Error responses had no defined outcome for edges, refill beats and
        writes.
@@ -148,4 +150,64 @@ none) and the test or run that covers it. Bench runs are named by their
        candidate were never released.
      - medium
      - Old tiles are held only until n's fill ends, whatever its kind.
-     - ``+test=scenecut``
+     - ``+test=scene``
+
+Review of the resize to 8 pixels a cycle
+----------------------------------------
+
+Trial synthesis counted 147,605 cells at 32 and 106,419 at 8, so the design
+was resized to 8, the accepted value nearest the planned size, and the
+throughput goal became the 920 cycles a macroblock that the channels need.
+The resized design was reviewed against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The west column's macro stack (status map, three facing luma pairs,
+       edge cache over output buffer) is 1,602.6 um tall at any size and
+       needs 1,862.6 um with the north and south bands, more than the trial
+       netlist's 62% outline gives. The fetch unit's north band and the
+       register file's south band would need over 100% density.
+     - high
+     - Not restacked. The netlist of the frozen RTL (113,146 cells) gives a
+       core 1,890.0 um high, 27.4 um above what the stack needs, and the
+       floorplan script stops when the stack and bands exceed the core
+       height. The fetch and register file cells spread from their bands
+       into the centre column, which the predict unit at 8 no longer
+       fills. A restacked floorplan with bands sized at 70% density was
+       tried and missed 6.45 ns by 1.68 ns at global route, against
+       -0.64 ns for the kept stack, which then routed clean.
+     - layout runs layout-8-r1 (kept stack) and layout-8-r0 (restack)
+   * - S2
+     - Scan, the tree, hold cells and repair added 15.2% at 32, so 106,419
+       synthesized cells give about 122,600 placed, above the planned size,
+       and no accepted value reaches 100,000.
+     - medium
+     - The planned size is corrected to the measured one (README).
+     - layout-8-r1, the cell counts of the sign-off run
+   * - S3
+     - About 150 of the 855 supply feed points lay outside the smaller die,
+       so the drop check could not run.
+     - medium
+     - The feed points are generated from the routed layout of the fixed
+       outline (``scripts/power_sources.py``) and the drop check ran on them.
+     - the ir check of the whole sign-off run
+   * - S4
+     - The path from one macroblock's final match sum to the next one's
+       first window read was about 93 cycles at 8, because the commit pass
+       and chroma copy always went first.
+     - high
+     - The next block's median job goes ahead of the commit pass when the
+       next block is adjacent, the block is not the last of its picture and
+       the median's reference is resident with no failed tile. The best
+       candidate's edges are kept from its pass, and its strips stay
+       reserved until its commit pass and chroma copy have read them.
+     - ``scripts/winner_loop.sh`` (6 cycles, 88 of 89 blocks of the
+       workload in the fast order), ``+test=window``
