@@ -21,7 +21,7 @@ define run_layout
 	@grep -h "^stage \|^scan: \|^floorplan: " $(LAYOUT_DIR)/$(2).log || true
 endef
 
-.PHONY: layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
+.PHONY: layout-skew layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
 
 layout: $(LAYOUT_DIR)/6_final.gds
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -55,3 +55,13 @@ layout-check: $(PLACED_DEF)
 
 layout-outline: $(LAYOUT_INPUT)
 	python3 flow/outline.py $(LAYOUT_INPUT)
+
+# skew and insertion delay of each clock and of each port group, one corner a session
+layout-skew: $(LAYOUT_DIR)/6_final.gds
+	for corner in slow fast; do \
+		DB=$(LAYOUT_DIR)/6_final.odb SDC=constraints/func.sdc SPEF=$(LAYOUT_DIR)/5_route_$$corner.spef \
+		CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) -exit scripts/clock_skew.tcl \
+			> $(LAYOUT_DIR)/clock_skew_$$corner.log 2>&1; \
+		grep -h "^pass\|^FAIL\|^CLOCK" $(LAYOUT_DIR)/clock_skew_$$corner.log; \
+		grep -q "^CLOCK SKEW PASS" $(LAYOUT_DIR)/clock_skew_$$corner.log || exit 1; \
+	done
