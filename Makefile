@@ -15,7 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
-.PHONY: all ci signoff signoff-design early early-synth equiv-layout
+.PHONY: all ci layout-utilization winner-loop signoff signoff-design early early-synth equiv-layout
 
 all: synth
 
@@ -77,6 +77,16 @@ scan-shift: $(LAYOUT_DIR)/6_final.gds
 
 scan-shift-eco: $(ECO_FINAL)/$(TOP).odb
 	python3 scripts/scan_shift.py $(ECO_NETLIST) --out $(BUILD)/scan-eco
+
+# utilization at start against the 62% target, and routed against the
+# flow's own limit for the placed design
+layout-utilization: $(LAYOUT_DIR)/6_final.gds
+	python3 scripts/utilization.py --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --target 62
+	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72
+
+# the winner loop's path bound, by a checker on the predict unit's ports
+winner-loop:
+	bash scripts/winner_loop.sh
 
 ci:
 	bash scripts/ci_checks.sh

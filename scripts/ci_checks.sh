@@ -23,6 +23,7 @@ check() {
 }
 
 check design signoff run signoff/alghero_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+check winner_loop make winner-loop
 check placement make layout-place
 check early make early
 check floorplan make layout-check
@@ -31,6 +32,8 @@ check layout make layout
 # Macros, supply grid, routing, slack, loads and clocks of the routed layout, where only
 # the open list may excuse a failure.
 check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack,electrical,clocks --out build/signoff-routed -j 4
+check utilization make layout-utilization
+check skew make layout-skew
 check reset bash scripts/xcheck.sh
 check scan python3 scripts/scan_shift.py build/layout/6_final.v --out build/ci/scan
 check equivalence make equiv-layout
