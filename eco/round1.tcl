@@ -14,9 +14,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Setup on the extracted wires of the routed base, by sizing, buffering,
-# cloning and pin swaps only. The margin covers the difference between the
-# flow's extraction and sign-off's.
-repair_timing -setup -setup_margin 0.02 -sequence {size buffer unbuffer swap clone} -skip_last_gasp
+# cloning and pin swaps only. The base meets 6.45 ns by +0.034 ns on the
+# flow's extraction and +0.104 ns on sign-off's, so the round aims at
+# 0.1 ns on the flow's to hold that margin whichever extraction times it.
+repair_timing -setup -setup_margin 0.1 -sequence {size buffer unbuffer swap clone} -skip_last_gasp
 
 legalize_changes $cells_before
 destroy_changed_wires $cells_before $nets_before
