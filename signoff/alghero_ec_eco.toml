@@ -138,3 +138,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # them out above 10,000 cells
 [decks]
 extra_rules = false
+
+# the outline of the frozen netlist, kept by the ECO
+[[goal]]
+figure = "die_area_um2"
+max = 5098134
