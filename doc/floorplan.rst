@@ -66,26 +66,44 @@ to whole sites (0.48 um) and the height to whole rows (3.78 um).
 
    * - quantity
      - value
-   * - standard cells (25,266 registers), frozen RTL
-     - 150,069 cells, 2,390,334 um2
+   * - standard cells (19,597 registers), frozen RTL
+     - 113,146 cells, 1,808,734 um2
    * - macros
      - 15, 1,289,963 um2
    * - core
-     - 2882.88 x 2060.10 um (5.939 mm2), 62.0% utilization
+     - 2645.28 x 1890.00 um (5.000 mm2), 62.0% utilization
    * - die (core with a 10.08 um and 11.34 um margin)
-     - 2903.04 x 2082.78 um (6,046,393 um2)
+     - 2665.44 x 1912.68 um (5,098,134 um2)
    * - with scan flops swapped in
-     - 2,757,075 um2 of cells, 68.1% utilization
+     - 2,093,188 um2 of cells, 67.7% utilization
 
 The west column sets the height of the macro stack. From the top it holds
 the status map, a 40 um gap, three facing pairs (each 2 x 118.78 um of
 macro and a 110 um pin channel, with 16 um between the backs of pairs),
 and the edge cache over the output buffer with a 170 um channel. That is
 1602.6 um, which with the least north band (150 um) and south band
-(110 um) leaves 178.6 um of the core height. The spare is shared by the two
-bands, so that the luma pairs stay central. The east column holds the same
-three pairs at the same heights. Each column stands 20 um in from the core
-edge.
+(110 um) leaves 27.4 um of the 1,890.0 um core height. The spare is shared
+by the two bands, so that the luma pairs stay central. The east column
+holds the same three pairs at the same heights. Each column stands 20 um in
+from the core edge. The floorplan script stops when the stack and the least
+bands exceed the core height.
+
+At 8 pixels a cycle the fetch unit (about 624,000 um2 of cells with scan
+flops, measured on the netlist before the job-order change) is larger than
+the north band (396,792 um2 at full width), and the register file (about
+121,000 um2) fills less than half of the south band (290,981 um2). The
+fetch cells spread into the top of the centre column, which the predict
+unit (about 412,000 um2) no longer fills, and the layout routed clean
+(runs layout-8-r1 and layout-8-r2). A restack with both bands sized from
+the measured areas at 70% density and the luma pairs in rows between them
+missed 6.45 ns by 1.68 ns at global route, with congestion at the mouths of
+the pin channels (layout-8-r0), and was not kept.
+
+The routed picture shows markers along the west and east edges at the
+heights of the macro pin channels and a row across the middle of the die.
+They are not pins: the final DEF has no pin on the east edge and none
+inside the die (every pin lies on the north, west or south edge). They were
+not traced further.
 
 Regions
 -------

@@ -140,7 +140,7 @@ for the ECO, so they hold for both revisions.
      - none
      - 0
 
-The die is 2632.32 x 1890.00 um. The AXI4 port has 53 pins for each address
+The die is 2665.44 x 1912.68 um. The AXI4 port has 53 pins for each address
 channel, 133 for read data, 131 for write data and 4 for the write
 response.
 

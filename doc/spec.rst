@@ -391,8 +391,8 @@ register at the macro pins. A transport register carries each luma macro's
 Physical plan
 -------------
 
-The outline was fixed at RTL freeze from the frozen netlist (150,069 cells,
-2.390 mm2 of cells and 1.290 mm2 of macros) for 62% utilization at 1.4:1: a
-core of 2882.88 x 2060.10 um in a die of 2903.04 x 2082.78 um
-(6,046,393 um2). The floorplan, power grid, clocking budgets and their
+The outline was fixed at RTL freeze from the frozen netlist (113,146 cells,
+1.809 mm2 of cells and 1.290 mm2 of macros) for 62% utilization at 1.4:1: a
+core of 2645.28 x 1890.00 um in a die of 2665.44 x 1912.68 um
+(5,098,134 um2). The floorplan, power grid, clocking budgets and their
 derivation are in the floorplan document.
