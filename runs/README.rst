@@ -129,6 +129,46 @@ fan-out wire estimate.
      - none
      - 0
      - 4,233,925
+   * - layout-8-r0
+     - global route, ``PIXELS_PER_CYCLE`` = 8, restacked macros (not kept)
+     - -1.684
+     - -38.8
+     - -0.113
+     - congested at the pin channel mouths
+     - not routed to the end
+     - 3,554,539
+   * - layout-8-r1
+     - detailed route, frozen netlist at 8, kept stack
+     - +0.009
+     - 0.0
+     - +0.051
+     - none left after detailed routing
+     - 0
+     - 3,543,179
+   * - signoff-8-1
+     - whole sign-off of layout-8-r1, ``clk_core`` at 6.666 ns
+     - +0.279
+     - 0.0
+     - +0.060
+     - none
+     - 0
+     - 3,543,179
+   * - layout-8-r2
+     - detailed route, tree with 60 um leaf clusters
+     - +0.034
+     - 0.0
+     - +0.053
+     - none left after detailed routing
+     - 0
+     - 3,543,876
+   * - eco-round1
+     - ECO round 1 on layout-8-r2, 13 cells resized
+     - +0.113
+     - 0.0
+     - +0.066
+     - none
+     - 0
+     - 3,543,876
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -143,4 +183,6 @@ Records: ``trial-synthesis.rst``, ``layout-r1.rst`` (first layout of the
 real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels),
 ``layout-r6.rst`` (layout-r4 to layout-r6, routed layout) and
 ``layout-r8.rst`` (layout-r7 and layout-r8, load limits and the routed
-repair), ``signoff-base.rst`` (the whole sign-off runs). The layout-r6 placement is that of layout-r5.
+repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` (the
+layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
+(the 155 MHz revision) and ``signoff-8.rst`` (the whole sign-off runs at 8). The layout-r6 placement is that of layout-r5.
