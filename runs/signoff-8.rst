@@ -91,19 +91,20 @@ a hold ``set_false_path``) covers:
      - why that number
    * - ``rst_core_n`` bound and hold
      - 3
-     - the raw core reset reaches only its two-stage synchronizer and the
-       bypass for scan mode
+     - the raw core reset reaches only its synchronizer and the scan-mode
+       bypass (the crossing check's reset entry passed); the audit gives the
+       count, not the pins
    * - ``rst_apb_n`` bound and hold
      - 3
-     - the same for the APB reset
+     - the same for the APB reset and its synchronizer
    * - APB request into the core synchronizer
      - 1
      - the first stage of ``u_sync_request``
    * - held address, data and direction into ``clk_core``
      - 1,092
-     - every core register that the held APB access fields feed (the
-       register file's configuration registers and the read multiplexer's
-       capture)
+     - the core registers that the held APB access fields feed (the
+       register file's registers and the read data capture), which the
+       crossing check's qualified entry passed
    * - acknowledge into the APB synchronizer
      - 1
      - the first stage of ``u_sync_acknowledge``
@@ -112,7 +113,8 @@ a hold ``set_false_path``) covers:
      - one endpoint a bit of PRDATA
    * - core reset into the core-running synchronizer
      - 2
-     - the reset pins of its two stages
+     - the reset pins of the synchronizer's two stages (the audit lists
+       ``u_sync_core_running.q``)
    * - interrupt level into the APB synchronizer
      - 1
      - the first stage of ``u_sync_irq``
