@@ -143,3 +143,7 @@ extra_rules = false
 [[goal]]
 figure = "die_area_um2"
 max = 5098134
+
+# the workload's activity at the revision's own period
+[power]
+workload = "test=workload +period_ns=6.45"
