@@ -169,6 +169,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,543,876
+   * - signoff-8-2
+     - whole sign-off of layout-8-r2, ``clk_core`` at 6.666 ns: SIGNOFF PASS
+     - +0.320
+     - 0.0
+     - +0.064
+     - none
+     - 0
+     - 3,543,876
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
