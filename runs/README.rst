@@ -177,6 +177,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,543,876
+   * - signoff-eco-2
+     - whole sign-off of eco-round1, ``clk_core`` at 6.45 ns: SIGNOFF PASS
+     - +0.108
+     - 0.0
+     - +0.064
+     - none
+     - 0
+     - 3,543,876
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -193,4 +201,5 @@ real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels),
 ``layout-r8.rst`` (layout-r7 and layout-r8, load limits and the routed
 repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` (the
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
-(the 155 MHz revision) and ``signoff-8.rst`` (the whole sign-off runs at 8). The layout-r6 placement is that of layout-r5.
+(the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
+(the whole sign-off runs of the 155 MHz revision). The layout-r6 placement is that of layout-r5.

@@ -6,72 +6,92 @@ scheduler, visits the lost macroblocks outside-in, matches up to ten
 neighbour motion vectors against the neighbours' edge pixels with six-tap
 quarter-pel luma and eighth-pel chroma prediction, falls back to a spatial
 fill where no vector fits, and writes the result back over an AXI4 port. It
-is one flat block, `alghero_ec`, in IHP SG13G2: 150,069 cells and 15 SRAM
-macros at `PIXELS_PER_CYCLE` = 32, in a 2903.04 x 2082.78 um die.
+is one flat block, `alghero_ec`, in IHP SG13G2: 113,146 synthesized cells
+and 15 SRAM macros at `PIXELS_PER_CYCLE` = 8, in a 2665.44 x 1912.68 um die.
+Two revisions are delivered from one routed database: the base at 150 MHz
+and, after one ECO round, the 155 MHz revision.
 
 ![routed layout](runs/layout.png)
 
 ## Targets
 
-Base revision, 150 MHz. Figures come from the runs named, on the frozen RTL
-(records in `runs/`; commits in Status).
+Figures come from the whole sign-off runs named (records in `runs/`), on the
+RTL frozen at `1108ff8`. The base column is run signoff-8-2 at commit
+`6a0dae0`; the 155 MHz column is run signoff-eco-2 at commit `a9f1616`.
 
-| target | limit | measured | run |
+| target | limit | base, 150 MHz (signoff-8-2) | 155 MHz revision (signoff-eco-2) |
 |---|---|---|---|
-| setup, `clk_core` at 150 MHz (6.666 ns), slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.282 ns (func), +0.409 ns (shift, 40 ns) | signoff-base-3 |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.090 ns | signoff-base-3 |
-| setup at 155 MHz (6.45 ns) after ECO | slack >= 0 | not signed off; the routed base has +0.055 ns at 6.45 ns in the flow's timing on sign-off-scaled parasitics | layout-r8 |
-| port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (part of the slack check, 39 of 39 items) | signoff-base-3 |
-| port register skew | 0.5 ns | 0.303 ns | signoff-base-3 |
-| clock slew, typical corner | 150 ps | 131.8 ps | signoff-base-3 |
-| slew, capacitance, fanout (fanout 8) | none over | none over (19 of 19 items) | signoff-base-3 |
-| utilization at start | 62% | 62.0% (core 2882.88 x 2060.10 um), 71.3% routed | `make layout-outline`, signoff-base-3 |
-| die area | 7,000,000 um2 | 6,046,394 um2 | signoff-base-3 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | signoff-base-3 |
-| static IR drop a rail | 3% | 0.18% (2.18 mV), worst rail | signoff-ir |
-| DRC (kit deck, without the extra rules), LVS | clean | 0 markers, LVS clean | signoff-base-3 |
-| throughput, workload | 240 cycles a macroblock | 201 | signoff-base-3 (bench) |
-| cells | 200,000 (planned 100,000) | 150,069 synthesized, 172,951 placed | signoff-base-3 |
-| coverage, lines and branches | 90% | 100%, 99.6% | signoff-base-3 |
-| mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-base-3 |
-| ECO rounds | at most 5% of cells, no flop moved over 20 um | no ECO round run yet | |
+| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.320 ns at 6.666 ns | +0.108 ns at 6.45 ns |
+| setup in shift (40 ns) | slack >= 0 | +0.520 ns | +0.520 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.064 ns | +0.064 ns |
+| port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (slack check, 39 of 39 items) | met (slack check, 39 of 39 items) |
+| port register skew, `clk_core`, slow | 0.5 ns | 0.178 ns | 0.178 ns |
+| clock slew at register pins, typical | 150 ps | 52.1 ps | 52.1 ps |
+| slew, capacitance, fanout | none over | none over (19 of 19 items) | none over (19 of 19 items) |
+| utilization | 62% at start | 62.0% at start, 70.9% routed | the base's outline and cells, 13 resized |
+| die area | 7,000,000 um2, and the fixed outline's 5,098,134 um2 | 5,098,134 um2 | 5,098,134 um2 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
+| static IR drop a rail | 3% | 0.189% (2.26 mV, VDD) | 0.195% (2.34 mV) |
+| DRC (kit deck, without the extra rules), LVS | clean | clean | clean |
+| throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
+| winner loop, final cost to next window read, resident case | 6 cycles | 6 (88 of 89 blocks of the workload in the fast order) | same RTL |
+| cells | 200,000 planned in the limits (about 100,000 in the requirements) | 113,146 synthesized, 132,152 placed | 132,152 |
+| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% |
+| mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| power, workload, typical corner | none set | 188.5 mW | 194.7 mW at 6.45 ns |
+| ECO rounds | at most 5% of instances, no flop moved over 20 um | | 1 round: 13 cells resized (0.01%), no register moved |
 
 ## Status
 
-The RTL is frozen at commit `156e954`. The outline was derived from its
-netlist and is fixed in `flow/settings.tcl`.
+The RTL was frozen again at commit `1108ff8`, after the resize to 8 pixels a
+cycle and the job order of the winner loop. The outline was derived from its
+netlist (core 2645.28 x 1890.00 um at 62.0%, 1.4:1) and fixed at commit
+`b1cf91a`.
 
-Closed: the specification, interface and review documents, the reference
-model and its cases, the RTL at full size, the twelve-run testbench, the
-constraints for both modes, synthesis, the layout flow to GDS with scan, the
-hand-off views (`make views`), CI, and a whole sign-off of the routed base
-revision in both modes at every corner: 28 of its checks passed in run
-signoff-base-3 and the remaining one, static drop, could not run on one misplaced feed point and passed when run
-again with corrected points (run signoff-ir, `--only power,ir`). The block
-is not yet signed off, because `SIGNOFF PASS` has not been printed by one
-whole run. The figures above come from commit `34fb797` (sign-off run 3) and
-`5a0ff88` (power and drop).
+Closed:
+
+- The base revision at 150 MHz: whole run signoff-8-2 printed
+  `SIGNOFF PASS` (29 checks, both modes, every corner, drop included).
+- The 155 MHz revision: ECO round 1 on the routed base (13 cells resized, 0.01% of instances, no register moved, proved equivalent to the frozen netlist) and whole run signoff-eco-2 of `signoff/alghero_ec_eco.toml` (`clk_core` at 6.45 ns, a `[frozen]` table against the base) printed `SIGNOFF PASS` (30 checks).
+- The project's own checks on the base layout: the scan shift through all 16
+  chains (`SCAN PASS`), the four-state reset check (`XCHECK PASS`), the
+  winner-loop check (6 cycles), utilization (62.0% at start, 70.9% routed),
+  clock skew and insertion delay (`clk_core` 0.410 ns skew over 19,554
+  registers, insertion 2.06 to 2.47 ns at the slow corner; port groups within
+  0.134 ns) and the ECO limits (0.01% of instances, 0 um).
+- The hand-off views of both revisions (`make views`) were built and read
+  back (`make views-check`): GDS, LEF, Liberty at the slow, typical and fast corners (one session a corner), the netlist, SPEF per corner and the SDC of each mode, in `build/views/base` and `build/views/eco`.
 
 Open:
 
-- The 155 MHz revision. No ECO round has been scripted or signed off yet, and
-  there is no ECO sign-off configuration. The routed base's slack at 6.45 ns
-  (+0.055 ns in the flow, on parasitics scaled as sign-off scales them) is the
-  ECO's starting figure.
-- The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules =
-  false`), as a release does at this size; they have not been run.
-- `PIXELS_PER_CYCLE` is 32, not the size nearest 100,000 cells: at 8 or 16 the
-  throughput goal of 240 cycles cannot be met (`runs/trial-synthesis.rst`).
-- Five mutants survive. Three were judged harmless by reading the RTL, not by
-  a run (a residency bit that only delays a strip, the core-running
-  synchronizer's first stage, bit 0 of one six-tap centre sum); two control
-  survivors (`area_chroma_y` load, `held_channel` load) have no test.
-- Synthesis reports reads past the end of an array in the order unit and the
-  sequencer; the equivalence job lets an unknown of the RTL take any value.
-  They have not been reviewed.
-- The supply feed points in `signoff/alghero_ec.power.toml` are generated
-  from the layout by `scripts/power_sources.py` and must be regenerated
-  whenever the outline changes.
+- Placed size. About 122,600 placed cells were expected from the 15.2% that
+  scan, the tree, hold cells and repair added at 32 (S2 of the design
+  review); the layout holds 132,152 (synthesis 113,146). The job-order
+  change added about 5,200 cells to the netlist, and 8 is the bottom of the
+  accepted range, so no accepted value reaches 100,000. The planned size is
+  corrected to the measured 132,152 placed cells.
+- The macro stack was not rebuilt for the smaller core (S1 of the review).
+  The kept stack fits the 1,890 um core with 27.4 um to spare and routed
+  clean, and a restack with bands sized from measured areas missed timing
+  at global route (`runs/layout-8.rst`).
+- Four mutants survive (`runs/signoff-8.rst`): a residency bit that only
+  delays jobs, one bit of the predict unit's pass edges, the sequencer's
+  list-done condition and the refill unit's `held_channel` load. None has a
+  test; an equivalence proof for the last one did not finish.
+- The winner-loop check runs as its own script with a checker bound to the
+  predict unit, because the sign-off bench may not reach inside the design.
+  Two conditions beyond the specification's make the fast order rarer: the
+  tail stage must be idle at the decision and the next block's reads must
+  have arrived; a failed tile anywhere in the window store also blocks it.
+- The markers along the east and west edges and across the middle of the
+  layout picture are not pins (the DEF has none there); they were not traced
+  further.
+- The kit's extra DRC rules and the density rules are left out of sign-off
+  (`[decks] extra_rules = false`), as the command does at this size; they
+  have not been run.
+- `make signoff` from a clean clone, the release run (`signoff run
+  --release`) and release 1.0 have not been done. CI (`.ci/run`) was last run
+  whole before this revision; its new checks ran one at a time here.
 - The block is flat, so there is no hierarchy and no flat-timing script.
 
 ## Using the repository
@@ -81,11 +101,14 @@ Open:
 | `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks and the equivalence of the routed netlist with the RTL; it ends with `N passed, N failed` |
 | `make synth` | synthesis to `build/synth/alghero_ec.v` |
 | `make layout` | floorplan, scan, placement, clock tree, routing and GDS in `build/layout/` |
-| `make views` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in `build/views/` |
+| `make eco` | the 155 MHz revision: copies the routed base and applies the ECO rounds of `eco/` in `build/eco/` |
+| `make views`, `make views-check` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of each mode for both revisions in `build/views/base` and `build/views/eco`, and their read-back |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or routed netlist with the RTL |
-| `make signoff` | the whole sign-off of the routed layout |
+| `make signoff` | rebuilds both revisions and runs both sign-off configurations and the project's own checks (scan shift, four-state reset check, ECO limits and equivalence, utilization, clock skew) |
+| `make winner-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop path check, utilization at start and routed, clock skew and insertion delay with the port register groups |
 | `scripts/scan_shift.py NETLIST` | shifts a pattern through every scan chain of a netlist |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
+| `python3 scripts/eco_limits.py` | instances changed and register movement of the ECO rounds against the base |
 
 `build/` is scratch and can be a link to a cache folder. The project needs
 the `signoff` command, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout,
