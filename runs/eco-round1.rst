@@ -37,7 +37,7 @@ whichever extraction times it. Only the touched nets were routed again.
      - proved equivalent
    * - sign-off verdict
      -
-     - see the sign-off record
+     - SIGNOFF PASS (signoff-eco-2, ``runs/signoff-eco.rst``)
 
 Worst setup endpoints before and after:
 
