@@ -213,11 +213,11 @@ input and clock. The models take the slew that the chip gives instead.
 
 The port registers of each group are kept within 2% of the period or
 0.3 ns of their mean clock arrival (3% or 0.5 ns where a macro is on the
-path). The ``clk_core`` tree has 2,933 cells in both revisions (run
-eco-round0), since the ECO rounds keep it as built. Its insertion delay at
-each corner, and the port register skew, are read from the timing models
-and from sign-off once the base is routed clean. They are not measured yet
-on the resized layout.
+path). The ``clk_core`` tree is the same in both revisions, since the ECO
+round keeps it as built. Its mean arrival at the registers is 2.10 ns at
+the slow corner, 1.33 ns at the typical and 0.90 ns at the fast corner, and
+the port register skew is 0.178 ns at the slow corner (run signoff-8-2).
+``clk_apb`` arrives at 0.69, 0.44 and 0.31 ns.
 
 Resets
 ------
@@ -292,12 +292,15 @@ Measured figures
    * - figure
      - base
      - 155 MHz revision
-   * - setup and hold slack, both modes, every corner
-     - not measured: the base route does not close (eco-round0)
-     - not measured: no ECO round has run
-   * - static drop on each rail
-     - not measured on the resized layout
-     - not measured
-   * - insertion delay, port register skew
-     - not measured on the resized layout
-     - not measured
+   * - setup slack, func, slow corner
+     - +0.320 ns at 6.666 ns (signoff-8-2)
+     - +0.108 ns at 6.45 ns (signoff-eco-2)
+   * - hold slack, fast corner
+     - +0.064 ns (signoff-8-2)
+     - +0.064 ns (signoff-eco-2)
+   * - static drop, worst rail
+     - 0.189%, 2.26 mV on VDD (signoff-8-2)
+     - 0.195%, 2.34 mV (signoff-eco-2)
+   * - mean clk_core arrival at the slow corner, port register skew
+     - 2.10 ns, 0.178 ns (signoff-8-2)
+     - 2.10 ns, 0.178 ns (signoff-eco-2)
