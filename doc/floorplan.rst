@@ -101,9 +101,11 @@ the pin channels (layout-8-r0), and was not kept.
 
 The routed picture shows markers along the west and east edges at the
 heights of the macro pin channels and a row across the middle of the die.
-They are not pins: the final DEF has no pin on the east edge and none
-inside the die (every pin lies on the north, west or south edge). They were
-not traced further.
+They are the shapes of the VDD and VSS supply pins on the TopMetal1 straps,
+drawn one marker a shape at its centre: the row across the middle marks the
+full-height straps, and the edge markers the outermost straps, which are cut
+into short pieces beside the macro rows. No signal pin lies on the east
+edge or inside the die.
 
 Regions
 -------

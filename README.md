@@ -83,9 +83,6 @@ Open:
   Two conditions beyond the specification's make the fast order rarer: the
   tail stage must be idle at the decision and the next block's reads must
   have arrived; a failed tile anywhere in the window store also blocks it.
-- The markers along the east and west edges and across the middle of the
-  layout picture are not pins (the DEF has none there); they were not traced
-  further.
 - The kit's extra DRC rules and the density rules are left out of sign-off
   (`[decks] extra_rules = false`), as the command does at this size; they
   have not been run.
