@@ -15,7 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
-.PHONY: all ci layout-utilization winner-loop signoff signoff-design early early-synth equiv-layout
+.PHONY: all ci layout-utilization power-sources winner-loop signoff signoff-design early early-synth equiv-layout
 
 all: synth
 
@@ -83,6 +83,10 @@ scan-shift-eco: $(ECO_FINAL)/$(TOP).odb
 layout-utilization: $(LAYOUT_DIR)/6_final.gds
 	python3 scripts/utilization.py --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --target 62
 	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72
+
+# the sign-off drop check's feed points, from the routed grid
+power-sources: $(LAYOUT_DIR)/6_final.gds
+	python3 scripts/power_sources.py $(LAYOUT_DIR)/6_final.def --pitch 200 > signoff/$(TOP).power.toml
 
 # the winner loop's path bound, by a checker on the predict unit's ports
 winner-loop:

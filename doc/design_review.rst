@@ -198,7 +198,11 @@ The resized design was reviewed against the requirements and the plan.
      - medium
      - The feed points are generated from the routed layout of the fixed
        outline (``scripts/power_sources.py``) and the drop check ran on them.
-     - the ir check of the whole sign-off run
+       The floorplan check fails when a committed feed point lies on no
+       TopMetal1 strap of its net, or when a point of the current grid is
+       missing from the committed list. It failed on a copy with one point
+       moved off the die.
+     - the ir check of the whole sign-off run, ``make layout-check``
    * - S4
      - The path from one macroblock's final match sum to the next one's
        first window read was about 93 cycles at 8, because the commit pass

@@ -240,3 +240,11 @@ macros' Metal4 supply pins and join the TopMetal1 straps. Metal5 between the
 macros is left to signals. The chip's TopMetal2 straps land
 on those pins, so the static drop is computed with the supply fed at the
 TopMetal1 pins, at the workload's activity, within 3% on each rail.
+
+The feed points are the crossings of TopMetal2 straps at a 200 um pitch,
+centred on the die, with the TopMetal1 straps of each net
+(``scripts/power_sources.py``, run on the routed DEF with
+``make power-sources``). The floorplan check (``make layout-check``) fails
+when a committed point lies on no strap of its net or a crossing of the
+current grid is missing, so a change of outline or grid cannot leave them
+stale.

@@ -5,10 +5,13 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from power_sources import feed_points  # noqa: E402
 MACROS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
           "RM_IHPSG13_1P_64x64_c2_bm_bist")
 PIN_SIDES = (("m_axi_", "north"), ("desc_", "west"), ("cpl_", "west"), ("apb_", "south"),
@@ -19,6 +22,7 @@ SKIPPED_CELLS = re.compile(r"sg13g2_(fill|decap)_")
 SCAN_CELLS = re.compile(r"sg13g2_sdfrbpq?_[12]$")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w+|inv)_\d+$")
 TIES = {"sg13g2_tiehi", "sg13g2_tielo"}
+PIN_EDGE_TOLERANCE = 1.0
 
 
 def read_settings(path):
@@ -168,6 +172,10 @@ def check_pins(design, failures):
             wrong.append(f"{name} is not placed")
             continue
         side = pin_side(design, pin["location"])
+        depth = min(pin["location"][0] - design.die[0], design.die[2] - pin["location"][0],
+                    pin["location"][1] - design.die[1], design.die[3] - pin["location"][1])
+        if depth > PIN_EDGE_TOLERANCE:
+            wrong.append(f"{name} lies {depth:.2f} um inside the die, on no edge")
         wanted = next((edge for prefix, edge in PIN_SIDES if name.startswith(prefix)), None)
         if side == "east" or (wanted and side != wanted):
             wrong.append(f"{name} is on the {side} edge, not the {wanted}")
@@ -187,6 +195,51 @@ def check_layers(design, settings, failures):
     print(f"routed signal nets: {routed}, with wires above Metal5: {len(high_nets)}")
     if high_nets:
         failures.append(f"{len(high_nets)} signal nets use layers above Metal5, such as {high_nets[0]}")
+
+
+def supply_stripes(text, net, dbu):
+    special = text.split("SPECIALNETS", 1)
+    block = re.search(rf"^\s*- {net}\b.*?;\s*$", special[1], re.M | re.S) if len(special) > 1 else None
+    if not block:
+        return []
+    stripes = []
+    for width, x1, y1, x2, y2 in re.findall(
+            r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", block.group(0)):
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        half = int(width) / 2
+        stripes.append(((min(int(x1), int(x2)) - half) / dbu, (min(int(y1), int(y2)) - half) / dbu,
+                        (max(int(x1), int(x2)) + half) / dbu, (max(int(y1), int(y2)) + half) / dbu))
+    return stripes
+
+
+def check_feed_points(design, def_file, power_file, failures):
+    text = Path(def_file).read_text()
+    header = power_file.read_text().splitlines()[0]
+    pitch = re.search(r"--pitch (\S+)", header)
+    if not pitch:
+        failures.append(f"{power_file.name} does not say the strap pitch that made it")
+        return
+    sources = tomllib.loads(power_file.read_text()).get("power", {}).get("sources", {})
+    expected = feed_points(text, float(pitch.group(1)))
+    for net in ("VDD", "VSS"):
+        stripes = supply_stripes(text, net, design.dbu)
+        committed = sources.get(net, [])
+        stale = [point for point in committed if point[0] != "TopMetal1" or not any(
+            left - 5e-3 <= point[1] <= right + 5e-3 and bottom - 5e-3 <= point[2] <= top + 5e-3
+            for left, bottom, right, top in stripes)]
+        missing = set(expected[net]) - {(point[1], point[2]) for point in committed}
+        print(f"feed points of {net}: {len(committed)} committed, {len(stale)} on no TopMetal1 strap, "
+              f"{len(missing)} of the current grid's {len(expected[net])} missing")
+        if not stripes:
+            failures.append(f"the DEF has no TopMetal1 strap of {net}")
+        if not committed:
+            failures.append(f"{power_file.name} gives no feed point of {net}")
+        for point in stale[:5]:
+            failures.append(f"feed point {point[1]:.2f} {point[2]:.2f} of {net} lies on no {net} strap")
+        if missing:
+            failures.append(f"{len(missing)} feed points of {net} on the current grid are not in {power_file.name}, "
+                            f"such as {sorted(missing)[0]}")
 
 
 class Netlist:
@@ -313,6 +366,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--power", type=Path, default=ROOT / "signoff" / "alghero_ec.power.toml")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
@@ -328,6 +382,7 @@ def main():
     check_placement(design, sizes, blocks, settings, failures)
     check_pins(design, failures)
     check_layers(design, settings, failures)
+    check_feed_points(design, args.def_file, args.power, failures)
     check_scan(design, settings, failures)
     for failure in failures:
         print(f"FAIL {failure}")

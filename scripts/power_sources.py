@@ -38,32 +38,37 @@ def on_wire(wires, x, y):
     return any(wx == x and min(y1, y2) <= y <= max(y1, y2) for wx, y1, y2 in wires)
 
 
+def feed_points(text, pitch):
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    centre = (die[1] + die[3]) / 2 / scale
+    points = {}
+    for net in ("VDD", "VSS"):
+        found = []
+        wires = strap_wires(text, net)
+        for x, bottom, top in supply_straps(text, net):
+            low, high = bottom / scale, top / scale
+            y = centre - pitch * int((centre - low) / pitch)
+            while y <= high:
+                if wires is None or on_wire(wires, round(x), round(y * scale)):
+                    found.append((round(x / scale, 2), round(y, 2)))
+                y += pitch
+        points[net] = list(dict.fromkeys(found))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--pitch", type=float, default=200.0, help="TopMetal2 strap pitch in um")
     arguments = parser.parse_args()
-    text = open(arguments.def_file).read()
-    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    centre = (die[1] + die[3]) / 2 / scale
-    pitch = arguments.pitch
-    print(f"# scripts/power_sources.py {arguments.def_file} --pitch {pitch:g}")
+    points = feed_points(open(arguments.def_file).read(), arguments.pitch)
+    print(f"# scripts/power_sources.py {arguments.def_file} --pitch {arguments.pitch:g}")
     print("[power]")
-    for net in ("VDD", "VSS"):
-        points = []
-        wires = strap_wires(text, net)
-        for x, bottom, top in supply_straps(text, net):
-            low, high = bottom / scale, top / scale
-            first = centre - pitch * int((centre - low) / pitch)
-            y = first
-            while y <= high:
-                if wires is None or on_wire(wires, round(x), round(y * scale)):
-                    points.append(f'["TopMetal1", {x / scale:.2f}, {y:.2f}]')
-                y += pitch
+    for net, found in points.items():
         print(f"sources.{net} = [")
-        for point in dict.fromkeys(points):
-            print(f"  {point},")
+        for x, y in found:
+            print(f'  ["TopMetal1", {x:.2f}, {y:.2f}],')
         print("]")
 
 
