@@ -19,6 +19,19 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
 all: synth
 
+# A stage is redone when the content of a committed input changes, not its
+# date: each input has a checksum under $(STAMP_DIR) that is rewritten only
+# when it differs.
+STAMP_DIR := $(BUILD)/stamps
+content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/eco.mk
