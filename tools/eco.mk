@@ -28,7 +28,7 @@ $(ECO_DIR)/base/$(TOP).odb: $(ECO_BASE_LAYOUT)/6_final.gds
 	cp $(ECO_BASE_LAYOUT)/6_final.odb $@
 
 # round 0: the base's slack at 6.45 ns on its own extraction
-eco-base: $(ECO_DIR)/base/$(TOP).odb eco/common.tcl eco/report.tcl
+eco-base: $(ECO_DIR)/base/$(TOP).odb $(call content,eco/common.tcl eco/report.tcl)
 	FLOW_HOME=$(FLOW_HOME) ECO_START=$(ECO_DIR)/base ECO_OUT=$(ECO_DIR)/base ECO_THREADS=$(ECO_THREADS) \
 	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	$(ECO_TOOL) -exit eco/report.tcl > $(ECO_DIR)/base/report.log 2>&1 \
@@ -37,7 +37,7 @@ eco-base: $(ECO_DIR)/base/$(TOP).odb eco/common.tcl eco/report.tcl
 
 # one rule a round, each from the folder of the round before it
 define eco_round
-$(ECO_DIR)/$(1)/$(TOP).odb: $(2) eco/$(1).tcl eco/common.tcl
+$(ECO_DIR)/$(1)/$(TOP).odb: $(2) $(call content,eco/$(1).tcl eco/common.tcl)
 	rm -rf $(ECO_DIR)/$(1)
 	mkdir -p $(ECO_DIR)/$(1)
 	FLOW_HOME=$(FLOW_HOME) ECO_START=$$(dir $(2)) ECO_OUT=$(ECO_DIR)/$(1) ECO_THREADS=$(ECO_THREADS) \

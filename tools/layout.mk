@@ -8,8 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 LAYOUT_NETLIST := $(LAYOUT_DIR)/6_final.v
 
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOK) $(LAYOUT_SDC) \
-	$(wildcard constraints/*.sdc)
+LAYOUT_COMMON := $(call content,flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOK) \
+	$(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)))
 
 # One stage a call, each from the database that the stage before it saved.
 define run_layout
@@ -29,22 +29,22 @@ layout-place: $(PLACED_DEF)
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_INPUT) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_INPUT) $(call content,flow/floorplan.tcl flow/pins.tcl flow/scan.tcl) $(LAYOUT_COMMON)
 	$(call run_layout,floorplan,1_floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call content,flow/pdn.tcl)
 	$(call run_layout,pdn,2_pdn)
 
-$(PLACED_DEF): $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/pins.tcl flow/scan.tcl
+$(PLACED_DEF): $(LAYOUT_DIR)/2_pdn.odb $(call content,flow/place.tcl flow/pins.tcl flow/scan.tcl)
 	$(call run_layout,place,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: $(PLACED_DEF) flow/cts.tcl
+$(LAYOUT_DIR)/4_cts.odb: $(PLACED_DEF) $(call content,flow/cts.tcl)
 	$(call run_layout,cts,4_cts)
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(call content,flow/route.tcl)
 	$(call run_layout,route,5_route)
 
-$(LAYOUT_DIR)/6_final.gds $(LAYOUT_NETLIST): $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/stream.py
+$(LAYOUT_DIR)/6_final.gds $(LAYOUT_NETLIST): $(LAYOUT_DIR)/5_route.odb $(call content,flow/finish.tcl flow/stream.py)
 	$(call run_layout,finish,6_final)
 
 layout-picture: $(PLACED_DEF)

@@ -10,7 +10,7 @@ SYNTH_SOURCES := $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)

@@ -47,14 +47,14 @@ $(VIEWS_DIR)/$(1)/$(TOP).v: $(word 1,$(VIEWS_$(1)))
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	cp $(word 3,$(VIEWS_$(1))) $$@
 
-$(VIEWS_DIR)/$(1)/$(TOP).lef: $(word 1,$(VIEWS_$(1))) flow/views.tcl
+$(VIEWS_DIR)/$(1)/$(TOP).lef: $(word 1,$(VIEWS_$(1))) $(call content,flow/views.tcl)
 	$$(call run_views,abstract,$(1),,$(VIEWS_TOOL))
 
-$(VIEWS_DIR)/$(1)/$(TOP)_%.sdc: $(word 1,$(VIEWS_$(1))) flow/views.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/$(1)/$(TOP)_%.sdc: $(word 1,$(VIEWS_$(1))) $(call content,flow/views.tcl $(wildcard constraints/*.sdc))
 	$$(call run_views,sdc,$(1),$$*,$(VIEWS_TOOL))
 
 # one session a corner
-$(VIEWS_DIR)/$(1)/$(TOP)_%.lib $(VIEWS_DIR)/$(1)/$(TOP)_%.spef: $(word 1,$(VIEWS_$(1))) $(VIEWS_DIR)/$(1)/$(TOP)_model.sdc flow/views.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(1)/$(TOP)_%.lib $(VIEWS_DIR)/$(1)/$(TOP)_%.spef: $(word 1,$(VIEWS_$(1))) $(VIEWS_DIR)/$(1)/$(TOP)_model.sdc $(call content,flow/views.tcl flow/settings.tcl)
 	$$(call run_views,corner,$(1),$$*,$(VIEWS_TOOL))
 	@grep -h "^worst slack" $(VIEWS_DIR)/$(1)/corner_$$*.log || true
 
