@@ -15,7 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
-.PHONY: all ci layout-utilization power-sources winner-loop signoff signoff-design early early-synth equiv-layout
+.PHONY: all ci drc-extra layout-utilization power-sources winner-loop signoff signoff-design early early-synth equiv-layout
 
 all: synth
 
@@ -96,6 +96,14 @@ scan-shift-eco: $(ECO_FINAL)/$(TOP).odb
 layout-utilization: $(LAYOUT_DIR)/6_final.gds
 	python3 scripts/utilization.py --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --target 62
 	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72
+
+# The kit's extra DRC rules, which sign-off leaves out at this size, on the
+# base GDS: a copy of the configuration with them switched on, drc alone.
+drc-extra: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(BUILD)/drc-extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/drc-extra/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/$(TOP).toml
+	signoff run $(BUILD)/drc-extra/$(TOP).toml -D build=$(BUILD) -j 4 --only drc --out $(BUILD)/signoff/drc-extra
 
 # the sign-off drop check's feed points, from the routed grid
 power-sources: $(LAYOUT_DIR)/6_final.gds
