@@ -69,7 +69,8 @@ equiv-layout: $(SYNTH_NETLIST)
 # whole sign-off of both revisions, then the project's own checks. Every
 # step runs even when one before it fails, and any failure fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) --out $(BUILD)/signoff/$(2)
+# SIGNOFF_FLAGS=--release holds both configurations to the release bars.
+SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2)
 
 .PHONY: signoff-base signoff-eco scan-shift scan-shift-eco xcheck
 
