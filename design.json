@@ -47,7 +47,7 @@
     "files": ["tb/picture_content_pkg.sv", "tb/alghero_ec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=random", "+test=corners", "+test=scene", "+test=window", "+test=pictures", "+test=errors", "+test=descriptors", "+test=core_reset", "+test=apb_reset", "+test=registers", "+test=stop"]
+    "plusargs": ["+test=workload", "+test=random", "+test=corners", "+test=scene", "+test=window,pace", "+test=pictures", "+test=errors", "+test=descriptors", "+test=core_reset", "+test=apb_reset", "+test=registers", "+test=stop"]
   },
   "spec": "doc/spec.rst",
   "model": "model/alghero_model.py",

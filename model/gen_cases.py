@@ -7,6 +7,7 @@ Run from anywhere: python3 model/gen_cases.py
 import os
 import random
 import shutil
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -690,6 +691,9 @@ def main():
         case.save()
         print(f"{case.name}: {len(case.model.completions)} completions, {len(case.model.writes)} beats, "
               f"{case.spatial_count()} spatial")
+
+    # the directed cases have a generator of their own
+    subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "directed_cases.py")], check=True)
 
 
 if __name__ == "__main__":
