@@ -73,7 +73,8 @@ logic were caught. The survivors are a residency bit
 (``u_fetch.u_refill.base_row_high[8]`` stuck at 1, which only delays jobs),
 bit 4 of byte 63 of the predict unit's pass edges (``pass_sides[508]``), the
 list-done condition of the sequencer's build state, and the
-``held_channel`` load in the refill unit. None of them has a test yet.
+``held_channel`` load in the refill unit. ``runs/mutants-pace.rst`` gives
+the tests and proofs that answer them.
 
 Timing exceptions
 -----------------
