@@ -185,6 +185,46 @@ fan-out wire estimate.
      - none
      - 0
      - 3,543,876
+   * - signoff-clean-1
+     - ``make -j2 signoff`` from a clean clone at ``b487a8a``: base SIGNOFF PASS, figures equal to signoff-8-2; the ECO run was killed out of memory
+     - +0.320 at 6.666
+     - 0.0
+     - +0.064
+     - none
+     - 0
+     - 3,543,876
+   * - release-1.0-base
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``8d28fd6``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-2
+     - +0.320 at 6.666
+     - 0.0
+     - +0.064
+     - none
+     - 0
+     - 3,543,876
+   * - release-1.0-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-2; the own checks passed
+     - +0.108
+     - 0.0
+     - +0.064
+     - none
+     - 0
+     - 3,543,876
+   * - drc-extra-1
+     - the kit's extra DRC rules on the base GDS: stopped at the 180-minute time-out, not a pass
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - unchecked
+     - 3,543,876
+   * - mutants-pace
+     - design, bench, coverage and mutants with the ``pace`` case: 29 of 30 and 19 of 20 mutants caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - RTL only
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -202,4 +242,5 @@ real netlist), ``layout-r3.rst`` (layout-r2 and layout-r3, pin channels),
 repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` (the
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
-(the whole sign-off runs of the 155 MHz revision). The layout-r6 placement is that of layout-r5.
+(the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
+rebuilds and the release runs) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
