@@ -51,14 +51,21 @@ lassign [size_of [lindex $luma 0]] wide_width wide_height
 set buffer_height [lindex [size_of $output_buffer] 1]
 set map_height [lindex [size_of $status_map] 1]
 
-# The west column sets the height: status map, three facing pairs and the
-# edge cache over the output buffer, between the north and south bands.
+# The stack: the status map and three facing pairs (two luma, one chroma) in
+# each column, the status map in the west one only. The output buffer stands
+# alone at the foot of the west column and the edge cache at the foot of the
+# east one, each with its pins facing the south band. The bands above and
+# below the stack are sized from their units' placed cell area.
 set pair_height [expr {2 * $wide_height + $pin_channel}]
-set stack_height [expr {$map_height + $status_map_channel + 3 * ($pair_height + $pair_gap) \
-  + $wide_height + $buffer_channel + $buffer_height}]
+set pairs_height [expr {3 * $pair_height + 2 * $pair_gap}]
+set stack_height [expr {$map_height + $status_map_channel + $pairs_height + $pair_gap + $wide_height}]
+set north_band [expr {max($north_band_least, $north_band_cells / ($band_density * $core_width))}]
+set south_band [expr {max($south_band_least, $south_band_cells / ($band_density * $core_width))}]
 set least_height [expr {$north_band + $stack_height + $south_band}]
+puts [format "floorplan: stack %.1f um, north band %.1f um, south band %.1f um, core height %.1f um" \
+  $stack_height $north_band $south_band $core_height]
 if {$core_height < $least_height || $core_width < 2 * $wide_width + 400.0} {
-  error [format "floorplan: the macro columns need %.0f um of height, the core has %.0f" \
+  error [format "floorplan: the stack and bands need %.0f um of height, the core has %.0f" \
     $least_height $core_height]
 }
 
@@ -81,6 +88,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Spare height goes to the two bands alike, so the luma pairs stay central.
 set spare [expr {$core_height - $least_height}]
 set stack_top [expr {$y1 - $north_band - $spare / 2}]
+set stack_bottom [expr {$stack_top - $stack_height}]
 proc snap {value grid origin} {
   return [expr {$origin + round(($value - $origin) / $grid) * $grid}]
 }
@@ -111,10 +119,12 @@ foreach {west_upper west_lower east_upper east_lower} [list \
   lappend channels [list $west_upper $west_lower] [list $east_upper $east_lower]
   set pair_top [expr {$lower_y - $pair_gap}]
 }
-set upper_y [expr {$pair_top - $wide_height}]
-place_at $edge_cache $west $upper_y R0
-place_at $output_buffer $west [expr {$upper_y - $buffer_channel - $buffer_height}] MX
-lappend channels [list $edge_cache $output_buffer]
+set foot_top [expr {$pair_top}]
+place_at $output_buffer $west [expr {$foot_top - $buffer_height}] R0
+place_at $edge_cache $east [expr {$foot_top - $wide_height}] R0
+if {abs($foot_top - $wide_height - $stack_bottom) > 0.01} {
+  error "floorplan: the stack ends at [expr {$foot_top - $wide_height}], not $stack_bottom"
+}
 
 # no rows under the macros or in their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -145,7 +155,7 @@ replace_scan_flops
 # column for the nets that run up and down beside it.
 set west_bottom [ord::dbu_to_microns [[$output_buffer getBBox] yMin]]
 set west_top [ord::dbu_to_microns [[$status_map getBBox] yMax]]
-set east_bottom [ord::dbu_to_microns [[[lindex $chroma 3] getBBox] yMin]]
+set east_bottom [ord::dbu_to_microns [[$edge_cache getBBox] yMin]]
 set east_top [ord::dbu_to_microns [[[lindex $luma 4] getBBox] yMax]]
 set west_edge [expr {$west + $wide_width}]
 create_blockage -soft -region [list $x0 $west_bottom $west $west_top]

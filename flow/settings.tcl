@@ -17,10 +17,14 @@ set threads 8
 set core_width 2645.28
 set core_height 1890.00
 set core_margin 10.0
-set north_band 150.0
-set south_band 110.0
+# Each band is sized from the placed cell area of the units that it holds,
+# at band_density, and is at least as tall as its pins need.
+set band_density 0.70
+set north_band_cells 646600.0
+set south_band_cells 124700.0
+set north_band_least 150.0
+set south_band_least 110.0
 set pin_channel 110.0
-set buffer_channel 170.0
 set column_inset 20.0
 set lane_width 20.0
 set pair_gap 16.0

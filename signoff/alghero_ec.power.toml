@@ -1,13 +1,11 @@
 # scripts/power_sources.py build/layout/6_final.def --pitch 200
 [power]
 sources.VDD = [
-  ["TopMetal1", 15.32, 156.34],
+  ["TopMetal1", 15.32, 356.34],
   ["TopMetal1", 15.32, 556.34],
   ["TopMetal1", 15.32, 756.34],
   ["TopMetal1", 15.32, 956.34],
-  ["TopMetal1", 15.32, 1156.34],
   ["TopMetal1", 15.32, 1356.34],
-  ["TopMetal1", 15.32, 1556.34],
   ["TopMetal1", 85.68, 156.34],
   ["TopMetal1", 85.68, 356.34],
   ["TopMetal1", 85.68, 556.34],
@@ -314,21 +312,19 @@ sources.VDD = [
   ["TopMetal1", 2580.48, 1356.34],
   ["TopMetal1", 2580.48, 1556.34],
   ["TopMetal1", 2580.48, 1756.34],
+  ["TopMetal1", 2646.44, 156.34],
+  ["TopMetal1", 2646.44, 356.34],
   ["TopMetal1", 2646.44, 556.34],
   ["TopMetal1", 2646.44, 756.34],
   ["TopMetal1", 2646.44, 956.34],
-  ["TopMetal1", 2646.44, 1156.34],
   ["TopMetal1", 2646.44, 1356.34],
-  ["TopMetal1", 2646.44, 1556.34],
 ]
 sources.VSS = [
-  ["TopMetal1", 19.88, 156.34],
+  ["TopMetal1", 19.88, 356.34],
   ["TopMetal1", 19.88, 556.34],
   ["TopMetal1", 19.88, 756.34],
   ["TopMetal1", 19.88, 956.34],
-  ["TopMetal1", 19.88, 1156.34],
   ["TopMetal1", 19.88, 1356.34],
-  ["TopMetal1", 19.88, 1556.34],
   ["TopMetal1", 47.88, 156.34],
   ["TopMetal1", 47.88, 356.34],
   ["TopMetal1", 47.88, 556.34],
@@ -644,10 +640,10 @@ sources.VSS = [
   ["TopMetal1", 2618.28, 1356.34],
   ["TopMetal1", 2618.28, 1556.34],
   ["TopMetal1", 2618.28, 1756.34],
+  ["TopMetal1", 2651.00, 156.34],
+  ["TopMetal1", 2651.00, 356.34],
   ["TopMetal1", 2651.00, 556.34],
   ["TopMetal1", 2651.00, 756.34],
   ["TopMetal1", 2651.00, 956.34],
-  ["TopMetal1", 2651.00, 1156.34],
   ["TopMetal1", 2651.00, 1356.34],
-  ["TopMetal1", 2651.00, 1556.34],
 ]
