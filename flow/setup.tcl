@@ -29,7 +29,12 @@ proc read_constraints {} {
   global platform_dir dont_use_cells clock_target
   set ::clk_core_period $clock_target
   read_sdc $::env(LAYOUT_SDC)
+  # Scan enable is left free so that shift paths get hold repair. Scan mode
+  # is left free too: in shift mode it passes each reset pin through the
+  # synchronizer's bypass to every register of its clock, a path that the
+  # constraints bound at 6.0 ns and that the functional mode alone hides.
   unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 
