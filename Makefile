@@ -75,7 +75,7 @@ SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) $(SI
 .PHONY: signoff-base signoff-eco scan-shift scan-shift-eco xcheck
 
 signoff:
-	$(MAKE) -k signoff-base signoff-eco xcheck scan-shift scan-shift-eco eco-equiv eco-limits layout-utilization layout-skew
+	$(MAKE) -k signoff-base signoff-eco xcheck scan-shift scan-shift-eco eco-equiv eco-limits layout-utilization layout-skew layout-loop
 
 signoff-base: $(LAYOUT_DIR)/6_final.gds
 	$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),$(TOP))
@@ -100,9 +100,12 @@ layout-utilization: $(LAYOUT_DIR)/6_final.gds
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the
 # base GDS: a copy of the configuration with them switched on, drc alone.
+# DRC_EXTRA_PATIENCE multiplies the command's time-outs.
+DRC_EXTRA_PATIENCE ?= 1
 drc-extra: $(LAYOUT_DIR)/6_final.gds
 	mkdir -p $(BUILD)/drc-extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/drc-extra/$(TOP).toml
+	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(BUILD)/drc-extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/$(TOP).toml
 	signoff run $(BUILD)/drc-extra/$(TOP).toml -D build=$(BUILD) -j 4 --only drc --out $(BUILD)/signoff/drc-extra
 
