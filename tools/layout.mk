@@ -21,7 +21,7 @@ define run_layout
 	@grep -h "^stage \|^scan: \|^floorplan: " $(LAYOUT_DIR)/$(2).log || true
 endef
 
-.PHONY: layout-skew layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
+.PHONY: layout-loop layout-skew layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
 
 layout: $(LAYOUT_DIR)/6_final.gds
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -55,6 +55,16 @@ layout-check: $(PLACED_DEF)
 
 layout-outline: $(LAYOUT_INPUT)
 	python3 flow/outline.py $(LAYOUT_INPUT)
+
+# setup slack of the winner loop's stages, placed and routed, at 6.45 ns
+layout-loop: $(LAYOUT_DIR)/6_final.gds
+	for stage in 3_place 6_final; do \
+		spef=$$( [ $$stage = 6_final ] && echo $(LAYOUT_DIR)/5_route_slow.spef ); \
+		DB=$(LAYOUT_DIR)/$$stage.odb SDC=constraints/func.sdc SPEF=$$spef FLOW_HOME=$(FLOW_HOME) \
+			$(LAYOUT_TOOL) -exit scripts/winner_loop_slack.tcl > $(LAYOUT_DIR)/winner_loop_$$stage.log 2>&1; \
+		grep -h "^winner\|^pass\|^FAIL\|^WINNER" $(LAYOUT_DIR)/winner_loop_$$stage.log; \
+		grep -q "^WINNER LOOP SLACK PASS" $(LAYOUT_DIR)/winner_loop_$$stage.log || exit 1; \
+	done
 
 # skew and insertion delay of each clock and of each port group, one corner a session
 layout-skew: $(LAYOUT_DIR)/6_final.gds
