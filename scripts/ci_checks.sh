@@ -2,41 +2,76 @@
 # no -e: every check runs, whatever failed before it
 set -uo pipefail
 
+# Three lanes run side by side, about 12 threads together: the RTL checks,
+# the layout chain, and once the layout is routed the routed checks beside
+# the project's own checks of the layout. Checks that call the top make file
+# stay in one lane, because they share its content stamps.
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
+rm -f "$logs"/*.result
 
 check() {
     local name=$1
     shift
-    echo "== $name: $*"
     local start=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
-        echo "PASS $name ($((SECONDS - start)) s)"
-        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s): $*"
+        echo pass > "$logs/$name.result"
     else
-        echo "FAIL $name ($((SECONDS - start)) s, log in $logs/$name.log)"
+        echo "FAIL $name ($((SECONDS - start)) s, log in $logs/$name.log): $*"
         tail -n 25 "$logs/$name.log"
-        failed=$((failed + 1))
+        echo fail > "$logs/$name.result"
     fi
 }
 
-check design signoff run signoff/alghero_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
-check winner_loop make winner-loop
-check placement make layout-place
-check early make early
-check floorplan make layout-check
-check layout make layout
+rtl_lane() {
+    check design signoff run signoff/alghero_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+    check winner_loop make winner-loop
+    check reset bash scripts/xcheck.sh
+}
 
-# Macros, supply grid, routing, slack, loads and clocks of the routed layout, where only
-# the open list may excuse a failure.
-check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack,electrical,clocks --out build/signoff-routed -j 4
-check utilization make layout-utilization
-check skew make layout-skew
-check reset bash scripts/xcheck.sh
-check scan python3 scripts/scan_shift.py build/layout/6_final.v --out build/ci/scan
-check equivalence make equiv-layout
+# Macros, supply grid, routing, slack, loads and clocks of the routed layout,
+# where only the open list may excuse a failure.
+routed_lane() {
+    check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack,electrical,clocks --out build/signoff-routed -j 4
+    check scan python3 scripts/scan_shift.py build/layout/6_final.v --out build/ci/scan
+}
 
+layout_lane() {
+    check placement make layout-place
+    check early make early
+    check floorplan make layout-check
+    check layout make layout
+    if [ "$(cat "$logs/layout.result")" = pass ]; then
+        routed_lane &
+        local routed=$!
+        check utilization make layout-utilization
+        check skew make layout-skew
+        check loop make layout-loop
+        check equivalence make equiv-layout
+        wait "$routed"
+    else
+        for name in routed scan utilization skew loop equivalence; do
+            echo "FAIL $name: not run, the layout failed"
+            echo fail > "$logs/$name.result"
+        done
+    fi
+}
+
+rtl_lane &
+rtl=$!
+layout_lane
+wait "$rtl"
+
+expected="design winner_loop reset placement early floorplan layout routed scan utilization skew loop equivalence"
+passed=0
+failed=0
+for name in $expected; do
+    if [ "$(cat "$logs/$name.result" 2>/dev/null)" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
 echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
 [ "$failed" -eq 0 ]
