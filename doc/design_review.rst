@@ -176,15 +176,21 @@ The resized design was reviewed against the requirements and the plan.
        netlist's 62% outline gives. The fetch unit's north band and the
        register file's south band would need over 100% density.
      - high
-     - Not restacked. The netlist of the frozen RTL (113,146 cells) gives a
-       core 1,890.0 um high, 27.4 um above what the stack needs, and the
-       floorplan script stops when the stack and bands exceed the core
-       height. The fetch and register file cells spread from their bands
-       into the centre column, which the predict unit at 8 no longer
-       fills. A restacked floorplan with bands sized at 70% density was
-       tried and missed 6.45 ns by 1.68 ns at global route, against
-       -0.64 ns for the kept stack, which then routed clean.
-     - layout runs layout-8-r1 (kept stack) and layout-8-r0 (restack)
+     - Restacked from the data flow. The output buffer stands alone at the
+       foot of the west column and the edge cache at the foot of the east
+       one, each with its pins on the south band, which shortens the west
+       column to 1,368.2 um with the status map. The north band is sized
+       from the fetch unit's placed area (646,600 um2) at 70% density
+       (349.2 um) and the south band from the register file's (67.3 um,
+       raised to the pins' 110 um); the floorplan script stops when the
+       stack and bands exceed the core height. The review's own example,
+       the pair at the south of the centre column, walled off the south
+       band and stopped global routing (layout-8-r3). The split stack met
+       6.45 ns at global route and routed clean (layout-8-r4; layout-8-r5
+       adds the flow's repair of the shift mode's reset path).
+     - layout runs layout-8-r0, r1/r2 (kept stack, release 1.0), r3, r4
+       and r5 (the base from then on), and the whole sign-off runs of
+       layout-8-r5
    * - S2
      - Scan, the tree, hold cells and repair added 15.2% at 32, so 106,419
        synthesized cells give about 122,600 placed, above the planned size,

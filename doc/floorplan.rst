@@ -49,9 +49,11 @@ Macros
 
 Every macro has its pins on one long edge. The macros block Metal1 to Metal4,
 so only Metal5 crosses them and vertical signals must run between macro
-columns. Macros are therefore placed in pairs that face a shared pin channel,
-the upper one in R0 and the lower one in MX. The capture registers and the
-hold delay cells of each pair are placed in its channel.
+columns. The window macros are therefore placed in pairs that face a shared
+pin channel, the upper one in R0 and the lower one in MX, and the capture
+registers and the hold delay cells of each pair are placed in its channel.
+The edge cache and the output buffer stand alone at the feet of the columns
+with their pins facing the south band.
 
 Outline
 -------
@@ -77,27 +79,100 @@ to whole sites (0.48 um) and the height to whole rows (3.78 um).
    * - with scan flops swapped in
      - 2,093,188 um2 of cells, 67.7% utilization
 
-The west column sets the height of the macro stack. From the top it holds
-the status map, a 40 um gap, three facing pairs (each 2 x 118.78 um of
-macro and a 110 um pin channel, with 16 um between the backs of pairs),
-and the edge cache over the output buffer with a 170 um channel. That is
-1602.6 um, which with the least north band (150 um) and south band
-(110 um) leaves 27.4 um of the 1,890.0 um core height. The spare is shared
-by the two bands, so that the luma pairs stay central. The east column
-holds the same three pairs at the same heights. Each column stands 20 um in
-from the core edge. The floorplan script stops when the stack and the least
-bands exceed the core height.
+Macro stack and bands
+---------------------
 
-At 8 pixels a cycle the fetch unit (about 624,000 um2 of cells with scan
-flops, measured on the netlist before the job-order change) is larger than
-the north band (396,792 um2 at full width), and the register file (about
-121,000 um2) fills less than half of the south band (290,981 um2). The
-fetch cells spread into the top of the centre column, which the predict
-unit (about 412,000 um2) no longer fills, and the layout routed clean
-(runs layout-8-r1 and layout-8-r2). A restack with both bands sized from
-the measured areas at 70% density and the luma pairs in rows between them
-missed 6.45 ns by 1.68 ns at global route, with congestion at the mouths of
-the pin channels (layout-8-r0), and was not kept.
+The macros stand in two columns, each 20 um in from the core edge, between a
+north and a south band that run the full core width. From the top, the west
+column holds the status map, a 40 um gap and three facing pairs (each
+2 x 118.78 um of macro and a 110 um pin channel, with 16 um between the
+backs of pairs): luma banks 0 and 1, luma banks 2 and 3, and the Cb chroma
+pair. The east column holds luma banks 4 and 5, 6 and 7 and the Cr chroma
+pair at the same heights. Below the chroma pairs, 16 um from their backs,
+the output buffer stands alone at the foot of the west column and the edge
+cache at the foot of the east one, each turned R0 so that its pins face the
+south band.
+
+Each band is sized from the placed cell area of the units that it holds at
+a stated density of 70%, and is never lower than its pins need (150 um in
+the north for the 374 fabric pins and their flops, 110 um in the south for
+the APB, clock, reset and scan pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - height
+     - sized from
+     - um
+   * - north band
+     - fetch unit, 646,600 um2 placed (run layout-8-r2), at 70% over the core width
+     - 349.2
+   * - stack
+     - status map, gap, three pairs, foot macro (edge cache)
+     - 1368.2
+   * - south band
+     - register file, 124,700 um2 placed (layout-8-r2), at 70%: 67.3 um, below the pins' 110 um
+     - 110.0
+   * - spare, shared by the two bands
+     -
+     - 62.6
+   * - core height
+     -
+     - 1890.0
+
+``flow/floorplan.tcl`` computes the band heights from the settings
+``north_band_cells``, ``south_band_cells`` and ``band_density`` and stops
+when the stack and the bands exceed the core height, or when the core is too
+narrow for two columns and a 400 um centre.
+
+Why each macro sits where it does, from the data flow:
+
+- Luma pairs, centre of both columns. The predict unit reads all eight
+  luma banks at 1,024 bits a cycle and is about half of the logic, so the
+  luma channels face the centre column from both sides. Their capture
+  registers sit in the channels and the transport registers at the channel
+  mouths.
+- Chroma pairs, below the luma pairs. The chroma copy reads them and writes
+  the output buffer at the west foot, so they sit between the luma pairs
+  and the south band, where the chroma unit placed (77% of its area in the
+  south band, 12% in the west column).
+- Output buffer, west foot, pins to the south band. The commit pass, the
+  chroma copy and the spatial fill write it, and the fetch unit's
+  write-back reads it. The south band and the south of the centre column
+  hold the chroma copy and part of the spatial fill, so its pins face them.
+- Edge cache, east foot, pins to the south band. The spatial fill and the
+  commit pass write recovered edges into it, and the sequencer reads them
+  for the next match; the south-east is where the spatial fill and the
+  sequencer's tail meet.
+- Status map, top of the west column, pins down into a 40 um channel. The
+  order unit reads and writes it, and the descriptor and completion pins
+  are on the west edge beside it.
+
+Three stacks were tried for the resized core before this one (runs
+layout-8-r0, layout-8-r1/r2 and layout-8-r3, in the run records):
+
+- layout-8-r0 placed the luma pairs in rows between bands sized at 70% and
+  missed 6.45 ns by 1.68 ns at global route, congested at the mouths of the
+  pin channels.
+- layout-8-r1 and r2 kept the stack of the 32-pixel design (edge cache over
+  output buffer at the west foot with a 170 um channel). It fits the
+  1,890 um core with 27.4 um to spare and routed clean, but its bands are
+  not sized from the logic: the fetch unit (646,600 um2) is larger than its
+  150 um north band (397,000 um2 at full width), so 62% of it spread into
+  the centre column. Release 1.0 was signed off on this stack.
+- layout-8-r3 put the edge cache over the output buffer at the south of the
+  centre column, as the design review suggested. The pair and the two
+  chroma pairs then wall off the south band: 1,990 nets had to cross the
+  223 um line above it where the router counted 971 tracks, and global
+  routing stopped with congestion.
+- layout-8-r4, this stack, splits that pair between the two column feet,
+  which shortens the west column by 234 um, leaves the centre column open
+  from band to band, and lets the north band take its measured size. It
+  met 6.45 ns at global route (+0.012 ns, against -0.429 ns for the stack
+  of layout-8-r2 rebuilt from the same netlist) and routed with no
+  violation. layout-8-r5 is the same floorplan with the flow's repair
+  extended to the shift mode's reset path, and is the base of both
+  revisions.
 
 The routed picture shows markers along the west and east edges at the
 heights of the macro pin channels and a row across the middle of the die.
@@ -110,62 +185,62 @@ edge or inside the die.
 Regions
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - contents
-   * - north band, full width
-     - AXI register slices, fetch unit, read-data distribution registers
-   * - west column, centre
-     - two luma pairs (banks 0 to 3)
-   * - east column, centre
-     - two luma pairs (banks 4 to 7)
-   * - centre column, between the bands
-     - predict: rotators, filter trees, boundary cost, candidate and sequencer logic
-   * - west column, south
-     - chroma pair (Cb banks), chroma copy, output buffer and edge cache pair
-   * - east column, south
-     - chroma pair (Cr banks), spatial fill
-   * - west column, north of the luma pairs
-     - order unit, status map, descriptor and completion ports
-   * - south band
-     - register file, APB bridge, clock entry, reset synchronizers, scan ports
-
-The predict unit is about half of the standard cells and must sit between the
-luma pairs, whose read data it consumes at 1,024 bits a cycle. The placed
-densities below, from run layout-r6 on the earlier 2856.00 x 2041.20 um
-core, are cell area over row area in each region, with scan flops
-and placement repair included. The west column is low because its pin
-channels take only their own logic and the lanes beside it are kept free.
+The regions follow the macros as placed: the north band above the highest
+macro, the south band below the lowest, and the west, centre and east
+columns between them, split at the inner edges of the macro columns.
+``scripts/region_density.py`` measures them on a placed or routed DEF: a
+region's density is the cell area whose origin lies in it over its area less
+the macros and their 4 um halos, and each gate of the flat netlist is given
+the unit that most of its loads belong to, worked back from the named
+registers. Figures from the routed layout of run layout-8-r5:
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - size (um)
+     - free area (mm2)
      - cell area (mm2)
      - density
+     - main contents (share of the unit's area)
    * - north band
-     - 2856 x 240
-     - 0.505
-     - 74%
-   * - centre column
-     - 1247 x 1601
-     - 1.410
-     - 71%
+     - 2645 x 380
+     - 1.005
+     - 0.723
+     - 72.0%
+     - fetch (45%), order (74%), register file (60%), predict (45%), fabric port flops
    * - west column
-     - 805 x 1601
-     - 0.114
-     - 24%
+     - 805 x 1370
+     - 0.415
+     - 0.148
+     - 35.5%
+     - status map, luma banks 0 to 3, Cb pair, output buffer; channel logic, order (25%)
+   * - centre column
+     - 1036 x 1370
+     - 1.413
+     - 1.001
+     - 70.8%
+     - sequencer (77%), fetch (53%), spatial (64%), predict (22%), register file (38%)
    * - east column
-     - 805 x 1601
-     - 0.337
-     - 51%
+     - 805 x 1370
+     - 0.406
+     - 0.137
+     - 33.8%
+     - luma banks 4 to 7, Cr pair, edge cache; channel logic, predict (20%)
    * - south band
-     - 2856 x 200
-     - 0.412
-     - 73%
+     - 2645 x 140
+     - 0.367
+     - 0.276
+     - 75.3%
+     - chroma (77%), spatial (32%), sequencer (21%), reset synchronizers, APB and clock entry
+
+The columns are low because their pin channels take only their own logic
+and the lanes beside them are kept free. The placer puts the register file
+in the north band and the centre column rather than the south band, next to
+the fetch and order units that read most of its fields, and puts part of
+predict in the north band beside the fetch unit's read-data distribution.
+The contents are where the timing-driven placer put each unit, not fences:
+only the pin channels are fenced, during global placement.
 
 Pin channels
 ------------
@@ -175,9 +250,10 @@ faces the centre column, since Metal1 to Metal4 are blocked over the macros
 and Metal5 runs along them. Each channel mouth carries about 3.5 horizontal
 tracks per micron on Metal3 and Metal5. A luma pair has about 320 nets
 that leave its channel (128 captured read data, 128 write-data bits, the
-selects, address and enables), a chroma pair about 220 and the edge cache
-and output buffer pair about 700. The channels are therefore 110 um high,
-and 170 um for the edge cache and output buffer.
+selects, address and enables) and a chroma pair about 220, so the channels
+are 110 um high. The edge cache and the output buffer, about 700 nets
+together, each face the south band on their own, whose full width takes
+their nets without a channel mouth.
 
 During global placement each channel is an exclusive region for its own
 pair's logic: the capture registers on the read data and the gates, up to
@@ -198,8 +274,8 @@ Clocking
 Both clocks enter on the south edge. The SRAM clock pins hang on the same
 balanced tree as the register leaves, so no separate macro tree is built, and
 each tree respects the kit's fanout limit of 8. The tree is built with a skew
-bound of 0.25 ns. For ``clk_core`` it has 3,763 buffers in 12 to 14 levels,
-with a latency of 2.29 to 2.56 ns before repair.
+bound of 0.25 ns. For ``clk_core`` it has 4,016 buffers, with a latency of
+2.31 to 2.52 ns before repair (run layout-8-r5).
 
 SRAM read path at 6.45 ns, slow corner: the macro's clock-to-output is
 5.15 to 5.29 ns in the kit's Liberty across its slew and load range, 5.43 ns
@@ -221,6 +297,19 @@ pins that never change are tied.
 Hold repair after the tree and at global routing aims at 0.1 ns more hold
 slack at the SRAM clock pins than at the registers (an extra clock
 uncertainty of 0.1 ns on those pins), on top of the common 0.05 ns margin.
+
+The winner loop is a timing path of the design. The specification bounds it
+at 6 cycles from one macroblock's final match cost to the next block's first
+window read, so its stages cannot be pipelined further: the predict unit's
+result register, the sequencer's registered result and winner compare, the
+winner's vector clamped by the list bounds into the next block's median and
+residency area, and the job registers. These registers sit in the centre
+column, where the sequencer placed (77% of its area), between the luma
+pairs that the next read goes to. ``make layout-loop`` reports each stage's
+worst setup slack at 6.45 ns, placed and routed; on layout-8-r5 the
+tightest is the clamp of the winner's vector by the list bounds into the
+residency area, +0.204 ns routed (the run records of the layout give every
+stage).
 
 Port budgets count from the mean clock arrival at the port registers, which
 the chip balances against the fabric. The fabric budget of 4.2 ns in and out

@@ -111,9 +111,9 @@ the 20 ns bound from the held read data to ``apb_prdata``. The models give
 Pins
 ----
 
-The figures below are read from the abstract of the resized base's routed
-database (run eco-round0). Pins are placed before placement and are frozen
-for the ECO, so they hold for both revisions.
+The figures below are read from the routed base (run layout-8-r4, the
+layout of both revisions). Pins are placed next to the placed logic during
+placement and are frozen for the ECO, so they hold for both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ for the ECO, so they hold for both revisions.
      - pins
    * - north
      - Metal2
-     - ``m_axi_*``, between 15% and 85% of the die width
+     - ``m_axi_*``, between 15% and 58% of the die width
      - 374
    * - west
      - Metal3
@@ -132,8 +132,8 @@ for the ECO, so they hold for both revisions.
      - 52
    * - south
      - Metal2
-     - clocks and resets (4) between 46% and 54% of the die width, APB
-       (82) between 30% and 45%, scan ports (34)
+     - clocks and resets (4) at 46% of the die width, APB (82) between
+       30% and 41%, scan ports (34) between 1% and 43%
      - 120
    * - east
      -
@@ -148,13 +148,13 @@ Supplies
 --------
 
 The supply pins VDD and VSS are the TopMetal1 straps, 2.2 um wide at a
-75.6 um pitch (43 VDD and 40 VSS pin shapes in the abstract). The chip's
+75.6 um pitch (43 VDD and 44 VSS pin shapes in the abstract). The chip's
 TopMetal2 straps must land on them and feed every strap. The block's
 static drop is computed with the supply fed at these pins at the workload's
 activity, and it is held to 3% of the supply on each rail. That 3% is the
 block's own share. The drop in the chip's grid down to the TopMetal1 pins
-adds to it and must be budgeted at the chip level. The block's drop has not
-been measured on the resized layout yet.
+adds to it and must be budgeted at the chip level. The block's measured drop
+is in the figures below.
 
 Clocks and port budgets
 -----------------------
@@ -263,11 +263,11 @@ ports with ``scan_en`` and ``scan_mode`` at 1, and holds the resets steady.
    * - chains
      - flip-flops each
    * - 0 to 14
-     - 1,252 or 1,253
+     - 1,302 or 1,303
    * - 15
      - 58
 
-The lengths are those that the base layout stitched (run eco-round0). The
+The lengths are those that the base layout stitched (run layout-8-r5). The
 ECO rounds neither add nor remove a flip-flop, so the chains are the same
 in both revisions.
 
@@ -280,7 +280,7 @@ may route up to the edge but not into the block. The TopMetal1 straps run
 north to south, so no supply shape crosses the east edge and the filter's
 grid is joined to the block's only through the chip's TopMetal2. The
 rows end 10.08 um inside the east die edge and the macros of the east
-column 30.14 um inside it (placed layout of run eco-round0). The spacing of the two blocks' shapes
+column 30.14 um inside it (routed layout of run layout-8-r4). The spacing of the two blocks' shapes
 across the edge has not been checked by a DRC run of the abutted pair.
 
 Measured figures

@@ -225,6 +225,38 @@ fan-out wire estimate.
      - not routed
      - not routed
      - RTL only
+   * - layout-8-r3
+     - global route, restack with the edge cache and output buffer pair at the south of the centre column (not kept)
+     - +0.247 after the tree
+     - 0.0
+     - +0.051
+     - congested: 1,990 nets across a south band edge with 971 tracks
+     - not routed
+     - 3,466,476 placed
+   * - layout-8-r4
+     - detailed route, restack with the edge cache and output buffer split at the column feet, bands sized at 70%
+     - +0.029
+     - 0.0
+     - +0.074
+     - none at global route (+0.012 ns there)
+     - 0
+     - 3,571,187
+   * - signoff-8-3
+     - whole sign-off of layout-8-r4, ``clk_core`` at 6.666 ns: recovery in shift -0.038 ns (``rst_core_n`` through the reset bypass); stopped after the slack check
+     - -0.038 recovery, shift
+     - -0.291
+     - not reached
+     - none
+     - not reached
+     - 3,571,187
+   * - layout-8-r5
+     - detailed route, layout-8-r4 with ``scan_mode`` free in the flow's constraints
+     - +0.012
+     - 0.0
+     - +0.096
+     - none left after detailed routing (-0.164 ns at global route)
+     - 0
+     - 3,574,777
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
