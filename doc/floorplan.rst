@@ -282,10 +282,24 @@ SRAM read path at 6.45 ns, slow corner: the macro's clock-to-output is
 at the upper end with the 5% late derate. With 0.2 ns of setup uncertainty and
 about 0.32 ns of setup at the capture scan flop, a capture register at the
 pins keeps about 0.5 ns for wire and clock skew, so no logic may stand
-between the macro and its capture register. On the routed layout these are
-the closest paths to the period after the port paths (0.10 ns of slack at
-``u_window.luma_read_data[127]``). At the fast corner the same path takes
-1.88 to 1.94 ns.
+between the macro and its capture register. On layout-8-r5 these are the
+closest paths to the period: the Cb chroma read captures keep +0.235 ns at
+6.666 ns (signoff-8-4) and +0.015 ns at 6.45 ns after the ECO
+(signoff-eco-3). At the fast corner the same path takes 1.88 to 1.94 ns.
+
+The tree is late at the chroma pairs. Their channels sit just above the
+column feet, and the tree builder, which places branches by distance, fed
+them from branch buffers in the south band under the output buffer and the
+edge cache. The router then took those wires round the foot macros to the
+channel mouths, so the chroma macros and their capture registers are
+clocked up to 2.99 ns after the clock pin, against 2.21 ns for the earliest
+registers (slow corner, layout-8-r5). That spread, 0.785 ns, is over the
+project's own skew bound of a tenth of the period (``make layout-skew``
+fails), and it is what limits the 155 MHz revision to 15 ps: the Cb macro
+is clocked about 0.5 ns after one of its capture registers. Inserting a
+buffer at each channel mouth before the tree was tried and did not hold,
+since the tree builder took the buffers into its own clustering and moved
+them into the channels.
 
 SRAM input hold: the macro's data and address hold are about 1.05 and 0.91 ns
 at the slow corner and 0.41 and 0.34 ns at the fast corner (Liberty, at the

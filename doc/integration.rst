@@ -214,10 +214,12 @@ input and clock. The models take the slew that the chip gives instead.
 The port registers of each group are kept within 2% of the period or
 0.3 ns of their mean clock arrival (3% or 0.5 ns where a macro is on the
 path). The ``clk_core`` tree is the same in both revisions, since the ECO
-round keeps it as built. Its mean arrival at the registers is 2.10 ns at
-the slow corner, 1.33 ns at the typical and 0.90 ns at the fast corner, and
-the port register skew is 0.178 ns at the slow corner (run signoff-8-2).
-``clk_apb`` arrives at 0.69, 0.44 and 0.31 ns.
+round keeps it as built. Its mean arrival at the registers is 2.25 ns at
+the slow corner, 1.42 ns at the typical and 0.95 ns at the fast corner, and
+the port register skew is 0.450 ns at the slow corner (run signoff-8-4).
+``clk_apb`` arrives at 0.89, 0.57 and 0.39 ns. Inside the block the
+``clk_core`` registers spread over 0.785 ns at the slow corner, the chroma
+read captures latest (see the floorplan document).
 
 Resets
 ------
@@ -293,14 +295,14 @@ Measured figures
      - base
      - 155 MHz revision
    * - setup slack, func, slow corner
-     - +0.320 ns at 6.666 ns (signoff-8-2)
-     - +0.108 ns at 6.45 ns (signoff-eco-2)
+     - +0.235 ns at 6.666 ns (signoff-8-4)
+     - +0.015 ns at 6.45 ns (signoff-eco-3)
    * - hold slack, fast corner
-     - +0.064 ns (signoff-8-2)
-     - +0.064 ns (signoff-eco-2)
+     - +0.114 ns (signoff-8-4)
+     - +0.114 ns (signoff-eco-3)
    * - static drop, worst rail
-     - 0.189%, 2.26 mV on VDD (signoff-8-2)
-     - 0.195%, 2.34 mV (signoff-eco-2)
+     - 0.167%, 2.00 mV (signoff-8-4)
+     - 0.172%, 2.07 mV (signoff-eco-3)
    * - mean clk_core arrival at the slow corner, port register skew
-     - 2.10 ns, 0.178 ns (signoff-8-2)
-     - 2.10 ns, 0.178 ns (signoff-eco-2)
+     - 2.25 ns, 0.450 ns (signoff-8-4)
+     - 2.25 ns, 0.452 ns (signoff-eco-3)

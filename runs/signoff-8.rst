@@ -1,7 +1,7 @@
 Whole sign-off of the resized base
 ==================================
 
-Both runs are ``signoff run signoff/alghero_ec.toml --record`` of the base
+The runs are ``signoff run signoff/alghero_ec.toml --record`` of the base
 revision at 8 pixels a cycle (``clk_core`` at 6.666 ns, both modes, slow,
 typical and fast corners, drop included), on the RTL frozen at commit
 ``1108ff8`` and the outline fixed at commit ``b1cf91a``.
@@ -75,6 +75,91 @@ bit 4 of byte 63 of the predict unit's pass edges (``pass_sides[508]``), the
 list-done condition of the sequencer's build state, and the
 ``held_channel`` load in the refill unit. ``runs/mutants-pace.rst`` gives
 the tests and proofs that answer them.
+
+signoff-8-3
+-----------
+
+Run on layout-8-r4, the restacked floorplan (``runs/layout-8.rst``), at
+commit ``f61ecf6``. It was stopped after the slack check failed, since the
+fix needed a new layout:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 1142 s
+   fail recovery/shift/slow_1p08V_125C: -0.037573 ns (at least 0), rst_core_n
+   to u_fetch.u_area.luma_failed[921]$_DFFE_PN0P_/RESET_B; 8 of 3346 endpoints
+   miss, by 0.2913 ns in all
+
+The flow had repaired with ``scan_mode`` held at 0, so it never saw the
+shift mode's path from the reset pin through the synchronizer's bypass to
+every core register. The flow now leaves ``scan_mode`` free (commit
+``74d97e4``), which gave layout-8-r5.
+
+signoff-8-4
+-----------
+
+Run on layout-8-r5 at commit ``fa17c33`` (flow and layout of commit
+``74d97e4``). Every check passed:
+
+::
+
+   PASS  slack        39 of 39 items passed, 924 s
+   PASS  clocks       16 of 16 items passed, 2653 s
+   PASS  drc          3 of 3 items passed, 2678 s
+         note: the kit's extra rules were not run: decks.extra_rules is false
+         in a design of over 10,000 cells
+   PASS  lvs          12 of 12 items passed, 3533 s
+   PASS  ir           2 of 2 items passed, 3658 s
+   PASS  mutants      2 of 2 items passed, 3890 s
+   SIGNOFF PASS alghero_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-8-2 (kept stack)
+     - signoff-8-4 (restack)
+   * - setup slack, func, slow (ns)
+     - +0.320
+     - +0.235 (the Cb chroma read captures)
+   * - setup slack, shift, slow (ns)
+     - +0.520
+     - +0.759
+   * - hold slack, fast (ns)
+     - +0.064
+     - +0.114
+   * - clock slew, typical (ps)
+     - 52.1
+     - 63.5
+   * - port register skew, clk_core, slow (ns)
+     - 0.178
+     - 0.450
+   * - power, workload, typical (mW)
+     - 188.5
+     - 187.5
+   * - drop, worst rail
+     - 0.189% (2.26 mV)
+     - 0.167% (2.00 mV)
+   * - placed cells
+     - 132,152
+     - 135,478
+   * - utilization routed
+     - 70.9%
+     - 71.5%
+   * - routed wire length (m)
+     - 8.80
+     - 9.10
+
+The worst setup paths of signoff-8-4 run from the Cb chroma macros to
+their capture registers. The tree clocks those macros up to 2.99 ns after
+the clock pin while the rest of the core's registers start at 2.21 ns: the
+tree builder fed the two chroma channels from branch buffers in the south
+band, under the output buffer and edge cache at the column feet, and the
+router took those wires round the macros to the channel mouths. The
+project's own skew check (``make layout-skew``) fails on this layout for
+the same reason: 0.785 ns over the ``clk_core`` registers at the slow
+corner, against its bound of a tenth of the period (0.667 ns). Setup,
+hold and the port register skew pass.
 
 Timing exceptions
 -----------------

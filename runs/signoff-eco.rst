@@ -48,3 +48,48 @@ signoff-eco-2 passed every check:
      - 0.195% (2.34 mV)
    * - mutants, all and control
      - 28 of 30, 18 of 20
+
+signoff-eco-3
+-------------
+
+The revision on the restacked base: layout-8-r5 (signoff-8-4) with ECO
+round 1 (9 cells resized, ``runs/eco-round1.rst``), at commit ``fa17c33``.
+Every check passed:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 919 s
+   PASS  slack        39 of 39 items passed, 922 s
+   PASS  clocks       16 of 16 items passed, 1583 s
+   PASS  drc          3 of 3 items passed, 2792 s
+   PASS  lvs          12 of 12 items passed, 3104 s
+   PASS  mutants      2 of 2 items passed, 3932 s
+   PASS  ir           2 of 2 items passed, 3976 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS alghero_ec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-eco-3
+   * - setup slack, func, slow, 6.45 ns (ns)
+     - +0.015 (``u_window.g_chroma[0]`` to ``chroma_read_data[58]``)
+   * - hold slack, fast (ns)
+     - +0.114
+   * - port register skew, clk_core, slow (ns)
+     - 0.452
+   * - clock slew, typical (ps)
+     - 63.5
+   * - power, workload at 6.45 ns, typical (mW)
+     - 193.7
+   * - drop, worst rail
+     - 0.172% (2.07 mV)
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+
+The worst path is the Cb chroma macro's clock-to-output into its capture
+register, with the macro clocked 2.84 ns after the clock pin and the
+register about 0.5 ns earlier (``runs/eco-round0.rst``). The round's edits
+cannot reach it, so the 155 MHz revision keeps 15 ps on this base, against
+108 ps on the kept stack of release 1.0.
