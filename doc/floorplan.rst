@@ -296,10 +296,13 @@ clocked up to 2.99 ns after the clock pin, against 2.21 ns for the earliest
 registers (slow corner, layout-8-r5). That spread, 0.785 ns, is over the
 project's own skew bound of a tenth of the period (``make layout-skew``
 fails), and it is what limits the 155 MHz revision to 15 ps: the Cb macro
-is clocked about 0.5 ns after one of its capture registers. Inserting a
-buffer at each channel mouth before the tree was tried and did not hold,
-since the tree builder took the buffers into its own clustering and moved
-them into the channels.
+is clocked about 0.5 ns after one of its capture registers. Two fixes were
+tried on this layout and not kept. A buffer inserted at each channel mouth
+before the tree did not hold: the tree builder took the buffers into its own
+clustering and moved them into the channels. Moving each tree buffer of a
+channel whose driver lay outside the channel onto a centre-column tree net
+near the mouth, chosen by estimated arrival, moved 54 buffers and left the
+tree unbalanced: -0.608 ns after the tree against +0.039 ns without.
 
 SRAM input hold: the macro's data and address hold are about 1.05 and 0.91 ns
 at the slow corner and 0.41 and 0.34 ns at the fast corner (Liberty, at the
