@@ -257,6 +257,46 @@ fan-out wire estimate.
      - none left after detailed routing (-0.164 ns at global route)
      - 0
      - 3,574,777
+   * - eco-round1 on layout-8-r5
+     - ECO round 1 on layout-8-r5, 9 cells resized (flow's extraction at 6.45 ns)
+     - +0.008
+     - 0.0
+     - +0.112
+     - none
+     - 0
+     - 3,574,797
+   * - signoff-8-4
+     - whole sign-off of layout-8-r5, ``clk_core`` at 6.666 ns: SIGNOFF PASS
+     - +0.235
+     - 0.0
+     - +0.114
+     - none
+     - 0
+     - 3,574,777
+   * - signoff-eco-3
+     - whole sign-off of eco-round1 on layout-8-r5, ``clk_core`` at 6.45 ns: SIGNOFF PASS
+     - +0.015
+     - 0.0
+     - +0.114
+     - none
+     - 0
+     - 3,574,797
+   * - tree-mouths
+     - clock tree of layout-8-r5 with a buffer at each pin channel mouth first (not kept: the tree builder took the six buffers into its clustering and moved them into the channels); stopped after the tree was built
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - tree-reparent
+     - layout-8-r5 with 54 channel tree buffers moved onto centre-column tree nets (not kept)
+     - -0.608 at global route
+     - -28.8
+     - +0.073
+     - not routed to the end
+     - not routed
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its

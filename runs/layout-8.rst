@@ -264,3 +264,42 @@ into the next block's residency area (``area_y``), +0.204 ns routed. The
 check was seen to fail on layout-8-r4 with ``LOOP_PERIOD=5.0`` (``make layout-loop
 LOOP_PERIOD=5.0``: compare -0.094 ns, winner -1.058 ns, bounds -0.957 ns,
 exit status 2).
+
+Clock tree at the chroma channels
+---------------------------------
+
+The project's skew check (``make layout-skew``) fails on layout-8-r5:
+
+::
+
+   FAIL slow clk_core: 19554 registers, insertion 2.213 to 2.998 ns
+   (mean 2.364), skew 0.785 ns (at most 0.667)
+
+The latest registers are the chroma read captures and the chroma macros
+(``u_window.chroma_read_data[94]`` at 2.998 ns, ``g_chroma[1]`` at
+2.987 ns); the earliest are the order unit's (2.21 ns). At the tree stage,
+on placement estimates, the same register read 2.56 ns. The branch buffers
+that feed the Cb channel (y = 406 to 518 um) stand in the south band:
+``clkbuf_8_3_0`` at (421.9, 192.8) drives ``clkbuf_9_12`` and ``clkbuf_9_13``
+at (168.0, 415.8) and (218.9, 419.6), and ``clkbuf_10_69`` at (476.2, 136.1)
+drives the leaves ``clkbuf_leaf_365`` and ``366`` at (413.8, 415.8) and
+(392.6, 419.6). Between them lie the output buffer (y = 207.9 to 272.3 um)
+and the lower chroma macro (287.3 to 406.1 um), which block Metal1 to
+Metal4, so the router takes those wires round to the channel's mouth.
+
+Two fixes were tried on the clock tree stage alone and not kept:
+
+- ``tree-mouths``: a buffer at each of the six pair channels' mouths,
+  driving the channel's registers and its macros' clock pins, inserted
+  before the tree. The tree builder counted all 19,554 sinks on one tree
+  and moved the six buffers into the channels as ordinary tree buffers
+  (fanout 3 to 7), so the feed from the mouth did not hold.
+- ``tree-reparent``: after the tree, each tree buffer in a channel whose
+  driver lay outside the channel and away from its mouth was moved onto the
+  centre-column tree net near the mouth whose driver's estimated arrival was
+  nearest the old driver's. It moved 54 buffers, with arrival differences of
+  up to 0.29 ns, and the layout read -0.608 ns after the tree (TNS -32.1 ns)
+  and at global route, against +0.039 and -0.164 ns for layout-8-r5.
+
+The skew check stays failing on the layout of both revisions, listed in CI
+as a known miss and in the README's open items.
