@@ -297,6 +297,22 @@ fan-out wire estimate.
      - not routed to the end
      - not routed
      - not measured
+   * - release-1.1-base
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``5479bd6``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-4
+     - +0.235 at 6.666
+     - 0.0
+     - +0.114
+     - none
+     - 0
+     - 3,574,777
+   * - release-1.1-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-3; own checks passed except clock skew (listed miss)
+     - +0.015
+     - 0.0
+     - +0.114
+     - none
+     - 0
+     - 3,574,797
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -315,4 +331,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
