@@ -33,22 +33,88 @@ proc spread {pins} {
   return [list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {$total / [llength $arrivals]}]]
 }
 
-# skew and insertion delay of each clock over its own registers
+# sram macros
+set macros [get_cells * -filter "ref_name =~ RM_IHPSG13_*"]
+set macro_clock_pins {}
+foreach macro $macros {
+  set pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+  foreach clock [get_property $pin clocks] {
+    dict lappend macro_clock_pins [get_name $clock] $pin
+  }
+}
+
+# skew and insertion delay of each clock over its own registers and macros
 # The bound is a tenth of the period, the tree builder's own skew budget.
+# The timer infers the macros as registers from their setup checks, so they
+# are taken out of the register list and counted on their own.
 foreach clock {clk_core clk_apb} {
-  set pins [all_registers -clock $clock -clock_pins]
-  if {[llength $pins] == 0} {
+  set macro_pins {}
+  if {[dict exists $macro_clock_pins $clock]} {
+    set macro_pins [dict get $macro_clock_pins $clock]
+  }
+  set macro_names [lmap pin $macro_pins {get_full_name $pin}]
+  set register_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_full_name $pin] ni $macro_names} { lappend register_pins $pin }
+  }
+  if {[llength $register_pins] == 0} {
     puts "FAIL $corner $clock: no register clock pins"
     set failed 1
     continue
   }
-  lassign [spread $pins] count least most mean
+  lassign [spread [concat $register_pins $macro_pins]] count least most mean
   set period [get_property [get_clocks $clock] period]
   set skew [expr {$most - $least}]
   set status [expr {$skew <= 0.1 * $period ? "pass" : "FAIL"}]
   if {$status ne "pass"} { set failed 1 }
-  puts [format "%s %s %s: %d registers, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (at most %.3f)" \
-    $status $corner $clock $count $least $most $mean $skew [expr {0.1 * $period}]]
+  puts [format "%s %s %s: %d registers and %d macros, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns (at most %.3f)" \
+    $status $corner $clock [llength $register_pins] [llength $macro_pins] $least $most $mean $skew [expr {0.1 * $period}]]
+}
+
+# macro before capture
+# Each macro's clock must reach it no later than the earliest register that
+# captures its read data. Facing macros (index 2k and 2k+1 of one generate)
+# are judged together, and a macro outside a generate on its own.
+set register_data_pins {}
+foreach pin [all_registers -data_pins] {
+  dict set register_data_pins [get_full_name $pin] 1
+}
+set pairs {}
+foreach macro $macros {
+  set name [get_full_name $macro]
+  if {[regexp {^(.*\.g_\w+)\[(\d+)\]\.} $name -> generate index]} {
+    set first [expr {$index / 2 * 2}]
+    set name [format "%s\[%d,%d\]" $generate $first [expr {$first + 1}]]
+  }
+  dict lappend pairs $name $macro
+}
+dict for {pair members} $pairs {
+  set macro_arrivals {}
+  set capture_pins {}
+  foreach macro $members {
+    lappend macro_arrivals [get_property [get_pins -of_objects $macro -filter "name == A_CLK"] arrival_max_rise]
+    foreach pin [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] {
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {![dict exists $register_data_pins [get_full_name $load]]} { continue }
+        set register [get_cells -of_objects $load]
+        if {[string match RM_IHPSG13_* [get_property $register ref_name]]} { continue }
+        dict set capture_pins [get_full_name $register] [get_pins -of_objects $register -filter "is_register_clock == 1"]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$macro_arrivals]
+  set arrivals [join [lmap value $macro_arrivals {format %.3f $value}] " "]
+  if {[dict size $capture_pins] == 0} {
+    puts [format "FAIL %s %s: macros at %s ns, no capture registers found" $corner $pair $arrivals]
+    set failed 1
+    continue
+  }
+  lassign [spread [dict values $capture_pins]] count earliest
+  set margin [expr {$earliest - $latest}]
+  set status [expr {$margin >= 0 ? "pass" : "FAIL"}]
+  if {$status ne "pass"} { set failed 1 }
+  puts [format "%s %s %s: macros at %s ns, earliest of %d capture registers %.3f ns, margin %.3f ns" \
+    $status $corner $pair $arrivals $count $earliest $margin]
 }
 
 # port register groups, against sign-off's port skew bound of each clock
