@@ -19,8 +19,8 @@ def lef_files():
         [sram / f"{name}.lef" for name in MACROS]
 
 
-# The viewer draws signal wires whatever its display controls say, so a
-# picture of the cells alone is drawn from a copy of the DEF without them.
+# Hiding the signal nets in the viewer hides the I/O pins with them, so a
+# picture of the cells alone is drawn from a copy of the DEF without wires.
 def without_wires(source, target):
     in_nets = False
     with open(source) as lines, open(target, "w") as out:
@@ -43,6 +43,7 @@ def main():
     parser.add_argument("png", type=Path)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--routing", action="store_true", help="show signal wires as well as cells")
+    parser.add_argument("--power", action="store_true", help="show the power grid")
     args = parser.parse_args()
 
     def_file = args.def_file.resolve()
@@ -52,9 +53,16 @@ def main():
         without_wires(args.def_file, def_file)
     lines = [f"read_lef {lef}" for lef in lef_files()]
     lines.append(f"read_def {def_file}")
-    lines += ["gui::set_display_controls {Instances/*} visible true",
-              "gui::set_display_controls {Misc/Instances/Names} visible false",
-              f"save_image -width {args.width} {args.png.resolve()}"]
+
+    # Controls are passed to save_image, because without a window the viewer
+    # ignores gui::set_display_controls. Fill cells are hidden so that the
+    # picture shows where the logic is placed.
+    options = ["Instances/* true", "Instances/Physical/* false", "Misc/Instances/Names false",
+               "Nets/Signal true", "Nets/Clock true"]
+    if not args.power:
+        options += ["Nets/Power false", "Nets/Ground false"]
+    flags = " ".join(f"-display_option {{{option}}}" for option in options)
+    lines.append(f"save_image -width {args.width} {flags} {args.png.resolve()}")
 
     environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
