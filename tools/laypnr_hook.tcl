@@ -21,3 +21,8 @@ proc repair_routed {extraction {checks {setup hold}}} {
   }
   repair_routed_timing {*}$options
 }
+
+# the clock trunk keeps to its own layers
+proc route_clock_trunk {nets layers} {
+  set_net_routing -layers $layers $nets
+}
