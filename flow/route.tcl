@@ -5,6 +5,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info procs route_clock_trunk] ne ""} {
+  route_clock_trunk [get_nets {clock_spine_* clock_trunk_* clock_tap_*}] $trunk_layers
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

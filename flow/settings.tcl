@@ -56,7 +56,7 @@ set scan_map {
 set clock_target 6.45
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
-set cts_max_skew 0.25
+set cts_max_skew 0.15
 set cts_options {}
 set hold_margin 0.05
 set hold_uncertainty 0.05
@@ -65,7 +65,27 @@ set sram_hold_margin 0.1
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+set trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*}
+
+# clock top: trunk, taps and the leaves' grid
+set clock_gate_cell sg13g2_slgcp_1
+set clock_trunk_cell sg13g2_buf_16
+set clock_tap_cell sg13g2_buf_8
+set clock_match_cell sg13g2_buf_1
+set clock_free_cell sg13g2_buf_8
+set clock_trunk_ways 16
+set clock_repeater_distance 600.0
+set tap_sinks 512
+set clock_grid_centre {4 6}
+set clock_grid_north {8 2}
+set clock_grid_south {3 1}
+set clock_balance_passes 3
+set clock_pad_least 0.065
+set clock_wire_resistance 6.5e-4
+set clock_wire_capacitance 1.7e-4
+set clock_pad_cell sg13g2_buf_8
+set clock_pad_delay 0.14

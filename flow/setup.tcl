@@ -36,6 +36,11 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
   source $platform_dir/setRC.tcl
+
+  # The trunk runs wide on the upper layers, and the platform's clock wire
+  # values put its taps 0.3 ns apart where routing put them 0.1 ns apart.
+  # Clock wires are read at what the routed clock nets measured instead.
+  set_wire_rc -clock -resistance $::clock_wire_resistance -capacitance $::clock_wire_capacitance
   set_dont_use $dont_use_cells
 
   # tool-specific settings, if the make include names any
