@@ -1,6 +1,7 @@
 # Insertion is equalized per leaf net, not per tap: a net whose registers are
-# clocked early gets buffers at its root, each sized from what it still
-# lacks, until every net is within a step of the latest.
+# clocked early gets buffers at its root until it is within a step of the
+# latest. The macro nets aim a little earlier, so that each macro is clocked
+# ahead of the registers that capture its read data.
 
 proc leaf_pins {net} {
   set pins {}
@@ -24,13 +25,10 @@ proc leaf_pins {net} {
   return $pins
 }
 
-proc register_insertion {net} {
+proc mean_insertion {net} {
   set total 0.0
   set count 0
   foreach iterm [leaf_pins $net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
@@ -39,14 +37,15 @@ proc register_insertion {net} {
 }
 
 set clock_balance_through sg13g2_buf_*
-set leaf_names [lmap net $listed {$net getName}]
+set leaf_names [lmap net [concat $listed $macro_nets] {$net getName}]
+set macro_names [lmap net $macro_nets {$net getName}]
 set padded 0
 set target ""
 for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   estimate_parasitics -placement
   set insertion [dict create]
   foreach name $leaf_names {
-    set value [register_insertion [$block findNet $name]]
+    set value [mean_insertion [$block findNet $name]]
     if {$value ne ""} {
       dict set insertion $name $value
     }
@@ -62,8 +61,9 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   }
   set inserted 0
   dict for {name value} $insertion {
-    set count [expr {int(round(($target - $value) / $clock_pad_delay))}]
-    if {$target - $value < $clock_pad_least || $count < 1} {
+    set goal [expr {$name in $macro_names ? $target - $clock_macro_lead : $target}]
+    set count [expr {int(round(($goal - $value) / $clock_pad_delay))}]
+    if {$goal - $value < $clock_pad_least || $count < 1} {
       continue
     }
     set driver [[[$block findNet $name] getFirstOutput] getInst]
@@ -92,7 +92,7 @@ puts "clock balance: $padded buffers at the roots of leaf nets"
 estimate_parasitics -placement
 set report [open $results/4_clock_balance.txt w]
 foreach name $leaf_names {
-  set value [register_insertion [$block findNet $name]]
+  set value [mean_insertion [$block findNet $name]]
   if {$value ne ""} {
     puts $report [format "%s %.3f" $name $value]
   }

@@ -190,6 +190,7 @@ proc attach {inst pin net} {
 # Taps, their free branch and the gate copies. Where a tap also drives gate
 # copies, its free branch starts with a buffer of the copy's delay.
 set listed {}
+set macro_nets {}
 set top_cells {}
 set top_nets {}
 foreach tap $taps {
@@ -203,8 +204,30 @@ foreach tap $taps {
   lappend top_nets $net
 
   set groups [dict create]
+  set macro_pins {}
   foreach entry [dict get $tap sinks] {
-    dict lappend groups [lindex $entry 1] [lindex $entry 0]
+    lassign $entry pin gate
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
+      dict lappend groups $gate $pin
+    }
+  }
+
+  # The macros of a region hang on a branch of their own, so that the
+  # balance can clock them just ahead of the registers that capture their
+  # read data.
+  if {[llength $macro_pins] > 0} {
+    set branch [make_cell $clock_macro_cell clock_macro_$name $x [expr {$y + 3.78}]]
+    attach $branch A $net
+    set output [make_net clock_macro_$name]
+    attach $branch X $output
+    foreach pin $macro_pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    lappend top_cells $branch
+    lappend macro_nets $output
   }
   set offset 0
   dict for {gate pins} $groups {
@@ -231,7 +254,7 @@ foreach tap $taps {
     lappend top_cells $branch
     lappend listed $output
   }
-  dict set tap cells [dict size $groups]
+  dict set tap cells [expr {[dict size $groups] + ([llength $macro_pins] > 0)}]
   lset taps [lsearch -exact [lmap t $taps {dict get $t name}] $name] $tap
 }
 foreach gate $gates {

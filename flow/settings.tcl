@@ -77,6 +77,8 @@ set clock_trunk_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_8
 set clock_match_cell sg13g2_buf_1
 set clock_free_cell sg13g2_buf_8
+set clock_macro_cell sg13g2_buf_8
+set clock_macro_lead 0.1
 set clock_trunk_ways 16
 set clock_repeater_distance 600.0
 set tap_sinks 512
