@@ -21,7 +21,7 @@ define run_layout
 	@grep -h "^stage \|^scan: \|^floorplan: " $(LAYOUT_DIR)/$(2).log || true
 endef
 
-.PHONY: layout-loop layout-skew layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
+.PHONY: layout-taps layout-loop layout-skew layout layout-outline layout-floorplan layout-place layout-cts layout-route layout-picture layout-check
 
 layout: $(LAYOUT_DIR)/6_final.gds
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -38,7 +38,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call content,flow/pdn.t
 $(PLACED_DEF): $(LAYOUT_DIR)/2_pdn.odb $(call content,flow/place.tcl flow/pins.tcl flow/scan.tcl)
 	$(call run_layout,place,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: $(PLACED_DEF) $(call content,flow/cts.tcl)
+$(LAYOUT_DIR)/4_cts.odb: $(PLACED_DEF) $(call content,flow/cts.tcl flow/clock_top.tcl flow/clock_balance.tcl)
 	$(call run_layout,cts,4_cts)
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(call content,flow/route.tcl)
@@ -75,3 +75,13 @@ layout-skew: $(LAYOUT_DIR)/6_final.gds
 		grep -h "^pass\|^FAIL\|^CLOCK" $(LAYOUT_DIR)/clock_skew_$$corner.log; \
 		grep -q "^CLOCK SKEW PASS" $(LAYOUT_DIR)/clock_skew_$$corner.log || exit 1; \
 	done
+
+# insertion delay and skew of each clock tap, one corner a session
+layout-taps: $(LAYOUT_DIR)/6_final.gds
+	for corner in slow fast; do \
+		DB=$(LAYOUT_DIR)/6_final.odb SDC=constraints/func.sdc SPEF=$(LAYOUT_DIR)/5_route_$$corner.spef \
+		CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) -exit scripts/clock_taps.tcl \
+			> $(LAYOUT_DIR)/clock_taps_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_taps_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_table.py $(LAYOUT_DIR)/clock_taps_slow.log $(LAYOUT_DIR)/clock_taps_fast.log \
+		$(LAYOUT_DIR)/4_clock_top.txt > doc/clock_taps.rst
