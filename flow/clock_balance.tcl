@@ -75,7 +75,7 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -net $name -buffer_cell $clock_pad_cell \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${name}_pad -net_name ${name}_pad
+        -buffer_name ${name}_pad_buffer -net_name ${name}_pad
     }
     set_dont_touch $held
     incr inserted $count

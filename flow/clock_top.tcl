@@ -168,7 +168,8 @@ foreach region $regions {
 }
 puts "clock top: [llength $sinks] sinks, [llength $gates] clock gates, [llength $taps] taps"
 
-# new cells and nets
+# New cells and nets. A cell never takes the name of a net, which a netlist
+# can't hold.
 proc make_cell {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
@@ -196,7 +197,7 @@ set top_nets {}
 foreach tap $taps {
   set name [dict get $tap name]
   lassign [dict get $tap location] x y
-  set buffer [make_cell $clock_tap_cell clock_tap_$name $x $y]
+  set buffer [make_cell $clock_tap_cell clock_tap_${name}_buffer $x $y]
   set net [make_net clock_tap_$name]
   attach $buffer X $net
   dict set tap buffer $buffer
@@ -218,7 +219,7 @@ foreach tap $taps {
   # balance can clock them just ahead of the registers that capture their
   # read data.
   if {[llength $macro_pins] > 0} {
-    set branch [make_cell $clock_macro_cell clock_macro_$name $x [expr {$y + 3.78}]]
+    set branch [make_cell $clock_macro_cell clock_macro_${name}_buffer $x [expr {$y + 3.78}]]
     attach $branch A $net
     set output [make_net clock_macro_$name]
     attach $branch X $output
@@ -234,13 +235,13 @@ foreach tap $taps {
     set offset [expr {$offset + 8.0}]
     if {$gate eq ""} {
       set cell [expr {[dict size $groups] > 1 ? $clock_match_cell : $clock_free_cell}]
-      set branch [make_cell $cell clock_free_$name [expr {$x - 8.0}] $y]
+      set branch [make_cell $cell clock_free_${name}_buffer [expr {$x - 8.0}] $y]
       attach $branch A $net
       set output [make_net clock_free_$name]
       attach $branch X $output
     } else {
       set unit [lindex [split [$gate getName] .] 0]
-      set branch [make_cell $clock_gate_cell ${unit}_$name [expr {$x + $offset}] $y]
+      set branch [make_cell $clock_gate_cell ${unit}_${name}_cell [expr {$x + $offset}] $y]
       attach $branch CLK $net
       attach $branch GATE [[$gate findITerm GATE] getNet]
       attach $branch SCE [[$gate findITerm SCE] getNet]
@@ -311,7 +312,7 @@ proc build_trunk {members ways level name} {
     }
   }
   set location [middle_of [lmap child $children {lindex $child 1}]]
-  set buffer [make_cell $::clock_trunk_cell clock_trunk_$name {*}$location]
+  set buffer [make_cell $::clock_trunk_cell clock_trunk_${name}_buffer {*}$location]
   set net [make_net clock_trunk_$name]
   attach $buffer X $net
   foreach child $children {
@@ -326,7 +327,7 @@ lassign [build_trunk $taps $clock_trunk_ways 0 centre] centre centre_location
 # root buffer at the pin, with repeaters up to the centre of the trunk
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [$pin_box xMin]]
-set root [make_cell $clock_trunk_cell clock_root $pin_x [expr {$core_y0 + 4.0}]]
+set root [make_cell $clock_trunk_cell clock_root_buffer $pin_x [expr {$core_y0 + 4.0}]]
 attach $root A $root_net
 set distance [expr {abs([lindex $centre_location 0] - $pin_x) + abs([lindex $centre_location 1] - $core_y0)}]
 set repeaters [expr {int($distance / $clock_repeater_distance)}]
@@ -336,7 +337,7 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set share [expr {double($index) / ($repeaters + 1)}]
   set x [expr {$pin_x + $share * ([lindex $centre_location 0] - $pin_x)}]
   set y [expr {$core_y0 + $share * ([lindex $centre_location 1] - $core_y0)}]
-  set repeater [make_cell $clock_trunk_cell clock_spine_$index $x $y]
+  set repeater [make_cell $clock_trunk_cell clock_spine_${index}_buffer $x $y]
   set net [make_net clock_spine_$index]
   attach $driver X $net
   attach $repeater A $net
