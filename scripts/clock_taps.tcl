@@ -81,3 +81,31 @@ if {$taps == 0} {
 set all [lsort -real $all]
 puts [format "%-6s %-22s %6d %7s %7.3f %7s %7.3f %7.3f" $corner all [llength $all] "" \
   [lindex $all 0] "" [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+
+# clock cells and wire
+set nets 0
+set buffers 0
+set gates 0
+set length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr nets
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set length [expr {$length + [$wire getLength]}]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_*lgcp_* $master]} {
+    incr gates
+  } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    incr buffers
+  }
+}
+puts [format "%-6s clock nets %d, buffers %d, gates %d, wire %.0f um" $corner $nets $buffers $gates \
+  [ord::dbu_to_microns $length]]
