@@ -34,6 +34,7 @@ rtl_lane() {
 routed_lane() {
     check routed signoff run signoff/alghero_ec.toml --only macros,grid,routing,slack,electrical,clocks --out build/signoff-routed -j 4
     check scan python3 scripts/scan_shift.py build/layout/6_final.v --out build/ci/scan
+    check clock_wires bash tests/eco_limits/clock_wire_mutant.sh build/layout/6_final.def build/layout/6_final.def
 }
 
 layout_lane() {
@@ -50,7 +51,7 @@ layout_lane() {
         check equivalence make equiv-layout
         wait "$routed"
     else
-        for name in routed scan utilization skew loop equivalence; do
+        for name in routed scan clock_wires utilization skew loop equivalence; do
             echo "FAIL $name: not run, the layout failed"
             echo fail > "$logs/$name.result"
         done
@@ -66,14 +67,13 @@ if [ "${1:-}" != --summary ]; then
     wait "$rtl"
 fi
 
-expected="design winner_loop reset placement early floorplan layout routed scan utilization skew loop equivalence"
+expected="design winner_loop reset placement early floorplan layout routed scan clock_wires utilization skew loop equivalence"
 
 # Listed misses: checks that fail on the current layout for a reason that
 # the README's Open list gives, with their figures. Each still runs and
 # prints its failure; it does not fail CI, and a listed check that passes
 # does, so that the list is kept to what still fails.
-#   skew: clk_core spreads over 0.785 ns at the slow corner, bound 0.667 ns
-listed="skew"
+listed=""
 
 passed=0
 failed=0
@@ -94,5 +94,5 @@ for name in $expected; do
         failed=$((failed + 1))
     fi
 done
-echo "$passed passed, $failed failed, $missed listed misses ($listed)" | tee "$logs/summary.txt"
+echo "$passed passed, $failed failed, $missed listed misses (${listed:-none})" | tee "$logs/summary.txt"
 [ "$failed" -eq 0 ]
