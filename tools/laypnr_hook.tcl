@@ -2,8 +2,10 @@
 # this block asks for, and at this size that filled the channels: turn it off.
 set_signoff_parts -noise_cures 0
 
-# The tree builder spends skew on timing unless a bound is given.
-set ::cts_options [list -max_skew $::cts_max_skew]
+# The tree builder spends skew on timing unless a bound is given. Its leaves
+# aim at the slew given here, under the 150 ps limit, rather than the 84 ps
+# that it takes from the libraries.
+set ::cts_options [list -max_skew $::cts_max_skew -max_slew $::cts_leaf_slew]
 
 # repair on extracted wires, routing again after each round
 proc repair_routed {extraction {checks {setup hold}}} {
