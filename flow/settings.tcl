@@ -54,9 +54,11 @@ set scan_map {
 
 # clock tree and repair
 set clock_target 6.45
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_leaf_slew 0.12
 set cts_options {}
 set hold_margin 0.05
 set hold_uncertainty 0.05
