@@ -19,6 +19,8 @@ def read_taps(path, corner):
             if words[1] == "all":
                 total = words
                 continue
+            if words[1:3] == ["clock", "nets"]:
+                continue
             if len(words) != 8:
                 raise SystemExit(f"{path}: unread line: {line.strip()}")
             name, sinks, trunk, least, mean, most, skew = words[1:]
