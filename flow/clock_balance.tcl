@@ -1,7 +1,8 @@
 # Insertion is equalized per leaf net, not per tap: a net whose registers are
 # clocked early gets buffers at its root until it is within a step of the
-# latest. The macro nets aim a little earlier, so that each macro is clocked
-# ahead of the registers that capture its read data.
+# latest. The macro nets then aim a little earlier than the registers of
+# their own tap, so that each macro is clocked ahead of the registers that
+# capture its read data.
 
 proc leaf_pins {net} {
   set pins {}
@@ -36,20 +37,43 @@ proc mean_insertion {net} {
   return [expr {$count > 0 ? $total / $count : ""}]
 }
 
-set clock_balance_through sg13g2_buf_*
-set leaf_names [lmap net [concat $listed $macro_nets] {$net getName}]
-set macro_names [lmap net $macro_nets {$net getName}]
-set padded 0
-set target ""
-for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+proc pad_net {name count} {
+  set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+
+  # the tap's cells are held, which also bars a buffer behind them
+  set held [get_cells [$driver getName]]
+  unset_dont_touch $held
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net $name -buffer_cell $::clock_pad_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_pad_buffer -net_name ${name}_pad
+  }
+  set_dont_touch $held
+}
+
+proc insertions {names} {
   estimate_parasitics -placement
   set insertion [dict create]
-  foreach name $leaf_names {
-    set value [mean_insertion [$block findNet $name]]
+  foreach name $names {
+    set value [mean_insertion [[ord::get_db_block] findNet $name]]
     if {$value ne ""} {
       dict set insertion $name $value
     }
   }
+  return $insertion
+}
+
+set clock_balance_through sg13g2_buf_*
+set register_names [lmap net $listed {$net getName}]
+set macro_names [lmap net $macro_nets {$net getName}]
+set leaf_names [concat $register_names $macro_names]
+
+# register nets
+set padded 0
+set target ""
+for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+  set insertion [insertions $register_names]
   set latest [tcl::mathfunc::max {*}[dict values $insertion]]
   set earliest [tcl::mathfunc::min {*}[dict values $insertion]]
   puts [format "clock balance: pass %d, leaf nets from %.3f to %.3f ns" $pass $earliest $latest]
@@ -61,27 +85,45 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   }
   set inserted 0
   dict for {name value} $insertion {
-    set goal [expr {$name in $macro_names ? $target - $clock_macro_lead : $target}]
-    set count [expr {int(round(($goal - $value) / $clock_pad_delay))}]
-    if {$goal - $value < $clock_pad_least || $count < 1} {
+    set count [expr {int(round(($target - $value) / $clock_pad_delay))}]
+    if {$target - $value < $clock_pad_least || $count < 1} {
       continue
     }
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-
-    # the tap's cells are held, which also bars a buffer behind them
-    set held [get_cells [$driver getName]]
-    unset_dont_touch $held
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -net $name -buffer_cell $clock_pad_cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${name}_pad_buffer -net_name ${name}_pad
-    }
-    set_dont_touch $held
+    pad_net $name $count
     incr inserted $count
   }
   incr padded $inserted
   if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+}
+
+# Macro nets, one step a pass, against the registers of their own tap as
+# balanced: a pad buffer while a whole one fits under the aim, then a
+# slower branch buffer for what is left. None is padded past the aim, so
+# that every macro stays ahead of the registers that capture its data.
+for {set pass 1} {$pass <= $clock_macro_passes} {incr pass} {
+  set insertion [insertions [concat $register_names $macro_names]]
+  set changed 0
+  foreach name $macro_names {
+    set free [string map {clock_macro_ clock_free_} $name]
+    set reference [expr {[dict exists $insertion $free] ? [dict get $insertion $free] : $target}]
+    set lack [expr {$reference - $clock_macro_lead - [dict get $insertion $name]}]
+    set branch [get_cells ${name}_buffer]
+    if {$lack >= $clock_pad_delay} {
+      pad_net $name 1
+      incr padded
+      incr changed
+    } elseif {$lack >= $clock_macro_step && [get_property $branch ref_name] eq $clock_macro_cell} {
+      unset_dont_touch $branch
+      replace_cell $branch $clock_macro_slow_cell
+      set_dont_touch $branch
+      incr changed
+    }
+  }
+  puts "clock balance: macro pass $pass, $changed macro nets changed"
+  if {$changed == 0} {
     break
   }
   detailed_placement

@@ -80,7 +80,10 @@ set clock_tap_cell sg13g2_buf_8
 set clock_match_cell sg13g2_buf_1
 set clock_free_cell sg13g2_buf_8
 set clock_macro_cell sg13g2_buf_8
-set clock_macro_lead 0.1
+set clock_macro_lead 0.05
+set clock_macro_step 0.07
+set clock_macro_slow_cell sg13g2_buf_4
+set clock_macro_passes 8
 set clock_trunk_ways 16
 set clock_repeater_distance 600.0
 set tap_sinks 512
