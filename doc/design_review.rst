@@ -221,3 +221,77 @@ The resized design was reviewed against the requirements and the plan.
        reserved until its commit pass and chroma copy have read them.
      - ``scripts/winner_loop.sh`` (6 cycles, 88 of 89 blocks of the
        workload in the fast order), ``+test=window``
+
+Review of the clock distribution
+--------------------------------
+
+The tree builder's own tree for the restacked base reached the chroma pair
+channels from the south band and spread ``clk_core`` over 0.785 ns, so the
+top of the tree was designed (floorplan and clocking, Clocking). That plan
+was reviewed before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - At a tap that drives free registers and, through a copy of a unit
+       clock gate (``sg13g2_slgcp_1``), gated ones, the copy costs about
+       0.25 ns at the slow corner (0.44 ns at 65 fF). Delay added at the
+       tap moves both branches, so 0.25 ns of subtree skew and 50 ps of
+       trunk balance give about 0.55 ns against the 0.4 ns target. Without
+       a list of nets the tree builder takes in hand-placed taps (run
+       tree-mouths); with one, gated nets are not balanced against free
+       ones.
+     - high
+     - Every tap's free branch and every gate copy's output is a leaf net
+       of its own, listed to the tree builder and built alone with a skew
+       bound of 0.15 ns. A free branch beside gate copies starts with an
+       ``sg13g2_buf_1``, whose delay follows the copy's at both corners.
+       Insertion is then equalized net by net: each leaf net whose
+       registers are clocked early gets buffers at its root.
+     - the clock tree stage's balance report (``4_clock_balance.txt``, one
+       line a leaf net), ``scripts/clock_taps.tcl`` on the routed layout
+       (insertion and skew a tap at each corner)
+   * - K2
+     - Above the east column's highest pair lies about 805 x 159 um that is
+       no pin channel, foot, status map, band or centre column, so a
+       register there (at 2250, 1440 um, say) had no tap.
+     - medium
+     - A tap region for the open top of each column, split into two taps
+       where it holds more than 512 sinks. The sink assignment stops on any
+       sink in no region.
+     - the clock tree stage: its first trial stopped with 12 macro clock
+       pins on the channel edges in no region (``clock top: 12 sinks lie
+       in no region``), and the channel regions now take in their edges
+   * - K3
+     - An ECO round ends with a detailed route over the routed base, which
+       can move clock wires. The frozen-tree check compares cells, places
+       and sinks, and the ECO limits count instances and register moves,
+       so a detoured trunk segment would not be seen.
+     - medium
+     - The ECO limits script compares the wires and pins of every clock
+       net of each round with the base and fails on any change.
+     - ``make eco-limits``; on layout-8-r5 it failed round 1, whose route
+       had moved one Metal5 segment of a chroma gate's tree net onto
+       Metal3, and ``tests/eco_limits/clock_wire_mutant.sh`` fails it on a
+       copy with one clock wire moved by a track
+   * - K4
+     - The plan gave the SRAM's clock-to-output as 5.21 ns derated; with
+       the 5% late derate it is 5.48 ns, which leaves 0.45 ns at 6.45 ns
+       and about 0.39 ns after the derate on the tree below the channel
+       tap. The skew check read register clock pins only, so a layout
+       with a chroma macro 0.45 ns after its capture registers and 0.6 ns
+       of spread would pass it and fail setup.
+     - medium
+     - Figure corrected. The skew check also reads the macro clock pins and
+       fails when a macro is clocked after the earliest capture register
+       of its pair.
+     - ``make layout-skew``, which fails on layout-8-r5 (the Cb chroma
+       pair's macros 0.441 ns after its earliest capture register at the
+       slow corner, every window pair late at both corners)
