@@ -271,38 +271,144 @@ along the inner side of the column for the nets that run beside it.
 Clocking
 --------
 
-Both clocks enter on the south edge. The SRAM clock pins hang on the same
-balanced tree as the register leaves, so no separate macro tree is built, and
-each tree respects the kit's fanout limit of 8. The tree is built with a skew
-bound of 0.25 ns. For ``clk_core`` it has 4,016 buffers, with a latency of
-2.31 to 2.52 ns before repair (run layout-8-r5).
+Both clocks enter on the south edge beside the centre column, ``clk_core``
+at x = 1229.2 um. The top of the ``clk_core`` tree is designed from the
+floorplan and built by ``flow/clock_top.tcl`` at the clock tree stage,
+which finds the macros, regions and sinks by query. The tree builder then
+builds only the leaves. ``clk_apb`` clocks the 58 registers of the register
+file's APB side on a tree of its own from its pin. The plan puts them in
+the south band, but the placer left only 22 there and drew 36 of the APB
+bridge's address and data registers up the centre column, as far as
+1,260 um, toward the register file that reads them, so that small tree
+spans the column (0.017 ns of skew at the slow corner).
+
+Root and trunk
+~~~~~~~~~~~~~~
+
+An ``sg13g2_buf_16`` root stands at the pin, and one repeater halfway along
+the 1,060 um to the trunk's centre at (1329, 975) um (one for every 600 um). The trunk is a
+balanced tree of ``sg13g2_buf_16`` in three levels of four (1, 4 and 16
+nodes), each node at the middle of what it drives and held to the centre
+column between the bands, and the 16 lowest nodes drive the 57 tap buffers
+(``sg13g2_buf_8``). Every tap is therefore six buffers from the pin. The
+spine, trunk and tap nets have a non-default rule of double width and
+spacing and are routed on Metal4 and Metal5, and their cells are placed
+firm and kept from repair. The picture of the trunk and the tap regions is
+``runs/clock_tree.png``.
+
+The routed trunk reaches the taps within 89 ps at the slow corner (1.082 to
+1.171 ns) and 51 ps at the fast one (layout-8-r10), against the plan's
+50 ps. The feet and the far corners of the north band come last, because
+their lowest trunk nodes drive the longest wires. The leaf nets' balance
+takes up the difference, so the registers' spread does not depend on it.
+
+Taps
+~~~~
+
+A tap's leaf nets are built under the kit's fanout limit of 8, so three
+levels (the branch cell, then two levels of tree buffers) reach 8 x 8 x 8 =
+512 sinks. The placed design holds 19,554 ``clk_core`` sinks, 6.4 per
+1,000 um2 in the centre column and 6.3 in the north band, so a tap of 512
+sinks covers about 80,000 um2. The grid is set to stay under that at the
+densest tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - taps
+     - tap place
+     - sinks a tap (layout-8-r10)
+   * - pin channel of each pair, and the status map's channel
+     - 7
+     - inner mouth, 6 um from the macro edge
+     - 126 to 136
+   * - open top of each column (beside the status map, above the east column's highest pair)
+     - 3 (the east one split in two)
+     - centroid of its sinks
+     - 373 to 405
+   * - foot of each column (output buffer, edge cache and the logic at their pins)
+     - 4 (each split in two)
+     - centroid of its sinks
+     - 380 to 393
+   * - centre column, grid of 4 x 6 tiles of 259 x 228 um
+     - 24
+     - tile centre
+     - 150 to 456
+   * - north band, grid of 8 x 2 tiles of 331 x 190 um
+     - 16
+     - tile centre
+     - 344 to 464
+   * - south band between the feet, grid of 3 x 1 tiles of 345 x 140 um
+     - 3
+     - tile centre
+     - 176 to 354
+
+A region of more than 512 sinks is split along its longer side into taps
+of equal count. The regions are tried in the order of the table, and the
+script stops on any sink that lies in none of them.
+
+Leaves and gate copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap buffer drives a free branch, a macro branch where the region holds
+macros, and a copy of each unit clock gate whose registers lie in the region.
+The predict gate is copied 28 times, the spatial gate 13 times and the
+chroma gate 5 times, each copy placed beside its tap with the wrapper's
+cell (``sg13g2_slgcp_1``), enable and test enable, so that no gated net
+crosses a region. The routed netlist with the copies is proved equal to the
+RTL by the equivalence step and by sign-off's equiv check.
+
+A free branch beside gate copies starts with an ``sg13g2_buf_1``, whose delay
+follows the copy's at both corners (0.20 and 0.24 ns at 20 fF, slow corner);
+a free branch alone starts with an ``sg13g2_buf_8``. Every free branch and
+every copy's output is a leaf net that the tree builder builds alone, 98 in
+all, with clusters of 8 sinks at most, a skew bound of 0.15 ns and a slew
+aim of 120 ps at the registers. The clusters are driven by
+``sg13g2_buf_4`` and the levels above them by ``sg13g2_buf_8`` at most,
+because the tree builder otherwise took the largest buffer it was given
+for nearly every cluster, which took the routed design over its 72%
+utilization limit (runs tree-4).
+
+Balance
+~~~~~~~
+
+Insertion is equalized per leaf net, not per tap. After the tree, each leaf
+net's mean register arrival is read on estimated wires, and a net that is
+clocked early gets ``sg13g2_buf_8`` buffers at its root, one for every
+0.14 ns that it lacks against the latest net of the first pass. The macro
+branches are balanced after the register nets, against the measured
+insertion of their own tap's free branch less 0.05 ns: a buffer a pass
+while a whole one fits under that aim, then an ``sg13g2_buf_4`` in place
+of the branch's ``sg13g2_buf_8`` for what is left, so that no macro is
+padded past its registers. On layout-8-r10 the balance placed 365
+buffers.
+
+The estimates read clock wires at 0.65 ohm/um and 0.17 fF/um, the mean of
+the routed clock nets, because the platform's clock wire values put the
+trunk's taps 0.3 ns apart where routing put them 0.1 ns apart (runs
+tree-1).
+
+On layout-8-r10 the routed ``clk_core`` registers and macros are clocked
+2.068 to 2.374 ns after the pin at the slow corner (0.307 ns) and 0.889 to
+1.024 ns at the fast one (0.135 ns). Every macro is clocked ahead of its
+pair's earliest capture register (``make layout-skew``), by 35 ps or more at
+the slow corner. At the fast corner the lead shrinks with the delays, and
+both chroma pairs keep only 0 and 1 ps. The clock network holds 4,985
+buffers and the 46 gate copies on 5,033 nets with 417,396 um of wire. The
+table of every tap (``make layout-taps``) follows.
+
+.. include:: clock_taps.rst
 
 SRAM read path at 6.45 ns, slow corner: the macro's clock-to-output is
-5.15 to 5.29 ns in the kit's Liberty across its slew and load range, 5.43 ns
-at the upper end with the 5% late derate. With 0.2 ns of setup uncertainty and
-about 0.32 ns of setup at the capture scan flop, a capture register at the
-pins keeps about 0.5 ns for wire and clock skew, so no logic may stand
-between the macro and its capture register. On layout-8-r5 these are the
-closest paths to the period: the Cb chroma read captures keep +0.235 ns at
-6.666 ns (signoff-8-4) and +0.015 ns at 6.45 ns after the ECO
-(signoff-eco-3). At the fast corner the same path takes 1.88 to 1.94 ns.
-
-The tree is late at the chroma pairs. Their channels sit just above the
-column feet, and the tree builder, which places branches by distance, fed
-them from branch buffers in the south band under the output buffer and the
-edge cache. The router then took those wires round the foot macros to the
-channel mouths, so the chroma macros and their capture registers are
-clocked up to 2.99 ns after the clock pin, against 2.21 ns for the earliest
-registers (slow corner, layout-8-r5). That spread, 0.785 ns, is over the
-project's own skew bound of a tenth of the period (``make layout-skew``
-fails), and it is what limits the 155 MHz revision to 15 ps: the Cb macro
-is clocked about 0.5 ns after one of its capture registers. Two fixes were
-tried on this layout and not kept. A buffer inserted at each channel mouth
-before the tree did not hold: the tree builder took the buffers into its own
-clustering and moved them into the channels. Moving each tree buffer of a
-channel whose driver lay outside the channel onto a centre-column tree net
-near the mouth, chosen by estimated arrival, moved 54 buffers and left the
-tree unbalanced: -0.608 ns after the tree against +0.039 ns without.
+5.21 ns in the kit's Liberty at the clock slew and capture load of the
+layout, and 5.48 ns with the 5% late derate. With 0.2 ns of setup
+uncertainty and about 0.32 ns of setup at the capture scan flop, a capture
+register at the pins keeps about 0.45 ns for wire and clock skew, about
+0.39 ns after the derate on the tree below the channel tap, so no logic may
+stand between the macro and its capture register. The macro branch clocks
+the macro 35 to 131 ps ahead of its pair's earliest capture register at the
+slow corner, which that path gains. At the fast corner the same path takes 1.88 to 1.94 ns.
 
 SRAM input hold: the macro's data and address hold are about 1.05 and 0.91 ns
 at the slow corner and 0.41 and 0.34 ns at the fast corner (Liberty, at the
@@ -323,10 +429,9 @@ winner's vector clamped by the list bounds into the next block's median and
 residency area, and the job registers. These registers sit in the centre
 column, where the sequencer placed (77% of its area), between the luma
 pairs that the next read goes to. ``make layout-loop`` reports each stage's
-worst setup slack at 6.45 ns, placed and routed; on layout-8-r5 the
-tightest is the clamp of the winner's vector by the list bounds into the
-residency area, +0.204 ns routed (the run records of the layout give every
-stage).
+worst setup slack at 6.45 ns, placed and routed; on layout-8-r10 the
+tightest is the winner compare into the residency area, +0.402 ns routed
+(the run records of the layout give every stage).
 
 Port budgets count from the mean clock arrival at the port registers, which
 the chip balances against the fabric. The fabric budget of 4.2 ns in and out

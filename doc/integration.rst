@@ -214,12 +214,54 @@ input and clock. The models take the slew that the chip gives instead.
 The port registers of each group are kept within 2% of the period or
 0.3 ns of their mean clock arrival (3% or 0.5 ns where a macro is on the
 path). The ``clk_core`` tree is the same in both revisions, since the ECO
-round keeps it as built. Its mean arrival at the registers is 2.25 ns at
-the slow corner, 1.42 ns at the typical and 0.95 ns at the fast corner, and
-the port register skew is 0.450 ns at the slow corner (run signoff-8-4).
-``clk_apb`` arrives at 0.89, 0.57 and 0.39 ns. Inside the block the
-``clk_core`` registers spread over 0.785 ns at the slow corner, the chroma
-read captures latest (see the floorplan document).
+round keeps its cells and wires as built. Its top is a designed trunk from
+the pin to one tap a region (Floorplan, clocking and power, section
+Clocking), and the regions are balanced against each other inside the
+block, so the chip balances the block as one latency. The insertion delay
+of each region on the routed base (layout-8-r10, ``make layout-taps``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - sinks
+     - slow corner, mean (range)
+     - fast corner, mean (range)
+   * - north band (fabric port registers, fetch unit)
+     - 6,387
+     - 2.256 ns (2.146 to 2.341)
+     - 0.972 ns (0.920 to 1.011)
+   * - centre column
+     - 8,707
+     - 2.293 ns (2.223 to 2.374)
+     - 0.978 ns (0.938 to 1.020)
+   * - pin channels and the status map's channel, macros included
+     - 912
+     - 2.235 ns (2.068 to 2.299)
+     - 0.948 ns (0.889 to 0.985)
+   * - open tops of the columns (scheduler port registers in the west)
+     - 1,182
+     - 2.221 ns (2.167 to 2.277)
+     - 0.949 ns (0.929 to 0.975)
+   * - feet of the columns
+     - 1,546
+     - 2.305 ns (2.156 to 2.351)
+     - 0.991 ns (0.937 to 1.024)
+   * - south band between the feet (APB side of ``clk_core``)
+     - 820
+     - 2.301 ns (2.233 to 2.371)
+     - 0.979 ns (0.945 to 1.017)
+   * - all ``clk_core`` registers and macros
+     - 19,554
+     - 2.275 ns (2.068 to 2.374)
+     - 0.974 ns (0.889 to 1.024)
+
+``clk_apb`` arrives at 0.90 ns at the slow corner and 0.37 ns at the fast
+one, within 0.017 ns. The port register skew is 0.085 ns at the
+slow corner in both revisions, and sign-off's mean ``clk_core`` arrival at
+the registers is 2.14 ns at the slow corner, 1.37 ns at the typical and
+0.95 ns at the fast corner (``clk_apb`` 0.87, 0.54 and 0.36 ns), in runs
+signoff-8-5 and signoff-eco-4.
 
 Resets
 ------
@@ -269,7 +311,7 @@ ports with ``scan_en`` and ``scan_mode`` at 1, and holds the resets steady.
    * - 15
      - 58
 
-The lengths are those that the base layout stitched (run layout-8-r5). The
+The lengths are those that the base layout stitched (runs layout-8-r5 and layout-8-r10, the same placement flow). The
 ECO rounds neither add nor remove a flip-flop, so the chains are the same
 in both revisions.
 

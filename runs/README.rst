@@ -313,6 +313,102 @@ fan-out wire estimate.
      - none
      - 0
      - 3,574,797
+   * - tree-1
+     - designed clock top on the placement of layout-8-r5, leaves built net by net, no balance; routed (``runs/clock-tree.rst``)
+     - +0.080
+     - 0.0
+     - +0.085
+     - none
+     - 0
+     - 3,608,302
+   * - tree-2
+     - tree-1 with the leaf nets balanced and clock wires estimated at routed values; routed
+     - +0.056
+     - 0.0
+     - +0.054
+     - none
+     - 0
+     - 3,611,737
+   * - layout-8-r6
+     - whole layout with tree-2 (commit ``5d8ed8d``); a luma 3 macro clocked 28 ps after its pair's first capture register
+     - +0.205
+     - 0.0
+     - +0.051
+     - none
+     - 0
+     - not measured
+   * - tree-3
+     - macros on branches of their own, 0.1 ns ahead, on the placement of layout-8-r6; tap buffer resizing tried and not kept; routed
+     - +0.066
+     - 0.0
+     - +0.051
+     - none
+     - 0
+     - 3,600,536
+   * - layout-8-r7
+     - whole layout with tree-3 (commit ``12bb375``); both sign-off runs stopped on a cell and a net of one name
+     - +0.041
+     - 0.0
+     - +0.061
+     - none
+     - 0
+     - 3,620,645
+   * - layout-8-r8
+     - layout-8-r7 with the designed cells renamed; routed at 72.4% of the core, over the flow's 72% limit
+     - +0.041
+     - 0.0
+     - +0.061
+     - none
+     - 0
+     - 3,620,645
+   * - eco-round1 on layout-8-r8
+     - ECO round 1 on layout-8-r8, 4 cells resized, every clock net's wires as in the base (flow's extraction at 6.45 ns)
+     - +0.101
+     - 0.0
+     - +0.068
+     - none
+     - 0
+     - not measured
+   * - layout-8-r9
+     - whole layout with the leaf clusters driven by ``buf_4`` (commit ``cbfdcf0``); 71.4% routed, but the Cr chroma macros clocked 39 ps after their first capture register
+     - +0.059
+     - 0.0
+     - +0.044
+     - none
+     - 0
+     - 3,568,481
+   * - layout-8-r10
+     - whole layout with the macro nets balanced against their own tap (commit ``1138cc0``), the base from then on
+     - +0.033
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - 3,568,623
+   * - eco-round1 on layout-8-r10
+     - ECO round 1 on layout-8-r10, 4 cells resized, every clock net's wires as in the base (flow's extraction at 6.45 ns)
+     - +0.116
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - not measured
+   * - signoff-8-5
+     - whole sign-off of layout-8-r10, ``clk_core`` at 6.666 ns: SIGNOFF PASS
+     - +0.330 at 6.666
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - 3,568,623
+   * - signoff-eco-4
+     - whole sign-off of eco-round1 on layout-8-r10, ``clk_core`` at 6.45 ns: SIGNOFF PASS
+     - +0.206
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - 3,568,632
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -331,4 +427,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.

@@ -207,3 +207,64 @@ a hold ``set_false_path``) covers:
 
 Not run here: the kit's extra DRC rules (``[decks] extra_rules = false``)
 and the DRC density rules, which the command leaves out at this size.
+
+signoff-8-5: the designed clock tree
+------------------------------------
+
+The whole sign-off of layout-8-r10 (``signoff/alghero_ec.toml``, commit
+``1138cc0``, ``--record``), run beside signoff-eco-4 with four jobs each::
+
+   PASS  slack        39 of 39 items passed, 1115 s
+   PASS  clocks       16 of 16 items passed, 2091 s
+   PASS  equiv        6 of 6 items passed, 673 s
+   PASS  drc          3 of 3 items passed, 3340 s
+   PASS  lvs          12 of 12 items passed, 2934 s
+   PASS  rtl          7 of 7 items passed, 3977 s
+   PASS  mutants      2 of 2 items passed, 4495 s
+   PASS  ir           2 of 2 items passed, 4594 s
+   SIGNOFF PASS alghero_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-8-4 (layout-8-r5)
+     - signoff-8-5 (layout-8-r10)
+   * - setup slack, func, slow, 6.666 ns (ns)
+     - +0.235
+     - +0.330 (edge cache write word into its macro)
+   * - setup slack, shift, slow, 40 ns (ns)
+     - +0.759
+     - +0.741
+   * - hold slack, fast (ns)
+     - +0.114
+     - +0.109
+   * - port register skew, clk_core, slow (ns)
+     - 0.450
+     - 0.085
+   * - clock skew, sign-off's figure (ns)
+     - not compared
+     - 0.224
+   * - mean clk_core arrival, slow / typical / fast (ns)
+     - 2.25 / 1.42 / 0.95
+     - 2.14 / 1.37 / 0.95
+   * - clock slew, typical (ps)
+     - 63.5
+     - 55.0
+   * - power, workload, typical (mW)
+     - 187.5
+     - 197.5 (clock 58.2)
+   * - drop, worst rail
+     - 0.167% (2.00 mV)
+     - 0.188% (2.26 mV)
+   * - utilization, routed
+     - 71.5%
+     - 71.4%
+   * - placed cells
+     - 135,478
+     - 133,927
+
+The designed tree's 370 balance buffers at the roots of the leaf nets and
+its 46 gate copies cost about 10 mW of clock power on the workload, and the
+drop rises with it. The rtl check printed that 429 of 63,114 compare points
+rest on random cycles (``runs/equiv-8.rst``).

@@ -93,3 +93,47 @@ register, with the macro clocked 2.84 ns after the clock pin and the
 register about 0.5 ns earlier (``runs/eco-round0.rst``). The round's edits
 cannot reach it, so the 155 MHz revision keeps 15 ps on this base, against
 108 ps on the kept stack of release 1.0.
+
+signoff-eco-4: the designed clock tree
+--------------------------------------
+
+The whole sign-off of ECO round 1 on layout-8-r10
+(``signoff/alghero_ec_eco.toml``, ``clk_core`` at 6.45 ns, commit
+``1138cc0``, ``--record``)::
+
+   PASS  frozen       6 of 6 items passed, 1083 s
+   PASS  slack        39 of 39 items passed, 980 s
+   PASS  mutants      2 of 2 items passed, 4508 s
+   SIGNOFF PASS alghero_ec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-eco-3 (layout-8-r5)
+     - signoff-eco-4 (layout-8-r10)
+   * - setup slack, func, slow, 6.45 ns (ns)
+     - +0.015 (Cb chroma macro to ``chroma_read_data[58]``)
+     - +0.206 (edge cache write word into its macro)
+   * - hold slack, fast (ns)
+     - +0.114
+     - +0.109
+   * - port register skew, clk_core, slow (ns)
+     - 0.452
+     - 0.085
+   * - clock slew, typical (ps)
+     - 63.5
+     - 55.0
+   * - power, workload at 6.45 ns, typical (mW)
+     - 193.7
+     - 204.0 (clock 60.2)
+   * - drop, worst rail
+     - 0.172% (2.07 mV)
+     - 0.195% (2.34 mV)
+   * - ECO round 1
+     - 9 cells resized
+     - 4 cells resized, every clock net's wires as in the base
+
+The Cb chroma read path that limited signoff-eco-3 now has its macro
+clocked ahead of its capture registers, and the revision keeps 206 ps at
+6.45 ns, against the 108 ps of release 1.0.

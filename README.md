@@ -15,140 +15,156 @@ and, after one ECO round, the 155 MHz revision.
 
 ## Targets
 
-Figures come from the whole sign-off runs of the restacked layout
-(layout-8-r5, records in `runs/`), on the RTL frozen at `1108ff8`: run
-signoff-8-4 for the base and signoff-eco-3 for the 155 MHz revision, both
-at commit `fa17c33`, recorded in `runs/signoff.csv`. The release runs of
-release 1.1 (release-1.1-base and release-1.1-eco, a clean rebuild of commit
-`5479bd6`) repeated every figure.
+Figures come from the whole sign-off runs of layout-8-r10, the restacked
+floorplan with the designed clock tree (records in `runs/`), on the RTL
+frozen at `1108ff8`: run signoff-8-5 for the base and signoff-eco-4 for the
+155 MHz revision, both at commit `1138cc0`, recorded in
+`runs/signoff.csv`. The release run of release 1.2 from a clean clone is recorded in `runs/release-1.2.rst`.
 
-| target | limit | base, 150 MHz (signoff-8-4) | 155 MHz revision (signoff-eco-3) |
+| target | limit | base, 150 MHz (signoff-8-5) | 155 MHz revision (signoff-eco-4) |
 |---|---|---|---|
-| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.235 ns at 6.666 ns | +0.015 ns at 6.45 ns |
-| setup in shift (40 ns) | slack >= 0 | +0.759 ns | +0.759 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.114 ns | +0.114 ns |
+| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.330 ns at 6.666 ns | +0.206 ns at 6.45 ns |
+| setup in shift (40 ns) | slack >= 0 | +0.741 ns | +0.741 ns |
+| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.109 ns | +0.109 ns |
 | port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (slack check, 39 of 39 items) | met (slack check, 39 of 39 items) |
-| port register skew, `clk_core`, slow | 0.5 ns | 0.450 ns | 0.452 ns |
-| clock slew at register pins, typical | 150 ps | 63.5 ps | 63.5 ps |
+| port register skew, `clk_core`, slow | 0.5 ns | 0.085 ns | 0.085 ns |
+| `clk_core` registers and macros, spread of arrival, slow (own check) | a tenth of the period, 0.4 ns planned | 0.307 ns (2.068 to 2.374 ns) | same tree |
+| clock slew at register pins, typical | 150 ps | 55.0 ps | 55.0 ps |
 | slew, capacitance, fanout | none over | none over (19 of 19 items) | none over (19 of 19 items) |
-| utilization | 62% at start | 62.0% at start, 71.5% routed | the base's outline and cells, 9 resized |
-| die area | 7,000,000 um2, and the fixed outline's 5,098,134 um2 | 5,098,134 um2 | 5,098,134 um2 |
+| utilization | 62% at start | 62.0% at start, 71.4% routed | the base's outline and cells, 4 resized |
+| die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
-| static IR drop a rail | 3% | 0.167% (2.00 mV) | 0.172% (2.07 mV) |
+| static IR drop a rail | 3% | 0.188% (2.26 mV) | 0.195% (2.34 mV) |
 | DRC (kit deck, without the extra rules), LVS | clean | clean | clean |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
-| winner loop, final cost to next window read, resident case | 6 cycles | 6 (88 of 89 blocks of the workload in the fast order); worst stage +0.204 ns routed at 6.45 ns (layout-8-r5) | same RTL and layout |
-| cells | 200,000 planned in the limits (about 100,000 in the requirements) | 113,146 synthesized, 135,478 placed | 135,478 |
+| winner loop, final cost to next window read, resident case | 6 cycles | 6 (88 of 89 blocks of the workload in the fast order); worst stage +0.402 ns routed at 6.45 ns (layout-8-r10) | same RTL and layout |
+| cells | at most 200,000 in the limits; planned about 100,000, corrected to 135,478 placed | 113,146 synthesized, 133,927 placed | same, 4 resized |
 | coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench |
-| power, workload, typical corner | none set | 187.5 mW | 193.7 mW at 6.45 ns |
-| ECO rounds | at most 5% of instances, no flop moved over 20 um | | 1 round: 9 cells resized (0.01%), no register moved |
+| power, workload, typical corner | none set | 197.5 mW | 204.0 mW at 6.45 ns |
+| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: 4 cells resized (0.003%), no register moved, every clock net's wires unchanged |
+
+The planned size of about 100,000 cells was an estimate. Trial synthesis
+gave 106,419 cells at 8 pixels a cycle, the bottom of the accepted range of
+8 to 32, and the job order of the winner loop added about 5,200; scan, the
+clock tree, hold cells and repair bring the layout to about 135,000 placed
+cells. No accepted value reaches 100,000, so the planned size is corrected
+to the measured 135,478 placed cells (layout-8-r5), under the locked
+ceiling of 200,000.
+
+Sign-off's rtl check, which compares the RTL with the synthesized netlist,
+prints for both revisions that it is not a full proof: 429 of
+63,114 compare points, the filter sums of the predict unit, the chroma
+unit's write data and interpolation registers, the spatial fill's filters
+and a few control registers, rest on 20,000 random cycles. The project's
+own equivalence proof of the same synthesized netlist (run equiv-synth-8,
+`make equiv`) is complete: its checker accepted a certificate that every
+output equals the RTL's from reset with `scan_en` at 0, with registers
+matched freely, so it covers the logic behind those points, though not
+point by point. The routed netlists of both revisions are proved the same
+way (runs equiv-8-r10 and equiv-eco-r10).
 
 ## Releases
 
-Release 1.1 is commit `5479bd6`, the restacked floorplan. A fresh clone of
-it, with an empty build folder, rebuilt synthesis of the frozen RTL, the
-base layout and the ECO round with `make -j2 signoff SIGNOFF_FLAGS=--release`
-in 84 minutes, and both configurations printed `SIGNOFF PASS` at the release
-bars (lock compared, figures held to the record, nothing open): 30 checks
-for the base and 31 for the 155 MHz revision. The own checks in the same run
-passed except the clock skew check, a listed miss (below);
-`runs/release-1.1.rst` records the run.
+Release 1.2 is the designed clock tree on the restacked floorplan
+(layout-8-r10), with both revisions; its release run from a clean clone is
+recorded in `runs/release-1.2.rst`.
 
-Alghero-EC 1.1 is the error-concealment engine as one flat IHP SG13G2 block,
-2665.44 x 1912.68 um, 113,146 synthesized cells and 15 SRAM macros at 8
-pixels a cycle, 297 cycles a macroblock on the workload against the 920
-that eight channels need. Two revisions are delivered from one routed
-database, with views of each (`make views`):
+Release 1.1 is commit `5479bd6`, the restacked floorplan on the tree
+builder's own clock tree (layout-8-r5). From a fresh clone, `make -j2
+signoff SIGNOFF_FLAGS=--release` printed `SIGNOFF PASS` at the release bars
+for both revisions (`runs/release-1.1.rst`): setup +0.235 ns at 6.666 ns and
++0.015 ns at 6.45 ns, hold +0.114 ns, 187.5 and 193.7 mW, drop 0.167% and
+0.172%. Its own clock skew check failed (0.785 ns of spread), so it was not
+signed off by the project's definition.
 
-- 150 MHz base: setup +0.235 ns, hold +0.114 ns, 187.5 mW on the workload,
-  0.167% static drop.
-- 155 MHz revision: the base with 9 cells resized by one ECO round, proved
-  equivalent to the frozen netlist; setup +0.015 ns at 6.45 ns, hold
-  +0.114 ns, 193.7 mW, 0.172% drop.
+Release 1.0 is commit `8d28fd6`, on the earlier macro stack (layout-8-r2).
+Both revisions printed `SIGNOFF PASS` at the release bars from a fresh
+clone (`runs/release-1.0.rst`): setup +0.320 ns at 6.666 ns and +0.108 ns
+at 6.45 ns, hold +0.064 ns, drop 0.189% and 0.195%, 188.5 and 194.7 mW,
+with every own check passing.
 
-Open at release: the items under Open below; the first of them, the clock
-tree's late chroma channels, is what keeps the 155 MHz margin at 15 ps.
+Against release 1.1, the designed clock tree gives:
 
-Release 1.0 is commit `8d28fd6`, on the earlier macro stack (layout-8-r2,
-the edge cache over the output buffer in the west column). From a fresh
-clone, `make signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and
-both printed `SIGNOFF PASS` at the release bars (runs release-1.0-base and
-release-1.0-eco, `runs/release-1.0.rst`): setup +0.320 ns at 6.666 ns and
-+0.108 ns at 6.45 ns, hold +0.064 ns, drop 0.189% and 0.195%, 188.5 and
-194.7 mW, with every own check passing.
+| figure | release 1.1 (layout-8-r5) | layout-8-r10 |
+|---|---|---|
+| setup, base at 6.666 ns | +0.235 ns | +0.330 ns |
+| setup, 155 MHz revision at 6.45 ns | +0.015 ns | +0.206 ns |
+| hold, fast corner | +0.114 ns | +0.109 ns |
+| `clk_core` spread, registers and macros, slow / fast | 0.785 / 0.435 ns | 0.307 / 0.135 ns |
+| insertion delay, mean at the slow corner | 2.364 ns (registers), 2.593 ns (macros) | 2.275 ns (registers and macros) |
+| latest macro against its pair's first capture register, slow | 0.441 ns after (Cb chroma pair) | every macro ahead, by 35 ps or more (0 ps at the fast corner) |
+| clock buffers and gates | 4,096 buffers, 3 gates | 4,985 buffers, 46 gate copies |
+| clock wire | 421,325 um | 417,396 um |
+| power, workload, base / revision | 187.5 / 193.7 mW | 197.5 / 204.0 mW |
+| static drop, base / revision | 0.167% / 0.172% | 0.188% / 0.195% |
 
 ## Status
 
-The RTL was frozen again at commit `1108ff8`, after the resize to 8 pixels a
-cycle and the job order of the winner loop. The outline was derived from its
+The RTL was frozen at commit `1108ff8`. The outline was derived from its
 netlist (core 2645.28 x 1890.00 um at 62.0%, 1.4:1, die 2665.44 x
-1912.68 um = 5,098,134 um2) and fixed at commit `b1cf91a`. The macros were
-restacked for that core at commit `f61ecf6` and the flow's repair extended
-to the shift mode's reset path at commit `74d97e4`.
+1912.68 um = 5,098,134 um2) and fixed at commit `b1cf91a`, and the macros
+were restacked for that core at commit `f61ecf6`. The clock tree was
+designed on that floorplan from commit `5d8ed8d` on (layout-8-r6 to r10,
+`runs/clock-tree.rst`).
 
 Closed:
 
-- The base revision at 150 MHz: whole runs signoff-8-4 and
-  release-1.1-base of layout-8-r5 printed `SIGNOFF PASS` (both modes, every
-  corner, drop included).
-- The 155 MHz revision: ECO round 1 on the routed base (9 cells resized,
-  0.01% of instances, no register moved, proved equivalent to the frozen
-  netlist) and whole run signoff-eco-3 of `signoff/alghero_ec_eco.toml`
-  (`clk_core` at 6.45 ns, a `[frozen]` table against the base) printed
-  `SIGNOFF PASS`, as did release-1.1-eco.
-- The macro stack of the resized core (S1 of the design review): the
-  output buffer and the edge cache stand alone at the feet of the two
-  columns, the north band is sized from the fetch unit's placed area at
-  70% and the south band from the register file's, and the floorplan
-  script stops when the stack and bands exceed the core height. Each
-  macro's reason and each region's measured density are in
-  `doc/floorplan.rst`; the stacks tried are in `runs/layout-8.rst`.
-- The project's own checks on layout-8-r5, except clock skew (below): scan
-  shift through all 16 chains (`SCAN PASS`), the four-state reset check
-  (`XCHECK PASS`), utilization (62.0% at start, 71.5% routed), the port
-  register groups (within 0.180 ns of their mean arrival), the ECO limits
-  (0.01% of instances, 0 um) and the winner loop's stage slacks
-  (`make layout-loop`, worst +0.204 ns routed at 6.45 ns). The winner-loop
-  cycle check gives 6 cycles.
-- The hand-off views of both revisions (`make views`, `make views-check`):
-  GDS, LEF, Liberty at the slow, typical and fast corners (one session a
-  corner), the netlist, SPEF per corner and the SDC of each mode, built
-  and read back on layout-8-r5.
-- The supply feed points are generated from the routed grid
-  (`make power-sources`), and the floorplan check fails on a committed
-  point that lies on no strap of its net or on a missing one.
-- A stage is redone when the content of a committed input changes, not its
-  date (checksums under `build/stamps`).
-- CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
-  `a61e99e` in 38 minutes: 12 passed, 0 failed, and the clock skew check
-  failed as its listed miss. Sign-off's routed checks took 25 minutes of
-  it, beside the layout's own checks; the RTL checks ran beside the layout
-  (8 minutes each). The aim of 30 minutes is missed by 8 minutes, within
-  the 180-minute limit (46 minutes on commit `cac1043`, before the checks
-  ran in lanes).
+- The base revision at 150 MHz: whole run signoff-8-5 of layout-8-r10
+  printed `SIGNOFF PASS` (both modes, every corner, drop included).
+- The 155 MHz revision: ECO round 1 on the routed base (4 cells
+  resized, no register moved, every clock net's wires as in the base,
+  proved equivalent to the frozen netlist) and whole run signoff-eco-4 of
+  `signoff/alghero_ec_eco.toml` (`clk_core` at 6.45 ns, a `[frozen]` table
+  against the base) printed `SIGNOFF PASS` with +0.206 ns of setup, above
+  the +0.108 ns of release 1.0.
+- The designed clock tree (design review K1 to K4): a root buffer at the
+  pin, a balanced trunk up the centre column on Metal4 and Metal5 at double
+  width and spacing, 57 taps (channel mouths, status map, column tops and
+  feet, and a grid derived from the sink density and the fanout limit),
+  46 gate copies beside their taps, 98 leaf nets built alone and balanced
+  net by net, and the macros clocked ahead of their capture registers.
+  The reference is the clocking section of `doc/floorplan.rst`, with the
+  table of taps; each region's insertion delay is in `doc/integration.rst`,
+  the picture in `runs/clock_tree.png`, the trials in
+  `runs/clock-tree.rst`.
+- The project's own checks on layout-8-r10, all passing: clock skew and
+  insertion with the macro clock pins and the rule that a macro is clocked
+  before its pair's capture registers (`make layout-skew`, 0.307 ns (2.068 to 2.374 ns)
+  at the slow corner), scan shift through all 16 chains (`SCAN PASS`), the
+  four-state reset check (`XCHECK PASS`), utilization (62.0% at start,
+  71.4% routed, limit 72%), the port register groups, the ECO
+  limits with the clock wire comparison, and the winner loop's stage
+  slacks (+0.402 ns). The winner-loop cycle check gives 6 cycles.
+- The hand-off views of both revisions (`make views`, `make views-check`),
+  built and read back on layout-8-r10.
+- CI (`.ci/run`) lists no known miss. It passed from a clean clone with an
+  empty HOME on commit `a61e99e` in 38 minutes, before the clock tree;
+  the aim of 30 minutes was missed by 8 minutes, within the 180-minute
+  limit, and it has not been timed since.
 
 Open:
 
-- Clock skew inside the block. The project's own skew check fails on
-  layout-8-r5: the `clk_core` registers spread over 0.785 ns at the slow
-  corner (2.21 to 3.00 ns), against its bound of a tenth of the period,
-  0.667 ns. The tree builder fed the chroma pairs' channels from the south
-  band under the column feet and the router took those wires round the
-  foot macros. The same skew leaves the 155 MHz revision 15 ps of setup
-  (108 ps on the stack of release 1.0). Two fixes were tried and not kept
-  (a buffer at each channel mouth before the tree, which the tree builder
-  absorbed, and moving the channels' tree buffers onto centre-column nets,
-  which unbalanced the tree to -0.608 ns); the next is to build each
-  channel's branch as a tree of its own from the mouth and balance it
-  against the rest. The earlier stack passes the check (0.410 ns). CI lists
-  the check as a known miss.
-- Placed size. About 122,600 placed cells were expected from the 15.2% that
-  scan, the tree, hold cells and repair added at 32 (S2 of the design
-  review); layout-8-r5 holds 135,478 (synthesis 113,146). The job-order
-  change added about 5,200 cells to the netlist, and 8 is the bottom of the
-  accepted range, so no accepted value reaches 100,000. The planned size is
-  corrected to the measured 135,478 placed cells.
+- The kit's extra DRC rules and the density rules are left out of sign-off
+  (`[decks] extra_rules = false`), as the command does at this size and at a
+  release. The one run with them switched on (`make drc-extra`, run
+  drc-extra-1 on the base GDS of release 1.0) stopped at the command's
+  time-out after 180 minutes. It has not been run on the base GDS of
+  release 1.2, which needs a session of its own of about five hours. The
+  density rules, which need fill, have not been run; fill is left to the
+  chip.
+- The trunk reaches its taps within 89 ps at the slow corner, against
+  the plan's 50 ps. The total spread, which is the target, keeps 0.093 ns
+  to spare; resizing the early taps' buffers did not close it (tree-3).
+- The macro-before-capture rule of the skew check passes with nothing in
+  hand at the fast corner: the two chroma pairs' macros lead their earliest
+  capture registers by 1 and 0 ps there (35 ps or more at the slow corner).
+  The balance sets the lead on slow-corner estimates, and it shrinks with
+  the delays.
+- `clk_apb`'s 58 registers are not all in the south band as the plan has
+  them: the placer drew 36 of the APB bridge's registers up the centre
+  column toward the register file. Their own small tree spreads them over
+  0.017 ns at the slow corner.
 - Two mutants survive the mutant check: one bit of the predict unit's pass
   edges and the refill unit's `held_channel` load. Property proofs show that
   neither changes an output (`runs/mutants-pace.rst`), but the check's own
@@ -160,15 +176,8 @@ Open:
   rarer: the tail stage must be idle at the decision and the next block's
   reads must have arrived; a failed tile anywhere in the window store also
   blocks it.
-- The kit's extra DRC rules and the density rules are left out of sign-off
-  (`[decks] extra_rules = false`), as the command does at this size and at a
-  release. One run with them switched on (`make drc-extra`, run drc-extra-1
-  on the base GDS of release 1.0) stopped at the command's time-out: the
-  extra deck had not finished after 180 minutes. It was not run on
-  layout-8-r5. The density rules, which need fill, have not been run; fill
-  is left to the chip.
-- The lock's die-area goal is still 7,000,000 um2; the project's own goal
-  of 5,098,134 um2 stands in both configurations.
+- Sign-off's rtl check is not a full proof on 429 compare points
+  (above); the project's own proof covers their logic, not each point.
 - The block is flat, so there is no hierarchy and no flat-timing script.
 
 ## Using the repository
