@@ -286,8 +286,8 @@ Root and trunk
 ~~~~~~~~~~~~~~
 
 An ``sg13g2_buf_16`` root stands at the pin, and one repeater halfway along
-the 1,060 um to the trunk's centre at (1329, 975) um (one for every 600 um). The trunk is a
-balanced tree of ``sg13g2_buf_16`` in three levels of four (1, 4 and 16
+the 1,060 um to the trunk's centre at (1329, 975) um (one for every
+600 um). The trunk is a balanced tree of ``sg13g2_buf_16`` in three levels of four (1, 4 and 16
 nodes), each node at the middle of what it drives and held to the centre
 column between the bands, and the 16 lowest nodes drive the 57 tap buffers
 (``sg13g2_buf_8``). Every tap is therefore six buffers from the pin. The
@@ -360,8 +360,9 @@ crosses a region. The routed netlist with the copies is proved equal to the
 RTL by the equivalence step and by sign-off's equiv check.
 
 A free branch beside gate copies starts with an ``sg13g2_buf_1``, whose delay
-follows the copy's at both corners (0.20 and 0.24 ns at 20 fF, slow corner);
-a free branch alone starts with an ``sg13g2_buf_8``. Every free branch and
+follows the copy's at both corners (at 20 fF, 0.20 against 0.24 ns at the
+slow corner and 0.10 against 0.12 ns at the fast one); a free branch alone
+starts with an ``sg13g2_buf_8``. Every free branch and
 every copy's output is a leaf net that the tree builder builds alone, 98 in
 all, with clusters of 8 sinks at most, a skew bound of 0.15 ns and a slew
 aim of 120 ps at the registers. The clusters are driven by
@@ -408,7 +409,8 @@ register at the pins keeps about 0.45 ns for wire and clock skew, about
 0.39 ns after the derate on the tree below the channel tap, so no logic may
 stand between the macro and its capture register. The macro branch clocks
 the macro 35 to 131 ps ahead of its pair's earliest capture register at the
-slow corner, which that path gains. At the fast corner the same path takes 1.88 to 1.94 ns.
+slow corner, which that path gains. At the fast corner the same path takes
+1.88 to 1.94 ns.
 
 SRAM input hold: the macro's data and address hold are about 1.05 and 0.91 ns
 at the slow corner and 0.41 and 0.34 ns at the fast corner (Liberty, at the

@@ -5,11 +5,15 @@ The tree builder's own tree for ``clk_core`` on layout-8-r5 spread the
 registers over 0.785 ns at the slow corner, because it fed the chroma pair
 channels from the south band under the foot macros. The trials below build
 the top of the tree by script (``flow/clock_top.tcl``) and leave only the
-leaves to the tree builder. Each was judged at the clock tree stage and at
-global route before its detailed route, then on the routed design with the
-project's skew check and ``scripts/clock_taps.tcl`` at both corners. Setup
-is at 6.45 ns on the flow's own extraction, the skew figures are register
-and macro clock pin arrivals on the routed extraction.
+leaves to the tree builder. Setup, hold and overflow were read at the
+clock tree stage and at global route, where the stages print them, but the
+route stage then ran on into detailed routing in the same run, about four
+minutes more, rather than stopping there. The skew check and
+``scripts/clock_taps.tcl`` need extracted wires, so they were read on the
+routed design only, at both corners. The tree-4 trials stopped after the
+clock tree stage. Setup is at 6.45 ns on the flow's own extraction, the
+skew figures are register and macro clock pin arrivals on the routed
+extraction.
 
 tree-1: trunk and taps, leaves built alone
 ------------------------------------------

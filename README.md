@@ -130,10 +130,11 @@ Closed:
   `runs/clock-tree.rst`.
 - The project's own checks on layout-8-r10, all passing: clock skew and
   insertion with the macro clock pins and the rule that a macro is clocked
-  before its pair's capture registers (`make layout-skew`, 0.307 ns (2.068 to 2.374 ns)
-  at the slow corner), scan shift through all 16 chains (`SCAN PASS`), the
+  before its pair's capture registers (`make layout-skew`: 0.307 ns of
+  spread at the slow corner, 0.135 ns at the fast one), scan shift through all 16 chains (`SCAN PASS`), the
   four-state reset check (`XCHECK PASS`), utilization (62.0% at start,
-  71.4% routed, limit 72%), the port register groups, the ECO
+  71.4% routed, limit 72%), the port register groups (0.080 ns at most),
+  the ECO
   limits with the clock wire comparison, and the winner loop's stage
   slacks (+0.402 ns). The winner-loop cycle check gives 6 cycles.
 - The hand-off views of both revisions (`make views`, `make views-check`),
@@ -192,11 +193,13 @@ Open:
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or routed netlist with the RTL |
 | `make signoff` | rebuilds both revisions and runs both sign-off configurations and the project's own checks (scan shift, four-state reset check, ECO limits and equivalence, utilization, clock skew, winner loop slack); `SIGNOFF_FLAGS=--release` holds both to the release bars, and `-j2` runs the two configurations side by side |
 | `make drc-extra`, `make power-sources` | the kit's extra DRC rules on the base GDS (`DRC_EXTRA_PATIENCE` multiplies the command's time-outs); the drop check's feed points written from the routed grid |
-| `make winner-loop`, `make layout-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop cycle check, the winner loop's stage slacks placed and routed, utilization at start and routed, clock skew and insertion delay with the port register groups |
+| `make winner-loop`, `make layout-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop cycle check, the winner loop's stage slacks placed and routed, utilization at start and routed, clock skew and insertion delay with the macro clock pins and the port register groups |
+| `make layout-taps` | insertion delay and skew of every clock tap at both corners, and the tap table of `doc/clock_taps.rst` |
+| `python3 scripts/clock_picture.py REPORT DEF PNG` | the clock tree's trunk, taps and tap regions over the floorplan, from the clock tree stage's `4_clock_top.txt` |
 | `python3 scripts/region_density.py DEF` | each unit's cell area and each floorplan region's density |
 | `scripts/scan_shift.py NETLIST` | shifts a pattern through every scan chain of a netlist |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
-| `python3 scripts/eco_limits.py` | instances changed and register movement of the ECO rounds against the base |
+| `python3 scripts/eco_limits.py` | instances changed, register movement and every clock net's wires and pins of the ECO rounds against the base; `tests/eco_limits/clock_wire_mutant.sh` shows it failing on a moved clock wire |
 
 `build/` is scratch and can be a link to a cache folder. The project needs
 the `signoff` command, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout,
