@@ -409,6 +409,22 @@ fan-out wire estimate.
      - none
      - 0
      - 3,568,632
+   * - release-1.2-base
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``1eedeca``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-5
+     - +0.330 at 6.666
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - 3,568,623
+   * - release-1.2-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-4; every own check passed
+     - +0.206
+     - 0.0
+     - +0.109
+     - none
+     - 0
+     - 3,568,632
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -427,4 +443,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.

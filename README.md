@@ -19,7 +19,8 @@ Figures come from the whole sign-off runs of layout-8-r10, the restacked
 floorplan with the designed clock tree (records in `runs/`), on the RTL
 frozen at `1108ff8`: run signoff-8-5 for the base and signoff-eco-4 for the
 155 MHz revision, both at commit `1138cc0`, recorded in
-`runs/signoff.csv`. The release run of release 1.2 from a clean clone is recorded in `runs/release-1.2.rst`.
+`runs/signoff.csv`. The release runs of release 1.2 (release-1.2-base and release-1.2-eco, a clean rebuild of commit
+`1eedeca`) repeated every figure (`runs/release-1.2.rst`).
 
 | target | limit | base, 150 MHz (signoff-8-5) | 155 MHz revision (signoff-eco-4) |
 |---|---|---|---|
@@ -66,9 +67,17 @@ way (runs equiv-8-r10 and equiv-eco-r10).
 
 ## Releases
 
-Release 1.2 is the designed clock tree on the restacked floorplan
-(layout-8-r10), with both revisions; its release run from a clean clone is
-recorded in `runs/release-1.2.rst`.
+Release 1.2 is commit `1eedeca`, the designed clock tree on the restacked
+floorplan (layout-8-r10). A fresh clone of it, with an empty build folder,
+rebuilt synthesis, the base layout and the ECO round with `make -j2 signoff
+SIGNOFF_FLAGS=--release` in 88 minutes, and both configurations printed
+`SIGNOFF PASS` at the release bars (lock compared, figures held to the
+record, nothing open): 30 checks for the base and 31 for the 155 MHz
+revision. Every own check passed in the same run, the skew check included
+(`runs/release-1.2.rst`). Its figures are those of the tables here: setup
++0.330 ns at 6.666 ns and +0.206 ns at 6.45 ns, hold +0.109 ns, 197.5 and
+204.0 mW, drop 0.188% and 0.195%. Open at release: the items under Open
+below, first the kit's extra DRC rules, not run on this GDS.
 
 Release 1.1 is commit `5479bd6`, the restacked floorplan on the tree
 builder's own clock tree (layout-8-r5). From a fresh clone, `make -j2
@@ -92,6 +101,7 @@ Against release 1.1, the designed clock tree gives:
 | setup, 155 MHz revision at 6.45 ns | +0.015 ns | +0.206 ns |
 | hold, fast corner | +0.114 ns | +0.109 ns |
 | `clk_core` spread, registers and macros, slow / fast | 0.785 / 0.435 ns | 0.307 / 0.135 ns |
+| port register skew, `clk_core`, slow | 0.450 ns | 0.085 ns |
 | insertion delay, mean at the slow corner | 2.364 ns (registers), 2.593 ns (macros) | 2.275 ns (registers and macros) |
 | latest macro against its pair's first capture register, slow | 0.441 ns after (Cb chroma pair) | every macro ahead, by 35 ps or more (0 ps at the fast corner) |
 | clock buffers and gates | 4,096 buffers, 3 gates | 4,985 buffers, 46 gate copies |
