@@ -425,6 +425,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,568,632
+   * - power-1.2
+     - power of signoff-8-5 and signoff-eco-4 by kind and unit (``scripts/power_groups.py``): registers and clock tree 85.7% of 197.5 and 204.0 mW (``power-1.2.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,568,623 and 3,568,632
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
