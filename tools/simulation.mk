@@ -38,3 +38,17 @@ scan-shift:
 		|| { tail -30 $(SCAN_DIR)/scan_shift.log; exit 1; }
 	grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log || { tail -30 $(SCAN_DIR)/scan_shift.log; exit 1; }
 	grep '^SCAN' $(SCAN_DIR)/scan_shift.log
+
+# clock gate duty on the workload, run by scripts/gate_duty.py, which writes the monitor into DUTY_DIR
+DUTY_NETLIST ?= $(BUILD)/synth/alghero_ec.v
+DUTY_DIR ?= $(BUILD)/duty
+DUTY_SEED ?= 1
+
+.PHONY: gate-duty
+
+gate-duty: $(DUTY_DIR)/gate_duty_monitor.sv
+	rm -f $(DUTY_DIR)/gate_duty.log
+	poppy sim --top alghero_ec_tb --timescale 1ns/1ps --threads $(POPPY_THREADS) --seed $(DUTY_SEED) -nospecify -DFUNCTIONAL \
+		$(CELL_MODELS) $(DUTY_NETLIST) tb/picture_content_pkg.sv tb/alghero_ec_tb.sv $< +test=workload $(DUTY_ARGS) \
+		> $(DUTY_DIR)/gate_duty.log 2>&1 || { grep -v '^DUTY GATE' $(DUTY_DIR)/gate_duty.log | tail -30; exit 1; }
+	grep '^DUTY WINDOW\|^BENCH' $(DUTY_DIR)/gate_duty.log
