@@ -18,5 +18,9 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 # The APB reset is asserted asynchronously and released through its own
 # reset_sync. Its wire is bounded like the core reset's, and hold means
 # nothing for an asynchronous assertion.
-set_max_delay -ignore_clock_latency -from [get_ports rst_apb_n] 6.0
-set_false_path -hold -from [get_ports rst_apb_n]
+if {[info exists ::synthesis]} {
+    set_input_delay 0.0 -clock clk_apb [get_ports rst_apb_n]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports rst_apb_n] 6.0
+    set_false_path -hold -from [get_ports rst_apb_n]
+}

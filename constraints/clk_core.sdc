@@ -28,5 +28,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # The core reset is asserted asynchronously and released through reset_sync
 # (straight to the registers while scan_mode bypasses it). Its wire is bounded
 # to one core period, and hold means nothing for an asynchronous assertion.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 6.0
-set_false_path -hold -from [get_ports rst_core_n]
+# Synthesis takes it as a plain input instead: with the exception it counts
+# every register enable behind the reset as untimed and infers no clock gate.
+if {[info exists ::synthesis]} {
+    set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 6.0
+    set_false_path -hold -from [get_ports rst_core_n]
+}

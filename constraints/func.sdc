@@ -17,4 +17,9 @@ create_clock -name clk_apb -period 20.0 [get_ports clk_apb]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# Synthesis also needs the two timed, for the reason given at the core reset.
+if {[info exists ::synthesis]} {
+    set_input_delay 0.0 -clock clk_core [get_ports {scan_en scan_mode}]
+}
+
 source [file join [file dirname [info script]] common.sdc]
