@@ -38,8 +38,9 @@ clock: ['clk_core', 'clk_apb']
 control_rule: off
 reset: {{rst_core_n: 0, rst_apb_n: 0}}
 reset_cycles: 4
-constants: {{scan_en: 0}}
-hints: ['in/stages']
+constants: {{scan_en: 0, scan_mode: 0}}
+hints: ['in/hints']
+clock_gates: as_enables
 threads: {arguments.threads}
 budget_wall_s: {arguments.wall}
 report_json: 'report.json'
