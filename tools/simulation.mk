@@ -52,3 +52,17 @@ gate-duty: $(DUTY_DIR)/gate_duty_monitor.sv
 		$(CELL_MODELS) $(DUTY_NETLIST) tb/picture_content_pkg.sv tb/alghero_ec_tb.sv $< +test=workload $(DUTY_ARGS) \
 		> $(DUTY_DIR)/gate_duty.log 2>&1 || { grep -v '^DUTY GATE' $(DUTY_DIR)/gate_duty.log | tail -30; exit 1; }
 	grep '^DUTY WINDOW\|^BENCH' $(DUTY_DIR)/gate_duty.log
+
+# reset check on a netlist with every clock gate's enable watched, run by scripts/gate_xcheck.py,
+# which writes the monitor into GATE_XCHECK_DIR
+GATE_XCHECK_NETLIST ?= $(BUILD)/synth/alghero_ec.v
+GATE_XCHECK_DIR ?= $(BUILD)/gate_xcheck
+
+.PHONY: gate-xcheck
+
+gate-xcheck: $(GATE_XCHECK_DIR)/gate_xcheck_monitor.sv
+	rm -f $(GATE_XCHECK_DIR)/gate_xcheck.log
+	poppy sim --top alghero_ec_xcheck_tb --timescale 1ns/1ps --threads $(POPPY_THREADS) -nospecify -DFUNCTIONAL \
+		$(CELL_MODELS) $(GATE_XCHECK_NETLIST) tb/alghero_ec_xcheck_tb.sv $< > $(GATE_XCHECK_DIR)/gate_xcheck.log 2>&1 \
+		|| { grep -v '^GATE XCHECK [0-9]' $(GATE_XCHECK_DIR)/gate_xcheck.log | tail -30; exit 1; }
+	grep '^XCHECK' $(GATE_XCHECK_DIR)/gate_xcheck.log
