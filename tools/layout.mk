@@ -72,7 +72,7 @@ layout-skew: $(LAYOUT_DIR)/6_final.gds
 		DB=$(LAYOUT_DIR)/6_final.odb SDC=constraints/func.sdc SPEF=$(LAYOUT_DIR)/5_route_$$corner.spef \
 		CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) -exit scripts/clock_skew.tcl \
 			> $(LAYOUT_DIR)/clock_skew_$$corner.log 2>&1; \
-		grep -h "^pass\|^FAIL\|^CLOCK" $(LAYOUT_DIR)/clock_skew_$$corner.log; \
+		grep -h "^pass\|^FAIL\|^tap\|^CLOCK" $(LAYOUT_DIR)/clock_skew_$$corner.log; \
 		grep -q "^CLOCK SKEW PASS" $(LAYOUT_DIR)/clock_skew_$$corner.log || exit 1; \
 	done
 

@@ -44,8 +44,11 @@ if {[llength $gates]} {
 # cluster, without a power weight, which would put whole buses behind one
 # gate. A single bit never pays for its gate. Synchronizers, the reset
 # synchronizers, the APB side and the enables that the workload keeps open
-# stay as multiplexers.
-set ungated {u_regfile.u_apb_bridge.* u_reset_sync_core.* u_reset_sync_apb.* *.u_sync_*}
+# stay as multiplexers. So do the registers behind the three unit gates: a
+# second gate in series made theirs the latest branches, and every other
+# branch was padded to them.
+set ungated {u_regfile.u_apb_bridge.* u_reset_sync_core.* u_reset_sync_apb.* *.u_sync_*
+    u_predict.* u_chroma.* u_spatial.*}
 set list [open $::env(UNGATED_LIST)]
 foreach line [split [read $list] \n] {
     set line [string trim $line]
