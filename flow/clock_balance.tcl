@@ -16,7 +16,9 @@ proc leaf_pins {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || ![string match $::clock_balance_through [$master getName]]} {
+      if {[$master getName] eq $::clock_gate_cell} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isBlock] || ![string match $::clock_balance_through [$master getName]]} {
         lappend pins $iterm
       } else {
         lappend nets [[$inst findITerm X] getNet]
@@ -99,21 +101,28 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   detailed_placement
 }
 
-# Macro nets, one step a pass, against the registers of their own tap as
-# balanced: a pad buffer while a whole one fits under the aim, then a
-# slower branch buffer for what is left. None is padded past the aim, so
-# that every macro stays ahead of the registers that capture its data.
+# Macro nets against the registers of their own tap as balanced: as many
+# pad buffers as fit whole under the aim, then a slower branch buffer for
+# what is left. None is padded past the aim, so that every macro stays
+# ahead of the registers that capture its data.
 for {set pass 1} {$pass <= $clock_macro_passes} {incr pass} {
   set insertion [insertions [concat $register_names $macro_names]]
   set changed 0
   foreach name $macro_names {
-    set free [string map {clock_macro_ clock_free_} $name]
-    set reference [expr {[dict exists $insertion $free] ? [dict get $insertion $free] : $target}]
+    # the earliest register net of the same tap, free, gated or behind a copy
+    set tap [string range $name [string length clock_macro_] end]
+    set reference $target
+    dict for {other value} $insertion {
+      if {$other ne $name && [regexp "_${tap}(_free|_gated)?\$" $other] && $value < $reference} {
+        set reference $value
+      }
+    }
     set lack [expr {$reference - $clock_macro_lead - [dict get $insertion $name]}]
     set branch [get_cells ${name}_buffer]
     if {$lack >= $clock_pad_delay} {
-      pad_net $name 1
-      incr padded
+      set count [expr {int($lack / $clock_pad_delay)}]
+      pad_net $name $count
+      incr padded $count
       incr changed
     } elseif {$lack >= $clock_macro_step && [get_property $branch ref_name] eq $clock_macro_cell} {
       unset_dont_touch $branch

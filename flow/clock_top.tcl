@@ -93,13 +93,75 @@ add_grid centre [list $west_inner $stack_bottom $east_inner $stack_top] {*}$cloc
 add_grid north [list $core_x0 $stack_top $core_x1 $core_y1] {*}$clock_grid_north
 add_grid south [list $west_inner $core_y0 $east_inner $stack_bottom] {*}$clock_grid_south
 
-# clk_core sinks: each pin and the clock gate, if any, that it sits behind
+# New cells and nets. A cell never takes the name of a net, which a netlist
+# can't hold.
+proc make_cell {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set x [expr {round($x / 0.48) * 0.48}]
+  set y [expr {round($y / 3.78) * 3.78}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc make_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc attach {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+# Gates that synthesis inferred from register enables, apart from the unit
+# gates of the RTL. Each drives its registers through one cluster buffer of
+# its own, placed among them.
+proc inferred_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_gate_cell \
+    && ![string match u_clock_gate_* [$inst getName]]}]
+}
+set inferred {}
+foreach inst [$block getInsts] {
+  if {[inferred_gate $inst]} {
+    lappend inferred $inst
+  }
+}
+set gate_buffers {}
+set index 0
+foreach gate $inferred {
+  incr index
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] - x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+  }
+  set buffer [make_cell $clock_gate_leaf_cell clock_gated_leaf_${index}_buffer \
+    [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set leaf [make_net clock_gated_leaf_$index]
+  foreach load $loads {
+    $load disconnect
+    $load connect $leaf
+  }
+  attach $buffer A $output
+  attach $buffer X $leaf
+  $output setSigType CLOCK
+  lappend gate_buffers $buffer
+}
+
+# clk_core sinks: each pin and the unit gate, if any, that it sits behind
 set root_net [[$block findBTerm clk_core] getNet]
 set gates {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && ![inferred_gate $inst]} {
     lappend gates $inst
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$load isInputSignal]} {
@@ -166,27 +228,7 @@ foreach region $regions {
     lappend taps [dict create name $tap_name kind [dict get $region kind] location $location sinks $share]
   }
 }
-puts "clock top: [llength $sinks] sinks, [llength $gates] clock gates, [llength $taps] taps"
-
-# New cells and nets. A cell never takes the name of a net, which a netlist
-# can't hold.
-proc make_cell {master_name name x y} {
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set x [expr {round($x / 0.48) * 0.48}]
-  set y [expr {round($y / 3.78) * 3.78}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-proc make_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-proc attach {inst pin net} {
-  [$inst findITerm $pin] connect $net
-}
+puts "clock top: [llength $sinks] sinks, [llength $gates] unit gates, [llength $inferred] inferred gates, [llength $taps] taps"
 
 # Taps, their free branch and the gate copies. Where a tap also drives gate
 # copies, its free branch starts with a buffer of the copy's delay.
@@ -233,27 +275,62 @@ foreach tap $taps {
   set offset 0
   dict for {gate pins} $groups {
     set offset [expr {$offset + 8.0}]
+    set registers {}
+    set gated {}
+    foreach pin $pins {
+      if {[inferred_gate [$pin getInst]]} {
+        lappend gated $pin
+      } else {
+        lappend registers $pin
+      }
+    }
     if {$gate eq ""} {
-      set cell [expr {[dict size $groups] > 1 ? $clock_match_cell : $clock_free_cell}]
-      set branch [make_cell $cell clock_free_${name}_buffer [expr {$x - 8.0}] $y]
-      attach $branch A $net
-      set output [make_net clock_free_$name]
-      attach $branch X $output
+      set source $net
     } else {
       set unit [lindex [split [$gate getName] .] 0]
-      set branch [make_cell $clock_gate_cell ${unit}_${name}_cell [expr {$x + $offset}] $y]
-      attach $branch CLK $net
-      attach $branch GATE [[$gate findITerm GATE] getNet]
-      attach $branch SCE [[$gate findITerm SCE] getNet]
-      set output [make_net ${unit}_$name]
-      attach $branch GCLK $output
+      set copy [make_cell $clock_gate_cell ${unit}_${name}_cell [expr {$x + $offset}] $y]
+      attach $copy CLK $net
+      attach $copy GATE [[$gate findITerm GATE] getNet]
+      attach $copy SCE [[$gate findITerm SCE] getNet]
+      set source [make_net ${unit}_$name]
+      attach $copy GCLK $source
+      lappend top_cells $copy
+      set prefix ${unit}_$name
     }
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $output
+
+    # Inferred gates hang on a branch of their own. The free branch beside
+    # them, or beside gate copies, starts with a cell of the gate's delay.
+    set branches {}
+    if {[llength $registers] > 0} {
+      if {$gate ne "" && [llength $gated] == 0} {
+        set output $source
+      } else {
+        set cell [expr {$gate ne "" || [llength $gated] > 0 || [dict size $groups] > 1 ? $clock_match_cell : $clock_free_cell}]
+        set output_name [expr {$gate eq "" ? "clock_free_$name" : "${prefix}_free"}]
+        set branch [make_cell $cell ${output_name}_buffer [expr {$x - 8.0}] [expr {$y + $offset / 4}]]
+        attach $branch A $source
+        set output [make_net $output_name]
+        attach $branch X $output
+        lappend top_cells $branch
+      }
+      lappend branches $output $registers
     }
-    lappend top_cells $branch
-    lappend listed $output
+    if {[llength $gated] > 0} {
+      set output_name [expr {$gate eq "" ? "clock_gated_$name" : "${prefix}_gated"}]
+      set branch [make_cell $clock_gated_cell ${output_name}_buffer [expr {$x + $offset}] [expr {$y - 3.78}]]
+      attach $branch A $source
+      set output [make_net $output_name]
+      attach $branch X $output
+      lappend top_cells $branch
+      lappend branches $output $gated
+    }
+    foreach {output members} $branches {
+      foreach pin $members {
+        $pin disconnect
+        $pin connect $output
+      }
+      lappend listed $output
+    }
   }
   dict set tap cells [expr {[dict size $groups] + ([llength $macro_pins] > 0)}]
   lset taps [lsearch -exact [lmap t $taps {dict get $t name}] $name] $tap
@@ -353,10 +430,10 @@ puts "clock top: root, $repeaters spine repeaters, trunk of [llength $top_nets] 
 
 # legal places for the new cells, which then stay where they are
 detailed_placement
-foreach inst $top_cells {
+foreach inst [concat $top_cells $gate_buffers] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [get_cells [lmap inst $top_cells {$inst getName}]]
+set_dont_touch [get_cells [lmap inst [concat $top_cells $gate_buffers] {$inst getName}]]
 set_dont_touch [get_nets [lmap net $top_nets {$net getName}]]
 
 # regions, taps and trunk for the record and the picture

@@ -10,6 +10,24 @@ stitch_scan_chains
 source $flow_dir/pins.tcl
 global_placement -timing_driven -density $place_density
 
+# inferred clock gates to the middle of their registers
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell || [string match u_clock_gate_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
 # The channel fences go once the logic is spread, so that ties, repair
 # buffers, the tree and hold delay cells can still be put next to the pins.
 foreach group [[ord::get_db_block] getGroups] {

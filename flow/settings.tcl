@@ -78,6 +78,8 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_trunk_cell sg13g2_buf_16
 set clock_tap_cell sg13g2_buf_8
 set clock_match_cell sg13g2_buf_1
+set clock_gated_cell sg13g2_buf_8
+set clock_gate_leaf_cell sg13g2_buf_4
 set clock_free_cell sg13g2_buf_8
 set clock_macro_cell sg13g2_buf_8
 set clock_macro_lead 0.05
@@ -95,4 +97,4 @@ set clock_pad_least 0.065
 set clock_wire_resistance 6.5e-4
 set clock_wire_capacitance 1.7e-4
 set clock_pad_cell sg13g2_buf_8
-set clock_pad_delay 0.14
+set clock_pad_delay 0.10

@@ -140,6 +140,87 @@ foreach {group patterns} {fabric {m_axi_*} scheduler {desc_* cpl_*} apb {apb_*}}
   }
 }
 
+# gated and free registers of each tap
+# A register is gated when an inferred clock gate lies between it and its
+# tap. The spread above holds for both kinds; here they are shown apart, and
+# hold is read on every path that hops from a free register to a gated one.
+set block [ord::get_db_block]
+set gated_registers {}
+set free_registers {}
+set taps 0
+foreach net [$block getNets] {
+  set tap [$net getName]
+  if {![string match clock_tap_* $tap]} { continue }
+  incr taps
+  set kinds {free {} gated {}}
+  set stack [list [list $net free]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net kind
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend stack [list [[$inst findITerm X] getNet] $kind]
+      } elseif {$master eq "sg13g2_slgcp_1"} {
+        set next [expr {[string match u_clock_gate_* [$inst getName]] ? $kind : "gated"}]
+        lappend stack [list [[$inst findITerm GCLK] getNet] $next]
+      } elseif {![[$inst getMaster] isBlock]} {
+        dict lappend kinds $kind [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set line [format "%s %s: " $corner [string range $tap 10 end]]
+  set means {}
+  foreach kind {free gated} {
+    set pins [dict get $kinds $kind]
+    if {[llength $pins] == 0} {
+      append line [format "%s none, " $kind]
+      continue
+    }
+    lassign [spread $pins] count least most mean
+    append line [format "%s %d at %.3f to %.3f (mean %.3f), " $kind $count $least $most $mean]
+    lappend means $mean
+    foreach pin $pins {
+      dict set [expr {$kind eq "gated" ? "gated_registers" : "free_registers"}] [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  if {[llength $means] == 2} {
+    append line [format "gated minus free %.3f ns" [expr {[lindex $means 1] - [lindex $means 0]}]]
+  }
+  puts "tap [string trimright $line {, }]"
+}
+if {$taps == 0 || [dict size $gated_registers] == 0} {
+  puts "FAIL $corner: no taps or no gated registers found"
+  set failed 1
+} else {
+  set endpoints {}
+  foreach register [dict keys $gated_registers] {
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} { continue }
+      lappend endpoints $pin
+    }
+  }
+  set worst ""
+  set hops 0
+  set starts [get_cells [dict keys $free_registers]]
+  foreach path [find_timing_paths -path_delay min -from $starts -to $endpoints \
+      -group_path_count [llength $endpoints] -endpoint_path_count 1] {
+    incr hops
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$hops == 0} {
+    puts [format "pass %s hold free to gated: no such hop among %d gated registers" $corner [dict size $gated_registers]]
+  } else {
+    set status [expr {$worst >= 0 ? "pass" : "FAIL"}]
+    if {$status ne "pass"} { set failed 1 }
+    puts [format "%s %s hold free to gated: %d hops into %d gated registers, worst slack %.3f ns" \
+      $status $corner $hops [dict size $gated_registers] $worst]
+  }
+}
+
 if {$failed} {
   puts "CLOCK SKEW FAIL"
   exit 1
