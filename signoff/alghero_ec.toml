@@ -130,3 +130,9 @@ extra_rules = false
 [[goal]]
 figure = "die_area_um2"
 max = 5098134
+
+# workload power of the base with register clock gating: 20% below the
+# 197.5 mW of release 1.2; the estimate from measured duties reaches 153.0 mW
+[[goal]]
+figure = "power_mw"
+max = 158
