@@ -295,3 +295,72 @@ was reviewed before it was built.
      - ``make layout-skew``, which fails on layout-8-r5 (the Cb chroma
        pair's macros 0.441 ns after its earliest capture register at the
        slow corner, every window pair late at both corners)
+
+Review of register clock gating
+-------------------------------
+
+Release 1.2 drew 197.5 mW on the workload, and only the three unit gates
+ever stopped a register's clock. The plan to infer clock gates from the
+register enables, with the RTL frozen, was reviewed before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate whose clock pin is a sink of its tap's leaf net sits among a
+       ``buf_4`` cluster's registers, so its own registers arrive one gate
+       delay later (0.198 ns with 3 registers, 0.296 ns with 8, slow
+       corner). A pad at the net's root moves gate and neighbours alike,
+       and the 0.307 ns spread becomes 0.50 to 0.60 ns. At the fast corner
+       the offset exceeds the +0.109 ns hold margin on a hop from a free to
+       a gated register with no logic between (scan hops, skid buffers).
+     - high
+     - The inferred gates of each tap hang on a branch of their own, and
+       the free branch starts with an ``sg13g2_buf_1``. Each gate drives
+       one ``sg13g2_buf_4`` of its own, placed among its at most eight
+       registers. The balance pads every leaf net, gated or free, to the
+       latest.
+     - ``make layout-skew``: one line a tap with its gated and free
+       registers apart at each corner, and the worst hold slack of every
+       hop from a free register into a gated one
+   * - G2
+     - With a power weight, synthesis may put a whole bus behind one gate
+       and leave the tree under it to layout (the fetch write-data skid
+       buffer: 129 bits, 0.717 ns against 0.187 ns for a free cluster),
+       which breaks the fabric port group's register skew and the spread.
+     - high
+     - Inference runs without a power weight and with at most 8 registers
+       behind one gate (one ``buf_4`` cluster at the Liberty fan-out
+       limit). A check after synthesis fails on any gate over the bound.
+     - ``scripts/clock_gates.py`` in the synthesis rule;
+       ``tests/clock_gates/run.sh`` shows it failing on a netlist whose
+       gate holds 5 registers against a bound of 2 and on a gate over the
+       bound
+   * - G3
+     - The plan took the flip-flops' 111 mW as clock-pin power. The cell
+       table gives 21.5 fJ a cycle with the data steady (63.2 mW for
+       19,597 registers), so 158 mW needs about 40% of all register clock
+       edges stopped.
+     - medium
+     - The duty of every enable was measured on the workload and the
+       reachable power computed from the cell tables before the first
+       layout.
+     - ``runs/power-estimate.rst`` (153.0 mW reachable, 156.4 mW without
+       the registers behind unit gates), from ``scripts/gate_duty.py`` and
+       ``scripts/gating_estimate.py``
+   * - G4
+     - The kit marks ``sg13g2_slgcp_1`` as not to be used, so inference
+       either stops or gates nothing while every check still passes.
+     - low
+     - The synthesis script frees that cell alone, with the reason
+       written, and the check after synthesis fails on a netlist without
+       any inferred gate.
+     - ``tests/clock_gates/run.sh`` (a netlist with the unit gates only
+       fails); the first trial syntheses inferred one gate for 8 bits
+       until the reset and scan ports were timed for synthesis

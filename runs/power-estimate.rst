@@ -249,3 +249,16 @@ Clock 150 MHz, leaf clock slew 0.08 ns. Each inferred gate with n registers, dut
    0.08                  1,572       44.459               152.996
    0.12                  1,572       44.314               153.141
    ===============  ==========  ===========  ====================
+
+Registers behind the unit gates
+-------------------------------
+
+The first layout with these gates (layout-8-r11) placed the 261 inferred
+gates that sit behind the predict and chroma unit gates on branches with
+two gates in series. Those branches were the latest of the tree, and the
+balance padded every other leaf net up to them (971 pad buffers, against
+365 in release 1.2). Since each pad buffer draws about 10.8 uW at the
+workload (release 1.2's table), the registers behind the three unit gates
+are now left ungated. The estimate above loses their 3.434 mW (predict
+3.304 mW, chroma 0.130 mW), so the reachable figure becomes 156.4 mW,
+still under the 158 mW goal.
