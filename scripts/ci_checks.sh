@@ -27,6 +27,9 @@ rtl_lane() {
     check design signoff run signoff/alghero_ec.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
     check winner_loop make winner-loop
     check reset bash scripts/xcheck.sh
+    check gate_tests bash tests/clock_gates/run.sh
+    check estimate_tests bash tests/gating_estimate/run.sh
+    check power_tests bash tests/power_groups/bad_input.sh
 }
 
 # Macros, supply grid, routing, slack, loads and clocks of the routed layout,
@@ -39,6 +42,8 @@ routed_lane() {
 
 layout_lane() {
     check placement make layout-place
+    check gates python3 scripts/clock_gates.py build/synth/alghero_ec.v --bound 8
+    check gate_enables python3 scripts/gate_xcheck.py build/synth/alghero_ec.v --out build/ci/gate_xcheck
     check early make early
     check floorplan make layout-check
     check layout make layout
@@ -67,13 +72,15 @@ if [ "${1:-}" != --summary ]; then
     wait "$rtl"
 fi
 
-expected="design winner_loop reset placement early floorplan layout routed scan clock_wires utilization skew loop equivalence"
+expected="design winner_loop reset gate_tests estimate_tests power_tests placement gates gate_enables early floorplan layout routed scan clock_wires utilization skew loop equivalence"
 
 # Listed misses: checks that fail on the current layout for a reason that
 # the README's Open list gives, with their figures. Each still runs and
 # prints its failure; it does not fail CI, and a listed check that passes
 # does, so that the list is kept to what still fails.
-listed=""
+# utilization: the outline was fixed at RTL freeze for 62% at start, and
+# clock gating took the enable multiplexers out, so the start is 58.5%.
+listed="utilization"
 
 passed=0
 failed=0
