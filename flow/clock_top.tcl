@@ -126,34 +126,70 @@ foreach inst [$block getInsts] {
     lappend inferred $inst
   }
 }
+# A gate whose registers lie far apart, as on a wide bus whose bits sit by
+# their readers, is copied once for each group of them that fits a free
+# cluster's span, since one buffer driving them all broke the clock slew
+# limit (layout-8-r13: 330 ps over 1,600 um).
+proc split_loads {loads limit} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $loads] == 1} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
 set gate_buffers {}
+set gate_copies 0
 set index 0
 foreach gate $inferred {
-  incr index
   set output [[$gate findITerm GCLK] getNet]
   set loads {}
-  set xs {}
-  set ys {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
       lassign [$iterm getAvgXY] - x y
-      lappend xs [ord::dbu_to_microns $x]
-      lappend ys [ord::dbu_to_microns $y]
+      lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }
-  set buffer [make_cell $clock_gate_leaf_cell clock_gated_leaf_${index}_buffer \
-    [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  set leaf [make_net clock_gated_leaf_$index]
-  foreach load $loads {
-    $load disconnect
-    $load connect $leaf
+  set copy 0
+  foreach group [split_loads $loads $clock_gate_spread] {
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {$copy == 0} {
+      set driver $gate
+      set driver_output $output
+      $gate setLocation [ord::microns_to_dbu [expr {round($x / 0.48) * 0.48}]] \
+        [ord::microns_to_dbu [expr {round($y / 3.78) * 3.78}]]
+    } else {
+      set driver [make_cell $clock_gate_cell "[$gate getName]_copy$copy" $x $y]
+      foreach pin {CLK GATE SCE} {
+        attach $driver $pin [[$gate findITerm $pin] getNet]
+      }
+      set driver_output [make_net "[$gate getName]_copy${copy}_clock"]
+      attach $driver GCLK $driver_output
+      incr gate_copies
+    }
+    incr copy
+    incr index
+    set buffer [make_cell $clock_gate_leaf_cell clock_gated_leaf_${index}_buffer $x $y]
+    set leaf [make_net clock_gated_leaf_$index]
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    attach $buffer A $driver_output
+    attach $buffer X $leaf
+    $driver_output setSigType CLOCK
+    lappend gate_buffers $buffer
   }
-  attach $buffer A $output
-  attach $buffer X $leaf
-  $output setSigType CLOCK
-  lappend gate_buffers $buffer
 }
+puts "clock top: [llength $inferred] inferred gates, $gate_copies copies for registers far apart"
 
 # clk_core sinks: each pin and the unit gate, if any, that it sits behind
 set root_net [[$block findBTerm clk_core] getNet]

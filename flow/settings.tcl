@@ -80,6 +80,8 @@ set clock_tap_cell sg13g2_buf_8
 set clock_match_cell sg13g2_buf_1
 set clock_gated_cell sg13g2_buf_8
 set clock_gate_leaf_cell sg13g2_buf_4
+# span (width plus height) of the registers behind one gate, a free cluster's
+set clock_gate_spread 80.0
 set clock_free_cell sg13g2_buf_8
 set clock_macro_cell sg13g2_buf_8
 set clock_macro_lead 0.05
