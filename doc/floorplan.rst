@@ -296,8 +296,8 @@ spacing and are routed on Metal4 and Metal5, and their cells are placed
 firm and kept from repair. The picture of the trunk and the tap regions is
 ``runs/clock_tree.png``.
 
-The routed trunk reaches the taps within 89 ps at the slow corner (1.082 to
-1.171 ns) and 51 ps at the fast one (layout-8-r10), against the plan's
+The routed trunk reaches the taps within 83 ps at the slow corner (1.044 to
+1.127 ns) and 51 ps at the fast one (layout-8-r14), against the plan's
 50 ps. The feet and the far corners of the north band come last, because
 their lowest trunk nodes drive the longest wires. The leaf nets' balance
 takes up the difference, so the registers' spread does not depend on it.
@@ -351,53 +351,80 @@ script stops on any sink that lies in none of them.
 Leaves and gate copies
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each tap buffer drives a free branch, a macro branch where the region holds
-macros, and a copy of each unit clock gate whose registers lie in the region.
-The predict gate is copied 28 times, the spatial gate 13 times and the
-chroma gate 5 times, each copy placed beside its tap with the wrapper's
-cell (``sg13g2_slgcp_1``), enable and test enable, so that no gated net
-crosses a region. The routed netlist with the copies is proved equal to the
-RTL by the equivalence step and by sign-off's equiv check.
+Each tap buffer drives a free branch, a branch of inferred clock gates, a
+macro branch where the region holds macros, and a copy of each unit clock
+gate whose registers lie in the region. The predict gate is copied 28
+times, the spatial gate 13 times and the chroma gate 5 times, each copy
+placed beside its tap with the wrapper's cell (``sg13g2_slgcp_1``), enable
+and test enable, so that no gated net crosses a region. The routed netlist
+with the copies is proved equal to the RTL by the equivalence step and by
+sign-off's equiv check.
 
-A free branch beside gate copies starts with an ``sg13g2_buf_1``, whose delay
-follows the copy's at both corners (at 20 fF, 0.20 against 0.24 ns at the
-slow corner and 0.10 against 0.12 ns at the fast one); a free branch alone
-starts with an ``sg13g2_buf_8``. Every free branch and
-every copy's output is a leaf net that the tree builder builds alone, 98 in
-all, with clusters of 8 sinks at most, a skew bound of 0.15 ns and a slew
-aim of 120 ps at the registers. The clusters are driven by
-``sg13g2_buf_4`` and the levels above them by ``sg13g2_buf_8`` at most,
-because the tree builder otherwise took the largest buffer it was given
-for nearly every cluster, which took the routed design over its 72%
-utilization limit (runs tree-4).
+Synthesis turns register enables into clock gates of the same cell (see
+Register clock gates below). Each inferred gate is moved to the middle of
+its registers after global placement and legalized with the rest. At the
+clock tree stage it gets an ``sg13g2_buf_4`` of its own, placed among its
+registers, so that the gate drives that buffer alone and the buffer drives
+at most 8 registers, as a free cluster does. Registers of one enable can lie
+far apart (a wide bus whose bits sit by their readers: the sequencer's best
+edges, the write-back words), and one buffer over 1,600 um of them broke
+the 150 ps clock slew limit (layout-8-r13). A gate whose registers span
+more than 80 um (width plus height, a free cluster's span) is therefore
+copied, with its clock, enable and test enable, once for each group of its
+registers that fits that span, each copy with its own buffer at the
+group's middle. On layout-8-r14 the 1,310 gates of synthesis take 1,102
+copies. The inferred gates of a tap
+hang on a branch of their own that starts with an ``sg13g2_buf_8``, and the
+free branch beside them starts with an ``sg13g2_buf_1``, whose delay
+follows a gate's at both corners (at 20 fF, 0.20 against 0.24 ns at the
+slow corner and 0.10 against 0.12 ns at the fast one). The same
+``sg13g2_buf_1`` starts a free branch beside gate copies; a free branch
+alone starts with an ``sg13g2_buf_8``.
+
+Every free branch, every gated branch and every copy's output is a leaf net
+that the tree builder builds alone, 130 in all, with clusters of 8 sinks at
+most, a skew bound of 0.15 ns and a slew aim of 120 ps at the registers.
+The clusters are driven by ``sg13g2_buf_4`` and the levels above them by
+``sg13g2_buf_8`` at most, because the tree builder otherwise took the
+largest buffer it was given for nearly every cluster, which took the routed
+design over its 72% utilization limit (runs tree-4).
 
 Balance
 ~~~~~~~
 
 Insertion is equalized per leaf net, not per tap. After the tree, each leaf
-net's mean register arrival is read on estimated wires, and a net that is
-clocked early gets ``sg13g2_buf_8`` buffers at its root, one for every
-0.14 ns that it lacks against the latest net of the first pass. The macro
-branches are balanced after the register nets, against the measured
-insertion of their own tap's free branch less 0.05 ns: a buffer a pass
-while a whole one fits under that aim, then an ``sg13g2_buf_4`` in place
-of the branch's ``sg13g2_buf_8`` for what is left, so that no macro is
-padded past its registers. On layout-8-r10 the balance placed 365
-buffers.
+net's mean register arrival is read on estimated wires, through the tree
+buffers, the inferred gates and their buffers, and a net that is clocked
+early gets ``sg13g2_buf_8`` buffers at its root, one for every 0.10 ns (the
+delay of a pad buffer on layout-8-r12) that it lacks against the latest net
+of the first pass. A gated branch carries a gate and its buffer more than a
+free one, about 0.36 ns at the slow corner, so the gated branches set the
+target and the free branches take most of the pads. The macro branches are
+balanced after the register nets, against the earliest register net of
+their own tap less 0.05 ns: as many pad buffers as fit whole under that aim,
+then an ``sg13g2_buf_4`` in place of the branch's ``sg13g2_buf_8`` for what
+is left, so that no macro is padded past its registers. On layout-8-r14 the
+balance placed 566 buffers.
 
 The estimates read clock wires at 0.65 ohm/um and 0.17 fF/um, the mean of
 the routed clock nets, because the platform's clock wire values put the
 trunk's taps 0.3 ns apart where routing put them 0.1 ns apart (runs
 tree-1).
 
-On layout-8-r10 the routed ``clk_core`` registers and macros are clocked
-2.068 to 2.374 ns after the pin at the slow corner (0.307 ns) and 0.889 to
-1.024 ns at the fast one (0.135 ns). Every macro is clocked ahead of its
-pair's earliest capture register (``make layout-skew``), by 35 ps or more at
-the slow corner. At the fast corner the lead shrinks with the delays, and
-both chroma pairs keep only 0 and 1 ps. The clock network holds 4,985
-buffers and the 46 gate copies on 5,033 nets with 417,396 um of wire. The
-table of every tap (``make layout-taps``) follows.
+On layout-8-r14 the routed ``clk_core`` registers and macros are clocked
+2.172 to 2.414 ns after the pin at the slow corner (0.242 ns) and 0.934 to
+1.035 ns at the fast one (0.101 ns). The skew check gives each tap's gated
+and free registers apart: in the 40 taps that hold both, the gated mean
+lies between 0.105 ns before and 0.067 ns after the free mean at the slow
+corner (0.043 before to 0.036 after at the fast one). Every macro is
+clocked ahead of its pair's earliest capture register (``make
+layout-skew``), by 36 ps or more at the slow corner; at the fast corner the
+lead shrinks with the delays, to 0 ps at the tightest pair. Hold on the
+6,911 paths from a free register into a gated one is +0.345 ns at the slow
+corner and +0.110 ns at the fast one. The clock network holds 6,780
+buffers, the 45 unit gate copies and 2,412 inferred gates and copies on
+9,239 nets with 494,259 um of wire. The table of every tap (``make
+layout-taps``) follows.
 
 .. include:: clock_taps.rst
 
@@ -408,7 +435,7 @@ uncertainty and about 0.32 ns of setup at the capture scan flop, a capture
 register at the pins keeps about 0.45 ns for wire and clock skew, about
 0.39 ns after the derate on the tree below the channel tap, so no logic may
 stand between the macro and its capture register. The macro branch clocks
-the macro 35 to 131 ps ahead of its pair's earliest capture register at the
+the macro 36 ps or more ahead of its pair's earliest capture register at the
 slow corner, which that path gains. At the fast corner the same path takes
 1.88 to 1.94 ns.
 
@@ -442,6 +469,35 @@ edge pin and its register, so every ``m_axi_*`` signal has its own flip-flop
 next to its pin. The scheduler budget (2.9 ns) leaves 3.35 ns and the APB
 budget (9 ns against 20 ns) 10.8 ns. The registers of each port group are
 kept within the sign-off skew bound of their mean arrival.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis infers a gate (``sg13g2_slgcp_1``) from each register enable
+shared by at least 2 and at most 8 register bits, without a power weight.
+The upper bound is one ``sg13g2_buf_4`` cluster at the Liberty fan-out
+limit of 8, and a single bit never pays for its gate, which costs about one
+register's clock energy open or shut. The kit marks the cell as not to be
+used, and the synthesis script frees that cell alone. Every inferred gate's
+test enable is moved to ``scan_mode`` after synthesis, so that shift clocks
+every register. A check after synthesis (``scripts/clock_gates.py``) fails
+on a netlist with no inferred gate, a gate over the bound, a test enable
+off ``scan_mode`` or a synchronizer behind a gate.
+
+These registers stay ungated: the synchronizers, the reset synchronizers,
+the APB side of the register file, the registers behind the three unit
+gates (a second gate in series made their branches the latest of the tree,
+and every other branch was padded to them, runs gating-8), and the 20
+register words in ``power/ungated.txt``, whose gates save nothing on the
+workload (the skid buffers of the fabric and scheduler ports, open on
+nearly every edge). That list is written by ``scripts/gating_estimate.py``
+from the measured duties. Synthesis then infers 1,310 gates over 9,137 of
+the 19,597 registers.
+
+Synthesis needs the reset and scan ports timed as plain inputs. With the
+reset's exception of the sign-off constraints it takes every register
+enable behind the reset for untimed and infers no gate, so the constraints
+give synthesis an input delay on those ports in place of the exception.
 
 Power
 -----

@@ -218,7 +218,8 @@ round keeps its cells and wires as built. Its top is a designed trunk from
 the pin to one tap a region (Floorplan, clocking and power, section
 Clocking), and the regions are balanced against each other inside the
 block, so the chip balances the block as one latency. The insertion delay
-of each region on the routed base (layout-8-r10, ``make layout-taps``) is:
+of each region on the routed base (layout-8-r14, ``make layout-taps``),
+with the registers behind clock gates counted at their own clock pins, is:
 
 .. list-table::
    :header-rows: 1
@@ -228,33 +229,33 @@ of each region on the routed base (layout-8-r10, ``make layout-taps``) is:
      - slow corner, mean (range)
      - fast corner, mean (range)
    * - north band (fabric port registers, fetch unit)
-     - 6,387
-     - 2.256 ns (2.146 to 2.341)
-     - 0.972 ns (0.920 to 1.011)
+     - 6,158
+     - 2.297 ns (2.220 to 2.378)
+     - 0.987 ns (0.953 to 1.024)
    * - centre column
-     - 8,707
-     - 2.293 ns (2.223 to 2.374)
-     - 0.978 ns (0.938 to 1.020)
+     - 8,505
+     - 2.321 ns (2.230 to 2.414)
+     - 0.992 ns (0.943 to 1.035)
    * - pin channels and the status map's channel, macros included
-     - 912
-     - 2.235 ns (2.068 to 2.299)
-     - 0.948 ns (0.889 to 0.985)
+     - 904
+     - 2.289 ns (2.172 to 2.377)
+     - 0.973 ns (0.934 to 1.007)
    * - open tops of the columns (scheduler port registers in the west)
-     - 1,182
-     - 2.221 ns (2.167 to 2.277)
-     - 0.949 ns (0.929 to 0.975)
+     - 1,199
+     - 2.298 ns (2.238 to 2.366)
+     - 0.987 ns (0.966 to 1.010)
    * - feet of the columns
-     - 1,546
-     - 2.305 ns (2.156 to 2.351)
-     - 0.991 ns (0.937 to 1.024)
+     - 1,893
+     - 2.306 ns (2.232 to 2.388)
+     - 0.987 ns (0.950 to 1.024)
    * - south band between the feet (APB side of ``clk_core``)
-     - 820
-     - 2.301 ns (2.233 to 2.371)
-     - 0.979 ns (0.945 to 1.017)
+     - 895
+     - 2.322 ns (2.264 to 2.377)
+     - 0.996 ns (0.963 to 1.020)
    * - all ``clk_core`` registers and macros
      - 19,554
-     - 2.275 ns (2.068 to 2.374)
-     - 0.974 ns (0.889 to 1.024)
+     - 2.309 ns (2.172 to 2.414)
+     - 0.989 ns (0.934 to 1.035)
 
 ``clk_apb`` arrives at 0.90 ns at the slow corner and 0.37 ns at the fast
 one, within 0.017 ns. The port register skew is 0.085 ns at the

@@ -433,6 +433,54 @@ fan-out wire estimate.
      - none
      - 0
      - 3,568,623 and 3,568,632
+   * - gating-vK
+     - trial synthesis with clock gates inferred from register enables once the reset and scan ports were timed for synthesis: 1,739 gates over 12,476 registers, 85,513 cells (``gating-8.rst``, ``power-estimate.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2,905,295 (synthesis)
+   * - layout-8-r11
+     - first layout with inferred gates (1,572, 261 behind unit gates): 971 balance pads, spread 0.744 ns, macros early; skew check FAIL (``gating-8.rst``)
+     - +0.026
+     - 0.0
+     - +0.103
+     - 398 (route closes)
+     - 0
+     - 3,438,325
+   * - layout-8-r12
+     - registers behind unit gates left ungated (1,310 gates), pads counted at 0.10 ns: spread 0.281 ns, edge cache macro 22 ps late; skew check FAIL
+     - +0.119
+     - 0.0
+     - +0.113
+     - not read
+     - 0
+     - not read
+   * - layout-8-r13
+     - macro nets aimed at the earliest register net of their tap: skew check passes (0.306 ns); sign-off stopped on 96 register clock pins over 150 ps
+     - +0.176
+     - 0.0
+     - +0.064
+     - 724 (route closes)
+     - 0
+     - 3,449,255
+   * - layout-8-r14
+     - gates over far-apart registers copied once a group (1,102 copies): spread 0.242 ns slow, 0.101 ns fast, hold into gated registers +0.110 ns
+     - +0.160
+     - 0.0
+     - +0.110
+     - 706 (route closes)
+     - 0
+     - 3,502,689
+   * - drc-extra-1.2
+     - the kit's extra DRC rules on release 1.2's base GDS (``drc-extra-1.2.rst``): no marker, 140 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,568,623
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -451,4 +499,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree) and ``mutants-pace.rst`` (the mutant survivors). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts) and ``drc-extra-1.2.rst`` (the extra DRC rules on release 1.2). The layout-r6 placement is that of layout-r5.

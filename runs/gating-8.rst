@@ -69,6 +69,13 @@ Layouts
      - 0.306 (2.314 to 2.619)
      - pass, 40 ps slow, 5 ps fast
      - +0.176
+   * - layout-8-r14
+     - a gate whose registers span more than 80 um copied once for each group that fits (1,102 copies)
+     - 2,412
+     - 566
+     - 0.242 (2.172 to 2.414)
+     - pass, 36 ps slow, 0 ps fast
+     - +0.160
 
 In layout-8-r11 the latest leaf nets were those behind a unit gate copy and
 an inferred gate in series (``u_clock_gate_predict_*_gated``, no pads),
@@ -101,6 +108,25 @@ The skew check passes at both corners:
    pass fast clk_core: 19539 registers and 15 macros, insertion 1.000 to 1.125 ns (mean 1.065), skew 0.125 ns (at most 0.667)
    pass fast hold free to gated: 6911 hops into 9137 gated registers, worst slack 0.082 ns
 
+The sign-off run of layout-8-r13 was stopped after its clock check failed
+on the clock slew at the registers:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1528 s
+           fail slew/func/typ_1p20V_25C: 330.01 ps (at most 150), u_fetch.u_writeback.word[0]$_DFFE_PN0P_/CLK; 96 of 19597 pins over
+
+Synthesis groups registers by enable, not by place. The write-back word and
+the sequencer's best edges, wide buses whose bits the placer put by their
+readers, gave gates whose 8 registers spanned up to 1,600 um (135 gates over
+200 um, 470 over 100 um), and one ``sg13g2_buf_4`` drove them all.
+layout-8-r14 copies such a gate, with its clock, enable and test enable,
+once for each group of its registers that fits 80 um of width plus height,
+the span of a free cluster, and gives each copy its own buffer. Its worst
+routed clock slew at a register pin is 136 ps at the slow corner, and the
+155 MHz revision of layout-8-r13 drew 148.2 mW in that stopped run's power
+check (gates 3.4 mW, clock tree 51.8 mW, registers 64.8 mW).
+
 Stages of layout-8-r13 (flow's estimates, 6.45 ns)::
 
    stage 3_place: wns 0.209 ns, tns 0.0 ns, hold -0.352 ns
@@ -108,15 +134,32 @@ Stages of layout-8-r13 (flow's estimates, 6.45 ns)::
    stage 5_global_route: wns 0.335 ns, tns 0.0 ns, hold 0.082 ns
    stage 5_route: wns 0.176 ns, tns 0.0 ns, hold 0.064 ns
 
-Global routing's congestion report of layout-8-r13 sums 724 tracks over 433
-gcell edges (398 in layout-8-r11), and detailed routing closed with no
-violation. Utilization is 59.1% at the floorplan and 69.0% routed. The
+Global routing's congestion report sums 724 tracks over 433 gcell edges in
+layout-8-r13 and 706 over 485 in layout-8-r14 (398 in layout-8-r11), and
+detailed routing closed with no violation in each. Utilization is 59.1% at
+the floorplan, and 69.0% (layout-8-r13) and 70.1% (layout-8-r14) routed,
+under the 72% limit. The
 start is under the 62% target, because the outline was fixed at RTL freeze
 and gating took out the enable multiplexers (synthesis: 91,013 cells,
 against 113,146 in release 1.2).
 
-ECO round 1 on layout-8-r13 found no path under its aim at 6.45 ns (flow
-wns +0.176 ns before and after) and changed nothing.
+Stages of layout-8-r14::
+
+   stage 3_place: wns 0.209 ns, tns 0.0 ns, hold -0.352 ns
+   stage 4_cts: wns 0.133 ns, tns 0.0 ns, hold 0.068 ns
+   stage 5_global_route: wns 0.277 ns, tns 0.0 ns, hold 0.088 ns
+   stage 5_route: wns 0.160 ns, tns 0.0 ns, hold 0.110 ns
+
+and its skew check::
+
+   pass slow clk_core: 19539 registers and 15 macros, insertion 2.172 to 2.414 ns (mean 2.309), skew 0.242 ns (at most 0.667)
+   pass slow hold free to gated: 6911 hops into 9137 gated registers, worst slack 0.345 ns
+   pass fast clk_core: 19539 registers and 15 macros, insertion 0.934 to 1.035 ns (mean 0.989), skew 0.101 ns (at most 0.667)
+   pass fast hold free to gated: 6911 hops into 9137 gated registers, worst slack 0.110 ns
+
+ECO round 1 on layout-8-r13 and on layout-8-r14 found no path under its aim
+at 6.45 ns (flow wns +0.176 and +0.160 ns before and after) and changed
+nothing.
 
 Not done in these runs: a power estimate from the layout tool at the tree
 stage, since the workload's activity comes only from sign-off's own run of
