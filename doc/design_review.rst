@@ -361,6 +361,9 @@ register enables, with the RTL frozen, was reviewed before it was built.
      - The synthesis script frees that cell alone, with the reason
        written, and the check after synthesis fails on a netlist without
        any inferred gate.
-     - ``tests/clock_gates/run.sh`` (a netlist with the unit gates only
-       fails); the first trial syntheses inferred one gate for 8 bits
-       until the reset and scan ports were timed for synthesis
+     - the synthesis rule's gate check: a synthesis of the project with
+       its gating line taken out failed it (``no inferred clock gate``),
+       and so does ``tests/clock_gates/run.sh`` on a netlist with the unit
+       gates only. With the mark kept but the cell named, synthesis still
+       inferred the same 1,310 gates, so the mark alone would not have
+       hidden them here (``runs/gating-8.rst``)

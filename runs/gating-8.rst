@@ -35,6 +35,17 @@ multiplexers and the buffer trees on the enable nets went. Its gates'
 duties on the workload, and the estimate built on them, are in
 ``power-estimate.rst``.
 
+Two syntheses showed the gate check of the synthesis rule at work. With
+the gating line of the synthesis script taken out, the check failed::
+
+   clock_gates: .../te.v: no inferred clock gate (sg13g2_slgcp_1 other than the unit gates)
+   clock_gates: fail, 1 faults in .../te.v
+
+With the kit's mark on ``sg13g2_slgcp_1`` kept and the cell still named
+to the gating command, synthesis inferred the same 1,310 gates over 9,137
+bits, so the mark does not by itself stop inference here. The script lifts
+it anyway, for that cell alone.
+
 Layouts
 -------
 
