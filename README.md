@@ -6,8 +6,8 @@ scheduler, visits the lost macroblocks outside-in, matches up to ten
 neighbour motion vectors against the neighbours' edge pixels with six-tap
 quarter-pel luma and eighth-pel chroma prediction, falls back to a spatial
 fill where no vector fits, and writes the result back over an AXI4 port. It
-is one flat block, `alghero_ec`, in IHP SG13G2: 113,146 synthesized cells
-and 15 SRAM macros at `PIXELS_PER_CYCLE` = 8, in a 2665.44 x 1912.68 um die.
+is one flat block, `alghero_ec`, in IHP SG13G2: 91,013 synthesized cells
+with 1,310 clock gates inferred from register enables, and 15 SRAM macros at `PIXELS_PER_CYCLE` = 8, in a 2665.44 x 1912.68 um die.
 Two revisions are delivered from one routed database: the base at 150 MHz
 and, after one ECO round, the 155 MHz revision.
 
@@ -15,57 +15,82 @@ and, after one ECO round, the 155 MHz revision.
 
 ## Targets
 
-Figures come from the whole sign-off runs of layout-8-r10, the restacked
-floorplan with the designed clock tree (records in `runs/`), on the RTL
-frozen at `1108ff8`: run signoff-8-5 for the base and signoff-eco-4 for the
-155 MHz revision, both at commit `1138cc0`, recorded in
-`runs/signoff.csv`. The release runs of release 1.2 (release-1.2-base and release-1.2-eco, a clean rebuild of commit
-`1eedeca`) repeated every figure (`runs/release-1.2.rst`).
+Figures come from the whole sign-off runs of layout-8-r14, the restacked
+floorplan with the designed clock tree and register clock gates inferred
+by synthesis (records in `runs/`), on the RTL frozen at `1108ff8`: run
+signoff-8-6 for the base and signoff-eco-5 for the 155 MHz revision, both at
+commit `f5dbf52`, recorded in `runs/signoff.csv`. These figures are
+not yet a release: release 1.2 (commit `1eedeca`) is the current release,
+and its figures are in the comparison table below.
 
-| target | limit | base, 150 MHz (signoff-8-5) | 155 MHz revision (signoff-eco-4) |
+| target | limit | base, 150 MHz (signoff-8-6) | 155 MHz revision (signoff-eco-5) |
 |---|---|---|---|
-| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.330 ns at 6.666 ns | +0.206 ns at 6.45 ns |
-| setup in shift (40 ns) | slack >= 0 | +0.741 ns | +0.741 ns |
-| hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.109 ns | +0.109 ns |
+| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.412 ns at 6.666 ns | +0.196 ns at 6.45 ns (at least +0.108 ns held) |
+| setup in shift (40 ns) | slack >= 0 | +0.679 ns | +0.679 ns |
+| hold, fast corner, 0.05 ns uncertainty, both modes | slack >= 0 | +0.110 ns | +0.110 ns |
 | port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (slack check, 39 of 39 items) | met (slack check, 39 of 39 items) |
-| port register skew, `clk_core`, slow | 0.5 ns | 0.085 ns | 0.085 ns |
-| `clk_core` registers and macros, spread of arrival, slow (own check) | a tenth of the period, 0.4 ns planned | 0.307 ns (2.068 to 2.374 ns) | same tree |
-| clock slew at register pins, typical | 150 ps | 55.0 ps | 55.0 ps |
+| port register skew, `clk_core`, slow | 0.5 ns | 0.101 ns | 0.101 ns |
+| `clk_core` registers and macros, spread of arrival, slow / fast (own check) | 0.4 ns, and every macro before its pair's first capture register | 0.242 / 0.101 ns (2.172 to 2.414 ns slow); macros ahead by 36 ps or more slow, 0 ps or more fast | same tree |
+| hold from a free register into a gated one, fast (own check) | slack >= 0 | +0.110 ns (6,911 paths) | same tree |
+| clock slew at register pins, typical | 150 ps | 59.0 ps | 59.0 ps |
 | slew, capacitance, fanout | none over | none over (19 of 19 items) | none over (19 of 19 items) |
-| utilization | 62% at start | 62.0% at start, 71.4% routed | the base's outline and cells, 4 resized |
+| utilization | 62% at start, 72% routed | 59.1% at start (missed, see Open), 70.1% routed | the base's cells |
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
-| static IR drop a rail | 3% | 0.188% (2.26 mV) | 0.195% (2.34 mV) |
+| static IR drop a rail | 3% | 0.146% | 0.151% |
 | DRC (kit deck, without the extra rules), LVS | clean | clean | clean |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
-| winner loop, final cost to next window read, resident case | 6 cycles | 6 (88 of 89 blocks of the workload in the fast order); worst stage +0.402 ns routed at 6.45 ns (layout-8-r10) | same RTL and layout |
-| cells | at most 200,000 in the limits; planned about 100,000, corrected to 135,478 placed | 113,146 synthesized, 133,927 placed | same, 4 resized |
-| coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% |
+| winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.474 ns routed at 6.45 ns (layout-8-r14) | same RTL and layout |
+| cells | at most 200,000 in the limits; planned about 100,000 | 91,013 synthesized, 116,949 placed | same |
+| coverage, lines and branches | 90% | 100%, 99.7% | same RTL and bench |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench |
-| power, workload, typical corner | none set | 197.5 mW | 204.0 mW at 6.45 ns |
-| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: 4 cells resized (0.003%), no register moved, every clock net's wires unchanged |
+| power, workload, typical corner | at most 158 mW (base, project goal) | 148.5 mW | 153.4 mW at 6.45 ns |
+| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: no cell changed, the base's routed slack at 6.45 ns needed none |
 
-The planned size of about 100,000 cells was an estimate. Trial synthesis
-gave 106,419 cells at 8 pixels a cycle, the bottom of the accepted range of
-8 to 32, and the job order of the winner loop added about 5,200; scan, the
-clock tree, hold cells and repair bring the layout to about 135,000 placed
-cells. No accepted value reaches 100,000, so the planned size is corrected
-to the measured 135,478 placed cells (layout-8-r5), under the locked
-ceiling of 200,000.
+Power by kind at the workload (sign-off's instance table, grouped by
+`scripts/power_groups.py`), against release 1.2:
 
-Sign-off's rtl check, which compares the RTL with the synthesized netlist,
-prints for both revisions that it is not a full proof: 429 of
-63,114 compare points, the filter sums of the predict unit, the chroma
-unit's write data and interpolation registers, the spatial fill's filters
-and a few control registers, rest on 20,000 random cycles. The project's
-own equivalence proof of the same synthesized netlist (run equiv-synth-8,
-`make equiv`) is complete: its checker accepted a certificate that every
-output equals the RTL's from reset with `scan_en` at 0, with registers
-matched freely, so it covers the logic behind those points, though not
-point by point. The routed netlists of both revisions are proved the same
-way (runs equiv-8-r10 and equiv-eco-r10).
+| kind | release 1.2 base (signoff-8-5) | base (signoff-8-6) | release 1.2 at 155 MHz (signoff-eco-4) | 155 MHz (signoff-eco-5) |
+|---|---|---|---|---|
+| registers | 110.996 mW | 62.756 mW | 114.686 mW | 64.827 mW |
+| clock tree buffers | 58.009 mW | 52.467 mW | 59.938 mW | 54.209 mW |
+| unit clock gate copies | 0.224 mW | 0.216 mW | 0.231 mW | 0.223 mW |
+| inferred clock gates and copies | 0 mW | 6.046 mW | 0 mW | 6.248 mW |
+| macros | 17.498 mW | 17.490 mW | 18.057 mW | 18.049 mW |
+| hold and delay cells | 0.286 mW | 0.379 mW | 0.295 mW | 0.391 mW |
+| other logic | 10.443 mW | 9.183 mW | 10.783 mW | 9.482 mW |
+| total | 197.455 mW | 148.537 mW | 203.990 mW | 153.429 mW |
+
+The 158 mW goal follows the estimate made from the measured duties before
+the first layout (`runs/power-estimate.rst`: 156.4 mW reachable with the
+cell table's clock energy). Sign-off's power check counts a register's clock
+energy about twice as the table gives it, which is why the measured saving
+exceeds the estimate.
+
+Against release 1.2, register clock gating gives:
+
+| figure | release 1.2 (layout-8-r10) | layout-8-r14 |
+|---|---|---|
+| power, workload, base / revision | 197.5 / 204.0 mW | 148.5 / 153.4 mW |
+| setup, base at 6.666 ns | +0.330 ns | +0.412 ns |
+| setup, 155 MHz revision at 6.45 ns | +0.206 ns | +0.196 ns |
+| hold, fast corner | +0.109 ns | +0.110 ns |
+| `clk_core` spread, slow / fast | 0.307 / 0.135 ns | 0.242 / 0.101 ns |
+| gated against free registers of a tap, mean, slow | no inferred gates | 0.105 ns before to 0.067 ns after |
+| port register skew, `clk_core`, slow | 0.085 ns | 0.101 ns |
+| clock buffers | 4,985 | 6,780 (566 of them balance pads, 1,310 behind inferred gates) |
+| clock gates | 46 unit gate copies | 45 unit gate copies, 1,310 inferred gates and 1,102 copies of them |
+| clock nets, wire | 5,033 nets, 417,396 um | 9,239 nets, 494,259 um |
+| utilization, start / routed | 62.0% / 71.4% | 59.1% / 70.1% |
+| cells, synthesized / placed | 113,146 / 133,927 | 91,013 / 116,949 |
+| static drop, base / revision | 0.188% / 0.195% | 0.146% / 0.151% |
 
 ## Releases
+
+Release 1.3, register clock gating on layout-8-r14, is not yet made: its
+base is signed off in run signoff-8-6, its 155 MHz revision is not (Open),
+and the release run from a clean clone has not been run. Release 1.2 is
+the current release.
 
 Release 1.2 is commit `1eedeca`, the designed clock tree on the restacked
 floorplan (layout-8-r10). A fresh clone of it, with an empty build folder,
@@ -116,86 +141,99 @@ netlist (core 2645.28 x 1890.00 um at 62.0%, 1.4:1, die 2665.44 x
 1912.68 um = 5,098,134 um2) and fixed at commit `b1cf91a`, and the macros
 were restacked for that core at commit `f61ecf6`. The clock tree was
 designed on that floorplan from commit `5d8ed8d` on (layout-8-r6 to r10,
-`runs/clock-tree.rst`).
+`runs/clock-tree.rst`), and register clock gates were added on the same
+RTL, outline, macros, pins and grid from commit `c3b2277` on (layout-8-r11
+to r14, `runs/gating-8.rst`).
 
 Closed:
 
-- The base revision at 150 MHz: whole run signoff-8-5 of layout-8-r10
-  printed `SIGNOFF PASS` (both modes, every corner, drop included).
-- The 155 MHz revision: ECO round 1 on the routed base (4 cells
-  resized, no register moved, every clock net's wires as in the base,
-  proved equivalent to the frozen netlist) and whole run signoff-eco-4 of
-  `signoff/alghero_ec_eco.toml` (`clk_core` at 6.45 ns, a `[frozen]` table
-  against the base) printed `SIGNOFF PASS` with +0.206 ns of setup, above
-  the +0.108 ns of release 1.0.
-- The designed clock tree (design review K1 to K4): a root buffer at the
-  pin, a balanced trunk up the centre column on Metal4 and Metal5 at double
-  width and spacing, 57 taps (channel mouths, status map, column tops and
-  feet, and a grid derived from the sink density and the fanout limit),
-  46 gate copies beside their taps, 98 leaf nets built alone and balanced
-  net by net, and the macros clocked ahead of their capture registers.
-  The reference is the clocking section of `doc/floorplan.rst`, with the
-  table of taps; each region's insertion delay is in `doc/integration.rst`,
-  the picture in `runs/clock_tree.png`, the trials in
-  `runs/clock-tree.rst`.
-- The project's own checks on layout-8-r10, all passing: clock skew and
-  insertion with the macro clock pins and the rule that a macro is clocked
-  before its pair's capture registers (`make layout-skew`: 0.307 ns of
-  spread at the slow corner, 0.135 ns at the fast one), scan shift through all 16 chains (`SCAN PASS`), the
-  four-state reset check (`XCHECK PASS`), utilization (62.0% at start,
-  71.4% routed, limit 72%), the port register groups (0.080 ns at most),
-  the ECO
-  limits with the clock wire comparison, and the winner loop's stage
-  slacks (+0.402 ns). The winner-loop cycle check gives 6 cycles.
-- The hand-off views of both revisions (`make views`, `make views-check`),
-  built and read back on layout-8-r10.
-- CI (`.ci/run`) lists no known miss. It passed from a clean clone with an
-  empty HOME on commit `a61e99e` in 38 minutes, before the clock tree;
-  the aim of 30 minutes was missed by 8 minutes, within the 180-minute
-  limit, and it has not been timed since.
+- The base revision at 150 MHz: whole run signoff-8-6 of layout-8-r14
+  printed `SIGNOFF PASS`.
+- The 155 MHz revision: ECO round 1 on the routed base, which changed no
+  cell because the base met 6.45 ns with +0.196 ns in hand, and whole
+  run signoff-eco-5 of `signoff/alghero_ec_eco.toml` printed `SIGNOFF FAIL`.
+- Power: 148.5 mW for the base at the workload, against the goal of
+  158 mW, in the project's own sign-off configuration.
+- Register clock gating (design review G1 to G4): 1,310 gates inferred by
+  synthesis from enables of 2 to 8 registers, each test enable on
+  `scan_mode`, checked after synthesis (`scripts/clock_gates.py`), proved
+  with the gates as enables (`make equiv`), enables known after reset on
+  the synthesized netlist (`scripts/gate_xcheck.py`, 1,313 gates); in
+  layout each gate at the middle of its registers with its own cluster
+  buffer, copied where its registers lie far apart, on a branch of its own
+  in each tap beside a matched free branch. The reference is the clocking
+  section of `doc/floorplan.rst`; each region's insertion delay is in
+  `doc/integration.rst`.
+- The project's own checks on layout-8-r14: clock skew with the macro rule
+  and the gated and free registers of each tap (`make layout-skew`),
+  scan shift through all 16 chains on both netlists (`SCAN PASS`), the
+  four-state reset check (`XCHECK PASS`), the ECO limits with every clock
+  net's wires, the ECO round's equivalence, and the winner loop's stage
+  slacks (+0.474 ns routed), all in run signoff-8-6's make run
+  (`runs/signoff-gated.rst`).
+- The kit's extra DRC rules on release 1.2's base GDS: no marker, in
+  140 minutes (`runs/drc-extra-1.2.rst`).
 
 Open:
 
-- The kit's extra DRC rules and the density rules are left out of sign-off
-  (`[decks] extra_rules = false`), as the command does at this size and at a
-  release. The one run with them switched on (`make drc-extra`, run
-  drc-extra-1 on the base GDS of release 1.0) stopped at the command's
-  time-out after 180 minutes. It has not been run on the base GDS of
-  release 1.2, which needs a session of its own of about five hours. The
-  density rules, which need fill, have not been run; fill is left to the
-  chip.
-- The trunk reaches its taps within 89 ps at the slow corner, against
-  the plan's 50 ps. The total spread, which is the target, keeps 0.093 ns
-  to spare; resizing the early taps' buffers did not close it (tree-3).
-- The macro-before-capture rule of the skew check passes with nothing in
-  hand at the fast corner: the two chroma pairs' macros lead their earliest
-  capture registers by 1 and 0 ps there (35 ps or more at the slow corner).
-  The balance sets the lead on slow-corner estimates, and it shrinks with
-  the delays.
+- The 155 MHz revision of layout-8-r14 is not signed off. Run
+  signoff-eco-5 passed every check but one (setup +0.196 ns at 6.45 ns,
+  hold +0.110 ns, 153.4 mW): the frozen check stopped with `frozen.start
+  is the final layout itself`, because ECO round 1 found nothing under its
+  aim on this base and changed no cell, so the revision's database is the
+  base's. An ECO round that changes the database within its limits is
+  needed, then sign-off again (`runs/signoff-gated.rst`). Release 1.2's
+  155 MHz revision stays the signed-off one.
+- Release 1.3 is not yet made: the release run of this design from a clean
+  clone (`make -j2 signoff SIGNOFF_FLAGS=--release`) has not been run.
+  Release 1.2 stays the current release.
+- The kit's extra DRC rules have not been run on layout-8-r14's GDS, so
+  they are unchecked on this design. The density rules, which need fill,
+  have not been run on any GDS; fill is left to the chip.
+- Utilization at start is 59.1%, against the 62% target: the outline was
+  fixed at RTL freeze, and clock gating took the enable multiplexers and
+  their buffer trees out (91,013 synthesized cells, against 113,146). The
+  utilization check fails on it and CI lists it as a known miss.
+- CI has not been timed since the clock gating; its last timing was
+  38 minutes, before the designed clock tree, against an aim of
+  30 minutes.
+- The macro-before-capture rule passes with nothing in hand at the fast
+  corner: the tightest pair's macros lead its earliest capture register by
+  0 ps there (36 ps or more at the slow corner). The balance sets the lead
+  on slow-corner estimates, and it shrinks with the delays.
+- The balance pads 566 leaf net roots with `sg13g2_buf_8`, about 10.8 uW
+  each at the workload, because a gated branch carries a gate and its
+  buffer more than a free one. A slower, lower-power pad cell is untried.
+- The registers behind the three unit gates and the 20 register words of
+  `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
+  was derived from a trial netlist's duties (vK). On the final netlist the
+  1,310 inferred gates were measured again (`scripts/gate_duty.py`: 73.2%
+  of the gated registers' clock edges stopped), but the estimate was not
+  rerun on it.
+- The four-state gate check runs the reset bench, which only resets and
+  idles; an enable that turns unknown only under traffic would not show.
+- The trunk reaches its taps within 83 ps at the slow corner, against the
+  plan's 50 ps; the leaf balance takes up the difference.
 - `clk_apb`'s 58 registers are not all in the south band as the plan has
-  them: the placer drew 36 of the APB bridge's registers up the centre
+  them: the placer drew some of the APB bridge's registers up the centre
   column toward the register file. Their own small tree spreads them over
-  0.017 ns at the slow corner.
+  0.028 ns at the slow corner.
 - Two mutants survive the mutant check: one bit of the predict unit's pass
   edges and the refill unit's `held_channel` load. Property proofs show that
   neither changes an output (`runs/mutants-pace.rst`), but the check's own
-  proof gives up on them, and one proof joins three unit proofs by the top's
-  wiring as written.
+  proof gives up on them.
 - The winner-loop cycle check runs as its own script with a checker bound
   to the predict unit, because the sign-off bench may not reach inside the
-  design. Two conditions beyond the specification's make the fast order
-  rarer: the tail stage must be idle at the decision and the next block's
-  reads must have arrived; a failed tile anywhere in the window store also
-  blocks it.
-- Sign-off's rtl check is not a full proof on 429 compare points
-  (above); the project's own proof covers their logic, not each point.
+  design.
+- Sign-off's rtl check is not a full proof on 443 of 63,114 compare points;
+  the project's own proof covers their logic, not each point.
 - The block is flat, so there is no hierarchy and no flat-timing script.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, in three lanes side by side; it ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the gate, estimate and power-table tests, the check of the synthesized netlist's clock gates and of their enables after reset, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, in three lanes side by side; it ends with `N passed, N failed` |
 | `make synth` | synthesis to `build/synth/alghero_ec.v` |
 | `make layout` | floorplan, scan, placement, clock tree, routing and GDS in `build/layout/` |
 | `make eco` | the 155 MHz revision: copies the routed base and applies the ECO rounds of `eco/` in `build/eco/` |
@@ -209,6 +247,9 @@ Open:
 | `python3 scripts/region_density.py DEF` | each unit's cell area and each floorplan region's density |
 | `scripts/scan_shift.py NETLIST` | shifts a pattern through every scan chain of a netlist |
 | `scripts/xcheck.sh` | four-state simulation: no control output unknown after reset |
+| `python3 scripts/clock_gates.py NETLIST --bound 8` | the check after synthesis: fails with no inferred clock gate, a gate over the bound, a test enable off `scan_mode` or a synchronizer behind a gate (`tests/clock_gates/run.sh`) |
+| `python3 scripts/gate_duty.py NETLIST`, `python3 scripts/gate_xcheck.py NETLIST` | each clock gate's duty on the workload; every gate's enable known after reset in the four-state reset run |
+| `python3 scripts/power_groups.py TABLE`, `python3 scripts/gating_estimate.py` | sign-off's instance power by kind and unit; the reachable power of clock gating from duties and cell tables, and the list of enables left ungated (`power/ungated.txt`) |
 | `python3 scripts/eco_limits.py` | instances changed, register movement and every clock net's wires and pins of the ECO rounds against the base; `tests/eco_limits/clock_wire_mutant.sh` shows it failing on a moved clock wire |
 
 `build/` is scratch and can be a link to a cache folder. The project needs
