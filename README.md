@@ -157,7 +157,9 @@ Closed:
 - Register clock gating (design review G1 to G4): 1,310 gates inferred by
   synthesis from enables of 2 to 8 registers, each test enable on
   `scan_mode`, checked after synthesis (`scripts/clock_gates.py`), proved
-  with the gates as enables (`make equiv`), enables known after reset on
+  with the gates as enables (`make equiv`; the routed base with its 1,102
+  gate copies too, `make equiv-layout`, EQUIVALENT with `scan_en` and
+  `scan_mode` held at 0), enables known after reset on
   the synthesized netlist (`scripts/gate_xcheck.py`, 1,313 gates); in
   layout each gate at the middle of its registers with its own cluster
   buffer, copied where its registers lie far apart, on a branch of its own
