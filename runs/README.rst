@@ -497,6 +497,22 @@ fan-out wire estimate.
      - 706 (route closes)
      - 0
      - 3,502,689
+   * - eco-round1 on layout-8-r14
+     - ECO round 1 on layout-8-r14 aimed at 0.3 ns (commit ``b227912``), 21 cells resized, every clock net's wires as in the base (flow's extraction at 6.45 ns, ``eco-round1.rst``)
+     - +0.298
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - 3,502,760
+   * - signoff-eco-6
+     - whole sign-off of that round (commit ``b227912``, ``--record``), ``clk_core`` at 6.45 ns: SIGNOFF PASS, 153.4 mW (``signoff-gated.rst``)
+     - +0.291
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - 3,502,760
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its

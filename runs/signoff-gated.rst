@@ -49,3 +49,33 @@ limits pass (every one of the 9,239 clock nets as in the base), clock
 skew pass at both corners (0.242 and 0.101 ns, hold into gated registers
 +0.110 ns fast), winner loop's stage slacks pass (worst +0.474 ns routed).
 The utilization check fails at the start, 59.1% against 62%, as listed.
+
+155 MHz revision again, signoff-eco-6
+-------------------------------------
+
+ECO round 1 was given an aim of 0.3 ns at commit ``b227912``
+(``eco-round1.rst``): on the routed base it resized 21 cells (0.02% of
+116,949), moved no register and left every clock net's wires as they were
+(``make eco-limits`` pass), and ``make eco-equiv`` proved the round's
+netlist equivalent to the synthesized one. The base is layout-8-r14 as
+rebuilt at that commit from an empty build folder; its flow figures
+(+0.160 ns at 6.45 ns, hold +0.110 ns) are those of the first build.
+``make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` took 45 minutes::
+
+   PASS  frozen       6 of 6 items passed, 505 s
+   PASS  slack        39 of 39 items passed, 696 s
+   PASS  power        4 of 4 items passed, 1671 s
+   PASS  clocks       16 of 16 items passed, 1936 s
+   PASS  ir           2 of 2 items passed, 2255 s
+   PASS  mutants      2 of 2 items passed, 2682 s
+   SIGNOFF PASS alghero_ec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check counts 21 cells resized, 10 moved, none added or
+removed and 130 nets routed again, with ports, logic, clock tree, pins,
+pin order and outline unchanged. Setup +0.291 ns at 6.45 ns
+(``m_axi_wready`` to ``u_fetch.u_write_data.m_data[3]``), shift
++0.679 ns, hold +0.110 ns at the fast corner in both modes, port register
+skew 0.101 ns, clock slew 59.0 ps, drop 0.151% (VDD) and 0.113% (VSS),
+power 153.4 mW at 6.45 ns, mutants 29 of 30 and 19 of 20. The rtl check
+proves 19,401 of 19,597 registers' next states and rests the rest on 64
+random runs of 20,000 cycles, as before.
