@@ -29,6 +29,7 @@ rtl_lane() {
     check reset bash scripts/xcheck.sh
     check gate_tests bash tests/clock_gates/run.sh
     check estimate_tests bash tests/gating_estimate/run.sh
+    check duty_tests bash tests/gate_duty/run.sh
     check power_tests bash tests/power_groups/bad_input.sh
 }
 
@@ -44,6 +45,7 @@ layout_lane() {
     check placement make layout-place
     check gates python3 scripts/clock_gates.py build/synth/alghero_ec.v --bound 8
     check gate_enables python3 scripts/gate_xcheck.py build/synth/alghero_ec.v --out build/ci/gate_xcheck
+    check gate_duty python3 scripts/gate_duty.py build/synth/alghero_ec.v --out build/ci/gate_duty
     check early make early
     check floorplan make layout-check
     check layout make layout
@@ -72,7 +74,7 @@ if [ "${1:-}" != --summary ]; then
     wait "$rtl"
 fi
 
-expected="design winner_loop reset gate_tests estimate_tests power_tests placement gates gate_enables early floorplan layout routed scan clock_wires utilization skew loop equivalence"
+expected="design winner_loop reset gate_tests estimate_tests duty_tests power_tests placement gates gate_enables gate_duty early floorplan layout routed scan clock_wires utilization skew loop equivalence"
 
 # Listed misses: checks that fail on the current layout for a reason that
 # the README's Open list gives, with their figures. Each still runs and
