@@ -177,3 +177,21 @@ stage, since the workload's activity comes only from sign-off's own run of
 the routed netlist. The layouts were judged at the tree stage on the balance
 report and at global route on slack, and each was routed in full in the
 same run, because a whole layout took 12 to 21 minutes.
+
+Gate duty on the final netlist
+------------------------------
+
+``python3 scripts/gate_duty.py build/synth/alghero_ec.v --out
+build/duty-final`` at commit ``b227912`` ran the workload on the
+synthesized netlist of layout-8-r14 with every clock gate watched (13 s of
+simulation), and passed: no gate's output was unknown after an edge, and
+the bench passed::
+
+   window: the whole workload, 29,352 clk_core edges
+   clock gates: 1,313 (3 unit, 1,310 inferred, 0 behind another gate)
+   gated registers: 14,437 of 19,597
+   register-weighted mean duty: 0.2679
+   register clock edges stopped: 73.2% (310,245,408 of 423,754,824)
+
+The 4,070 registers in the duty bin 0.8 to 0.9 are the predict unit's, behind
+its unit gate. CI now runs the same check on its own synthesis.
