@@ -481,6 +481,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,568,623
+   * - drc-extra-1.3
+     - the kit's extra DRC rules on release 1.3's base GDS (``drc-extra-1.3.rst``): no marker, 71 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,502,689
    * - signoff-8-6
      - whole sign-off of layout-8-r14 (commit ``f5dbf52``, ``--record``), ``clk_core`` at 6.666 ns: SIGNOFF PASS, 148.5 mW (``signoff-gated.rst``, ``power-8-r14.rst``)
      - +0.412
@@ -531,4 +539,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) and ``drc-extra-1.2.rst`` (the extra DRC rules on release 1.2). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3). The layout-r6 placement is that of layout-r5.
