@@ -521,6 +521,22 @@ fan-out wire estimate.
      - none
      - 0
      - 3,502,760
+   * - release-1.3-base
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``3a84d43``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-6, 148.5 mW (``release-1.3.rst``)
+     - +0.412 at 6.666
+     - 0.0
+     - +0.110
+     - 706 (route closes)
+     - 0
+     - 3,502,689
+   * - release-1.3-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-6; own checks passed except utilization at start (listed miss)
+     - +0.291
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - 3,502,760
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -539,4 +555,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3) and ``release-1.3.rst`` (the release run of the gated design). The layout-r6 placement is that of layout-r5.

@@ -18,14 +18,14 @@ and, after one ECO round, the 155 MHz revision.
 Figures come from the whole sign-off runs of layout-8-r14, the restacked
 floorplan with the designed clock tree and register clock gates inferred
 by synthesis (records in `runs/`), on the RTL frozen at `1108ff8`: run
-signoff-8-6 for the base and signoff-eco-5 for the 155 MHz revision, both at
-commit `f5dbf52`, recorded in `runs/signoff.csv`. These figures are
-not yet a release: release 1.2 (commit `1eedeca`) is the current release,
-and its figures are in the comparison table below.
+signoff-8-6 for the base (commit `f5dbf52`) and signoff-eco-6 for the
+155 MHz revision (commit `b227912`), recorded in `runs/signoff.csv`. The
+release run of release 1.3 (commit `3a84d43`, `runs/release-1.3.rst`)
+repeated every one of them at the release bars.
 
-| target | limit | base, 150 MHz (signoff-8-6) | 155 MHz revision (signoff-eco-5) |
+| target | limit | base, 150 MHz (signoff-8-6) | 155 MHz revision (signoff-eco-6) |
 |---|---|---|---|
-| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.412 ns at 6.666 ns | +0.196 ns at 6.45 ns (at least +0.108 ns held) |
+| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.412 ns at 6.666 ns | +0.291 ns at 6.45 ns (at least +0.108 ns held) |
 | setup in shift (40 ns) | slack >= 0 | +0.679 ns | +0.679 ns |
 | hold, fast corner, 0.05 ns uncertainty, both modes | slack >= 0 | +0.110 ns | +0.110 ns |
 | port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (slack check, 39 of 39 items) | met (slack check, 39 of 39 items) |
@@ -38,19 +38,19 @@ and its figures are in the comparison table below.
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
 | static IR drop a rail | 3% | 0.146% | 0.151% |
-| DRC (kit deck, without the extra rules), LVS | clean | clean | clean |
+| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.3) | clean; extra rules not run |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
 | winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.474 ns routed at 6.45 ns (layout-8-r14) | same RTL and layout |
 | cells | at most 200,000 in the limits; planned about 100,000 | 91,013 synthesized, 116,949 placed | same |
 | coverage, lines and branches | 90% | 100%, 99.7% | same RTL and bench |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench |
 | power, workload, typical corner | at most 158 mW (base, project goal) | 148.5 mW | 153.4 mW at 6.45 ns |
-| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: no cell changed, the base's routed slack at 6.45 ns needed none |
+| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: 21 cells resized (0.02%), none added or removed, no register moved, every clock net's wires as in the base |
 
 Power by kind at the workload (sign-off's instance table, grouped by
 `scripts/power_groups.py`), against release 1.2:
 
-| kind | release 1.2 base (signoff-8-5) | base (signoff-8-6) | release 1.2 at 155 MHz (signoff-eco-4) | 155 MHz (signoff-eco-5) |
+| kind | release 1.2 base (signoff-8-5) | base (signoff-8-6) | release 1.2 at 155 MHz (signoff-eco-4) | 155 MHz (signoff-eco-6) |
 |---|---|---|---|---|
 | registers | 110.996 mW | 62.756 mW | 114.686 mW | 64.827 mW |
 | clock tree buffers | 58.009 mW | 52.467 mW | 59.938 mW | 54.209 mW |
@@ -58,8 +58,8 @@ Power by kind at the workload (sign-off's instance table, grouped by
 | inferred clock gates and copies | 0 mW | 6.046 mW | 0 mW | 6.248 mW |
 | macros | 17.498 mW | 17.490 mW | 18.057 mW | 18.049 mW |
 | hold and delay cells | 0.286 mW | 0.379 mW | 0.295 mW | 0.391 mW |
-| other logic | 10.443 mW | 9.183 mW | 10.783 mW | 9.482 mW |
-| total | 197.455 mW | 148.537 mW | 203.990 mW | 153.429 mW |
+| other logic | 10.443 mW | 9.183 mW | 10.783 mW | 9.483 mW |
+| total | 197.455 mW | 148.537 mW | 203.990 mW | 153.432 mW |
 
 The 158 mW goal follows the estimate made from the measured duties before
 the first layout (`runs/power-estimate.rst`: 156.4 mW reachable with the
@@ -73,7 +73,7 @@ Against release 1.2, register clock gating gives:
 |---|---|---|
 | power, workload, base / revision | 197.5 / 204.0 mW | 148.5 / 153.4 mW |
 | setup, base at 6.666 ns | +0.330 ns | +0.412 ns |
-| setup, 155 MHz revision at 6.45 ns | +0.206 ns | +0.196 ns |
+| setup, 155 MHz revision at 6.45 ns | +0.206 ns | +0.291 ns |
 | hold, fast corner | +0.109 ns | +0.110 ns |
 | `clk_core` spread, slow / fast | 0.307 / 0.135 ns | 0.242 / 0.101 ns |
 | gated against free registers of a tap, mean, slow | no inferred gates | 0.105 ns before to 0.067 ns after |
@@ -87,10 +87,19 @@ Against release 1.2, register clock gating gives:
 
 ## Releases
 
-Release 1.3, register clock gating on layout-8-r14, is not yet made: its
-base is signed off in run signoff-8-6, its 155 MHz revision is not (Open),
-and the release run from a clean clone has not been run. Release 1.2 is
-the current release.
+Release 1.3 is commit `3a84d43`, register clock gating on the frozen RTL
+(layout-8-r14), and is the current release. A fresh clone of it beside the
+project, with empty build and home folders, rebuilt synthesis, the base
+layout and the ECO round with `make -j2 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4` in 51 minutes, and both configurations printed `SIGNOFF
+PASS` at the release bars (lock compared, figures held to the record,
+nothing open): 30 checks for the base and 31 for the 155 MHz revision
+(`runs/release-1.3.rst`). Its figures are those of the tables here: setup
++0.412 ns at 6.666 ns and +0.291 ns at 6.45 ns, hold +0.110 ns, 148.5 mW
+(goal 158 mW) and 153.4 mW, drop 0.146% and 0.151%. Every own check passed
+in the same run but one: utilization at start, 59.1% against 62%, the
+listed miss under Open, on which `make` ended with an error. The kit's
+extra DRC rules ran clean on its base GDS (`runs/drc-extra-1.3.rst`).
 
 Release 1.2 is commit `1eedeca`, the designed clock tree on the restacked
 floorplan (layout-8-r10). A fresh clone of it, with an empty build folder,
@@ -101,8 +110,8 @@ record, nothing open): 30 checks for the base and 31 for the 155 MHz
 revision. Every own check passed in the same run, the skew check included
 (`runs/release-1.2.rst`). Its figures are those of the tables here: setup
 +0.330 ns at 6.666 ns and +0.206 ns at 6.45 ns, hold +0.109 ns, 197.5 and
-204.0 mW, drop 0.188% and 0.195%. Open at release: the items under Open
-below, first the kit's extra DRC rules, not run on this GDS.
+204.0 mW, drop 0.188% and 0.195%. The kit's extra DRC rules, not run at
+that release, later ran clean on its base GDS (`runs/drc-extra-1.2.rst`).
 
 Release 1.1 is commit `5479bd6`, the restacked floorplan on the tree
 builder's own clock tree (layout-8-r5). From a fresh clone, `make -j2
@@ -147,11 +156,17 @@ to r14, `runs/gating-8.rst`).
 
 Closed:
 
+- Release 1.3 (commit `3a84d43`): both revisions print `SIGNOFF PASS` at
+  the release bars from a clean clone, and every own check passes in the
+  same run but utilization at start, which is open (below,
+  `runs/release-1.3.rst`).
 - The base revision at 150 MHz: whole run signoff-8-6 of layout-8-r14
   printed `SIGNOFF PASS`.
-- The 155 MHz revision: ECO round 1 on the routed base, which changed no
-  cell because the base met 6.45 ns with +0.196 ns in hand, and whole
-  run signoff-eco-5 of `signoff/alghero_ec_eco.toml` printed `SIGNOFF FAIL`.
+- The 155 MHz revision: ECO round 1 on the routed base, aimed at 0.3 ns on
+  the flow's extraction, resized 21 cells (0.02%), moved no register and
+  left every clock net's wires as they were; whole run signoff-eco-6 of
+  `signoff/alghero_ec_eco.toml` printed `SIGNOFF PASS` with +0.291 ns at
+  6.45 ns (`runs/eco-round1.rst`, `runs/signoff-gated.rst`).
 - Power: 148.5 mW for the base at the workload, against the goal of
   158 mW, in the project's own sign-off configuration.
 - Register clock gating (design review G1 to G4): 1,310 gates inferred by
@@ -160,7 +175,9 @@ Closed:
   with the gates as enables (`make equiv`; the routed base with its 1,102
   gate copies too, `make equiv-layout`, EQUIVALENT with `scan_en` and
   `scan_mode` held at 0), enables known after reset on
-  the synthesized netlist (`scripts/gate_xcheck.py`, 1,313 gates); in
+  the synthesized netlist (`scripts/gate_xcheck.py`, 1,313 gates), and no
+  gate output unknown after any edge of the whole workload
+  (`scripts/gate_duty.py`, in CI too); in
   layout each gate at the middle of its registers with its own cluster
   buffer, copied where its registers lie far apart, on a branch of its own
   in each tap beside a matched free branch. The reference is the clocking
@@ -173,36 +190,37 @@ Closed:
   net's wires, the ECO round's equivalence, and the winner loop's stage
   slacks (+0.474 ns routed), all in run signoff-8-6's make run
   (`runs/signoff-gated.rst`).
-- The kit's extra DRC rules on release 1.2's base GDS: no marker, in
-  140 minutes (`runs/drc-extra-1.2.rst`).
+- The kit's extra DRC rules on the base GDS: no marker on release 1.3's
+  (862 rules, 71 minutes, `runs/drc-extra-1.3.rst`) nor on release 1.2's
+  (140 minutes, `runs/drc-extra-1.2.rst`).
+- The views of both revisions (`make views views-check`), rebuilt from
+  layout-8-r14 and its ECO round and read back without an error or
+  warning.
+- CI from a clean clone with an empty home folder and no environment but
+  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `3a84d43` took
+  17.5 minutes (1,051 s) alone on the machine, against the aim of 30,
+  and ended `20 passed, 0 failed, 1 listed misses (utilization)`; at
+  commit `cd96460`, beside other runs, it took 20.5 minutes.
 
 Open:
 
-- The 155 MHz revision of layout-8-r14 is not signed off. Run
-  signoff-eco-5 passed every check but one (setup +0.196 ns at 6.45 ns,
-  hold +0.110 ns, 153.4 mW): the frozen check stopped with `frozen.start
-  is the final layout itself`, because ECO round 1 found nothing under its
-  aim on this base and changed no cell, so the revision's database is the
-  base's. An ECO round that changes the database within its limits is
-  needed, then sign-off again (`runs/signoff-gated.rst`). Release 1.2's
-  155 MHz revision stays the signed-off one.
-- Release 1.3 is not yet made: the release run of this design from a clean
-  clone (`make -j2 signoff SIGNOFF_FLAGS=--release`) has not been run.
-  Release 1.2 stays the current release.
-- The kit's extra DRC rules have not been run on layout-8-r14's GDS, so
-  they are unchecked on this design. The density rules, which need fill,
-  have not been run on any GDS; fill is left to the chip.
+- The kit's extra DRC rules have not been run on the 155 MHz revision's
+  GDS (21 resized cells and 130 rerouted nets away from the checked base).
+  The density rules, which need fill, have not been run on any GDS; fill
+  is left to the chip.
 - Utilization at start is 59.1%, against the 62% target: the outline was
   fixed at RTL freeze, and clock gating took the enable multiplexers and
   their buffer trees out (91,013 synthesized cells, against 113,146). The
-  utilization check fails on it and CI lists it as a known miss.
-- CI has not been timed since the clock gating; its last timing was
-  38 minutes, before the designed clock tree, against an aim of
-  30 minutes.
+  utilization check fails on it, CI lists it as a known miss, and in the
+  release run of release 1.3 it is the one own check that failed, so
+  `make signoff` ends with an error. Reaching 62% would need a smaller
+  outline, which the requirement fixes at RTL freeze, or added cells, which
+  would be padding; neither was done.
 - The macro-before-capture rule passes with nothing in hand at the fast
   corner: the tightest pair's macros lead its earliest capture register by
-  0 ps there (36 ps or more at the slow corner). The balance sets the lead
-  on slow-corner estimates, and it shrinks with the delays.
+  0 ps there (36 ps or more at the slow corner; the release run's skew
+  check read 0.000 ns for the `u_window.g_chroma[2,3]` pair). The balance
+  sets the lead on slow-corner estimates, and it shrinks with the delays.
 - The balance pads 566 leaf net roots with `sg13g2_buf_8`, about 10.8 uW
   each at the workload, because a gated branch carries a gate and its
   buffer more than a free one. A slower, lower-power pad cell is untried.
@@ -210,10 +228,13 @@ Open:
   `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
   was derived from a trial netlist's duties (vK). On the final netlist the
   1,310 inferred gates were measured again (`scripts/gate_duty.py`: 73.2%
-  of the gated registers' clock edges stopped), but the estimate was not
-  rerun on it.
+  of the gated registers' clock edges stopped, `runs/gating-8.rst`), but
+  the estimate was not rerun on it.
 - The four-state gate check runs the reset bench, which only resets and
-  idles; an enable that turns unknown only under traffic would not show.
+  idles. Under traffic, the workload run of `scripts/gate_duty.py` fails
+  on any gate whose output is unknown after a clock edge, and found none;
+  an enable that is unknown only while the clock is high, when the gate's
+  latch is closed, is not seen by either.
 - The trunk reaches its taps within 83 ps at the slow corner, against the
   plan's 50 ps; the leaf balance takes up the difference.
 - `clk_apb`'s 58 registers are not all in the south band as the plan has
@@ -235,7 +256,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the gate, estimate and power-table tests, the check of the synthesized netlist's clock gates and of their enables after reset, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, in three lanes side by side; it ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the gate, estimate, duty and power-table tests, the check of the synthesized netlist's clock gates, of their enables after reset and of their outputs through the workload, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, in three lanes side by side; it ends with `N passed, N failed` |
 | `make synth` | synthesis to `build/synth/alghero_ec.v` |
 | `make layout` | floorplan, scan, placement, clock tree, routing and GDS in `build/layout/` |
 | `make eco` | the 155 MHz revision: copies the routed base and applies the ECO rounds of `eco/` in `build/eco/` |
