@@ -99,15 +99,26 @@ layout-utilization: $(LAYOUT_DIR)/6_final.gds
 	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the
-# base GDS: a copy of the configuration with them switched on, drc alone.
+# base GDS or, with DRC_EXTRA_REVISION=eco, on the 155 MHz revision's: a
+# copy of that revision's configuration with them switched on, drc alone.
 # DRC_EXTRA_PATIENCE multiplies the command's time-outs.
 DRC_EXTRA_PATIENCE ?= 1
-drc-extra: $(LAYOUT_DIR)/6_final.gds
-	mkdir -p $(BUILD)/drc-extra
+DRC_EXTRA_REVISION ?= base
+DRC_EXTRA_CONFIG_base := $(SIGNOFF_CONFIG)
+DRC_EXTRA_CONFIG_eco := $(ECO_SIGNOFF_CONFIG)
+DRC_EXTRA_INPUT_base := $(LAYOUT_DIR)/6_final.gds
+DRC_EXTRA_INPUT_eco := $(ECO_FINAL)/$(TOP).odb
+DRC_EXTRA_OUT_base := drc-extra
+DRC_EXTRA_OUT_eco := drc-extra-eco
+DRC_EXTRA_CONFIG = $(DRC_EXTRA_CONFIG_$(DRC_EXTRA_REVISION))
+DRC_EXTRA_OUT = $(DRC_EXTRA_OUT_$(DRC_EXTRA_REVISION))
+drc-extra: $(DRC_EXTRA_INPUT_$(DRC_EXTRA_REVISION))
+	test -n "$(DRC_EXTRA_CONFIG)" || { echo "DRC_EXTRA_REVISION is base or eco, not $(DRC_EXTRA_REVISION)"; exit 1; }
+	mkdir -p $(BUILD)/$(DRC_EXTRA_OUT)
 	{ echo 'patience = $(DRC_EXTRA_PATIENCE)'; \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(BUILD)/drc-extra/$(TOP).toml
-	grep -q '^extra_rules = true$$' $(BUILD)/drc-extra/$(TOP).toml
-	signoff run $(BUILD)/drc-extra/$(TOP).toml -D build=$(BUILD) -j 4 --only drc --out $(BUILD)/signoff/drc-extra
+	  sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG); } > $(BUILD)/$(DRC_EXTRA_OUT)/$(notdir $(DRC_EXTRA_CONFIG))
+	grep -q '^extra_rules = true$$' $(BUILD)/$(DRC_EXTRA_OUT)/$(notdir $(DRC_EXTRA_CONFIG))
+	signoff run $(BUILD)/$(DRC_EXTRA_OUT)/$(notdir $(DRC_EXTRA_CONFIG)) -D build=$(BUILD) -j 4 --only drc --out $(BUILD)/signoff/$(DRC_EXTRA_OUT)
 
 # the sign-off drop check's feed points, from the routed grid
 power-sources: $(LAYOUT_DIR)/6_final.gds
