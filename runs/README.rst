@@ -521,6 +521,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,502,760
+   * - drc-extra-1.3-eco
+     - the kit's extra DRC rules on release 1.3's 155 MHz revision GDS (``drc-extra-1.3.rst``): no marker, 74 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,502,760
    * - release-1.3-base
      - ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``3a84d43``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-6, 148.5 mW (``release-1.3.rst``)
      - +0.412 at 6.666

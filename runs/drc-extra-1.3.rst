@@ -35,5 +35,23 @@ release 1.2's was (``drc-extra-1.2.rst``). The SRAM macros are checked at
 their pins only, and density was not run, as in every sign-off run of the
 block.
 
+155 MHz revision
+----------------
+
 The 155 MHz revision differs from the base by 21 resized cells and the
-wires of 130 nets. The extra rules were not run on its GDS.
+wires of 130 nets. ``make drc-extra DRC_EXTRA_REVISION=eco
+DRC_EXTRA_PATIENCE=5`` at commit ``56e49c6`` ran the same rules on its GDS
+(ECO round 1 of commit ``b227912``, whose routed DEF is identical byte for
+byte to the release run's), from a copy of the revision's own
+configuration. It took 74 minutes (4,448 s in the check), and no part timed
+out::
+
+   PASS  drc          3 of 3 items passed, 4448 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
+
+Every marker database is empty here too (``back``, ``front``, ``wells``,
+``extra0`` to ``extra5``: 0 items each), so both revisions of release 1.3
+are clean under the extra rules. Density was not run.

@@ -38,7 +38,7 @@ repeated every one of them at the release bars.
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
 | static IR drop a rail | 3% | 0.146% | 0.151% |
-| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.3) | clean; extra rules not run |
+| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.3) | clean; the extra rules clean too (drc-extra-1.3-eco) |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
 | winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.474 ns routed at 6.45 ns (layout-8-r14) | same RTL and layout |
 | cells | at most 200,000 in the limits; planned about 100,000 | 91,013 synthesized, 116,949 placed | same |
@@ -99,7 +99,8 @@ nothing open): 30 checks for the base and 31 for the 155 MHz revision
 (goal 158 mW) and 153.4 mW, drop 0.146% and 0.151%. Every own check passed
 in the same run but one: utilization at start, 59.1% against 62%, the
 listed miss under Open, on which `make` ended with an error. The kit's
-extra DRC rules ran clean on its base GDS (`runs/drc-extra-1.3.rst`).
+extra DRC rules ran clean on the GDS of both revisions
+(`runs/drc-extra-1.3.rst`).
 
 Release 1.2 is commit `1eedeca`, the designed clock tree on the restacked
 floorplan (layout-8-r10). A fresh clone of it, with an empty build folder,
@@ -190,9 +191,10 @@ Closed:
   net's wires, the ECO round's equivalence, and the winner loop's stage
   slacks (+0.474 ns routed), all in run signoff-8-6's make run
   (`runs/signoff-gated.rst`).
-- The kit's extra DRC rules on the base GDS: no marker on release 1.3's
-  (862 rules, 71 minutes, `runs/drc-extra-1.3.rst`) nor on release 1.2's
-  (140 minutes, `runs/drc-extra-1.2.rst`).
+- The kit's extra DRC rules: no marker on release 1.3's base GDS (862
+  rules, 71 minutes) nor on its 155 MHz revision's (74 minutes,
+  `runs/drc-extra-1.3.rst`), nor on release 1.2's base GDS (140 minutes,
+  `runs/drc-extra-1.2.rst`).
 - The views of both revisions (`make views views-check`), rebuilt from
   layout-8-r14 and its ECO round and read back without an error or
   warning.
@@ -204,9 +206,7 @@ Closed:
 
 Open:
 
-- The kit's extra DRC rules have not been run on the 155 MHz revision's
-  GDS (21 resized cells and 130 rerouted nets away from the checked base).
-  The density rules, which need fill, have not been run on any GDS; fill
+- The density rules, which need fill, have not been run on any GDS; fill
   is left to the chip.
 - Utilization at start is 59.1%, against the 62% target: the outline was
   fixed at RTL freeze, and clock gating took the enable multiplexers and
@@ -263,7 +263,7 @@ Open:
 | `make views`, `make views-check` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of each mode for both revisions in `build/views/base` and `build/views/eco`, and their read-back |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or routed netlist with the RTL |
 | `make signoff` | rebuilds both revisions and runs both sign-off configurations and the project's own checks (scan shift, four-state reset check, ECO limits and equivalence, utilization, clock skew, winner loop slack); `SIGNOFF_FLAGS=--release` holds both to the release bars, and `-j2` runs the two configurations side by side |
-| `make drc-extra`, `make power-sources` | the kit's extra DRC rules on the base GDS (`DRC_EXTRA_PATIENCE` multiplies the command's time-outs); the drop check's feed points written from the routed grid |
+| `make drc-extra`, `make power-sources` | the kit's extra DRC rules on the base GDS, or on the 155 MHz revision's with `DRC_EXTRA_REVISION=eco` (`DRC_EXTRA_PATIENCE` multiplies the command's time-outs); the drop check's feed points written from the routed grid |
 | `make winner-loop`, `make layout-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop cycle check, the winner loop's stage slacks placed and routed, utilization at start and routed, clock skew and insertion delay with the macro clock pins and the port register groups |
 | `make layout-taps` | insertion delay and skew of every clock tap at both corners, and the tap table of `doc/clock_taps.rst` |
 | `python3 scripts/clock_picture.py REPORT DEF PNG` | the clock tree's trunk, taps and tap regions over the floorplan, from the clock tree stage's `4_clock_top.txt` |
