@@ -545,6 +545,14 @@ fan-out wire estimate.
      - none
      - 0
      - 3,502,760
+   * - estimate-final
+     - the gating estimate on the final netlist's duties, with release 1.2's instance table rebuilt at ``1eedeca`` (197.455 mW, power check alone): 1,310 gates, none with a saving at or under zero, no word to leave ungated, 156.437 mW reachable (``power-estimate.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its

@@ -262,3 +262,104 @@ workload (release 1.2's table), the registers behind the three unit gates
 are now left ungated. The estimate above loses their 3.434 mW (predict
 3.304 mW, chroma 0.130 mW), so the reachable figure becomes 156.4 mW,
 still under the 158 mW goal.
+
+Rerun on the final netlist
+--------------------------
+
+Run estimate-final repeats the estimate on the final synthesized netlist,
+whose 1,310 inferred gates clock 9,137 registers, none of them behind a
+unit gate. The duties are those that ``scripts/gate_duty.py`` measured on
+that netlist over the same workload (``build/duty-final/gate_duty.tsv``,
+see ``gating-8.rst``). Like the rest of this record, the result is an
+estimate from the typical corner's Liberty tables at a leaf slew of
+0.08 ns, not a sign-off figure.
+
+Release 1.2's instance power table was no longer in any build folder and
+had to be rebuilt. Commit ``1eedeca`` was cloned beside the project with the
+locked limits copied in and a build folder of its own. ``make layout`` ran
+synthesis and the base layout, whose stages gave the slacks of release 1.2
+(``stage 5_route: wns 0.033 ns, tns 0.0 ns, hold 0.109 ns``), and sign-off's
+power check alone was run on the result with four jobs (``--only power``)::
+
+   PASS  power        4 of 4 items passed, 353 s
+   figures: power_mw=197.45
+
+The total is 197.455 mW, and every figure of the check's ``report.json``
+and every kind that ``scripts/power_groups.py`` gives from its instance
+table equals those of signoff-8-5 in ``power-1.2.rst``.
+``scripts/gating_estimate.py`` was then run on the final duty table and
+netlist with the typical Liberty (``sg13g2_stdcell_typ_1p20V_25C.lib``) and
+the rebuilt instance table, and wrote its report and word list to a scratch
+folder. ``power/ungated.txt`` was not rewritten.
+
+.. table:: Estimate on vK and on the final netlist, 150 MHz, workload, typical corner
+
+   ================================================  ==========  ==========
+   figure                                            vK          final
+   ================================================  ==========  ==========
+   inferred gates                                    1,739       1,310
+   gates with S <= 0                                 167         0
+   registers behind the gates kept                   11,186      9,137
+   words to leave ungated                            20          0
+   saving                                            44.459 mW   41.018 mW
+   reachable power                                   152.996 mW  156.437 mW
+   reachable power, register as sign-off charges it  121.790 mW  127.852 mW
+   ================================================  ==========  ==========
+
+Every gate of the final netlist saves power by the estimate's own method,
+and the rerun's list of words to leave ungated is empty. The smallest saving
+is 7.52 uW, at ``clockgate$_1203`` (two registers of
+``u_sequencer.front_side``, duty 0.009). The gate with the highest duty,
+``clockgate$_1208`` (eight registers of ``u_fetch.u_refill.receive_column``,
+duty 0.637), still saves 10.74 uW. A gate of two registers breaks even at a
+duty of 0.639 and one of eight at 0.896. No gate is left out at leaf slews
+of 0.05 and 0.12 ns either (156.126 and 156.572 mW reachable), nor with the
+register charged as sign-off charges it.
+
+The 20 words of ``power/ungated.txt`` cannot be judged from the final
+netlist, because none of them has an inferred gate there. The 17 skid buffer
+words of the fetch and order units are on the free ``clk_core``, and the
+three spatial words sit behind the spatial unit gate alone. The duty table
+therefore has no gate duty for them. Only a netlist that gates them again,
+with duties measured on it, can show whether they are still not worth a
+gate.
+
+The reachable 156.437 mW agrees to 0.007 mW with the vK estimate amended
+for the registers behind the unit gates (152.996 mW plus 3.434 mW, that is
+156.430 mW). By unit, the sequencer, order and register file gates and the
+two gates over several units save exactly what they saved in vK. The fetch
+unit has 517 gates over 3,412 registers against 518 over 3,414, which
+accounts for the difference.
+
+Sign-off measured 148.537 mW for the final base (signoff-8-6,
+``power-8-r14.rst``), 7.900 mW under this estimate and 20.685 mW over the
+variant that charges the register as sign-off does. The change that
+sign-off measured from release 1.2 splits differently from the estimate's
+terms:
+
+.. table:: Saving by term, mW
+
+   =====================================  ==============  ==========================
+   term                                   estimate-final  signoff-8-5 to signoff-8-6
+   =====================================  ==============  ==========================
+   registers                              28.512          48.240
+   clock tree buffers                     15.445          5.542
+   clock gates                            -2.939          -6.046
+   other logic                            not counted     1.260
+   hold cells, macros, unit gate copies   not counted     -0.077
+   total                                  41.018          48.918
+   =====================================  ==============  ==========================
+
+The sign-off column comes from the tables by kind in ``power-1.2.rst`` and
+``power-8-r14.rst``, whose rounding leaves 0.001 mW between its rows and
+its total. The clock tree saves about a third of the leaf term, because the
+balance pads and the branches above the gates keep running, and the 2,412
+gates and copies cost twice what the 1,310 gates of the model cost. Scaled
+by those two measured ratios (0.359 on the leaf term, 2.06 on the gate
+term), with the Liberty's register energy, every gate still saves, the
+least again ``clockgate$_1203`` at 2.98 uW. This scaling is a rough check
+outside the script and was not run against sign-off gate by gate.
+
+The rebuilt layout was judged by sign-off's power check alone, and no other
+check was run on it. vK's duty table is no longer in the cache, and the two
+estimates are compared by unit, not gate by gate.

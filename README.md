@@ -226,10 +226,11 @@ Open:
   buffer more than a free one. A slower, lower-power pad cell is untried.
 - The registers behind the three unit gates and the 20 register words of
   `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
-  was derived from a trial netlist's duties (vK). On the final netlist the
-  1,310 inferred gates were measured again (`scripts/gate_duty.py`: 73.2%
-  of the gated registers' clock edges stopped, `runs/gating-8.rst`), but
-  the estimate was not rerun on it.
+  was derived from a trial netlist's duties (vK). Rerun on the final
+  netlist's measured duties (run estimate-final), the estimate finds every
+  one of its 1,310 gates worth its cost and no further word to leave
+  ungated, but the 20 listed words have no gate in that netlist, so they
+  are not judged again.
 - The four-state gate check runs the reset bench, which only resets and
   idles. Under traffic, the workload run of `scripts/gate_duty.py` fails
   on any gate whose output is unknown after a clock edge, and found none;
