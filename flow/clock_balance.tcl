@@ -1,8 +1,7 @@
 # Insertion is equalized per leaf net, not per tap: a net whose registers are
 # clocked early gets buffers at its root until it is within a step of the
-# latest. The macro nets then aim a little earlier than the registers of
-# their own tap, so that each macro is clocked ahead of the registers that
-# capture its read data.
+# latest. The macro nets then aim a little earlier than the registers that
+# capture their read data.
 
 proc leaf_pins {net} {
   set pins {}
@@ -40,16 +39,25 @@ proc mean_insertion {net} {
 }
 
 proc pad_net {name count} {
-  set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+  # The chain grows at its head, so that the first pad of a net drives its
+  # loads and the later ones drive a single pad input each.
+  set head [[ord::get_db_block] findNet $name]
+  set driver [[$head getFirstOutput] getInst]
+  while {[string match ${name}_pad_buffer* [$driver getName]]} {
+    set head [[$driver findITerm A] getNet]
+    set driver [[$head getFirstOutput] getInst]
+  }
   lassign [$driver getLocation] x y
 
   # the tap's cells are held, which also bars a buffer behind them
   set held [get_cells [$driver getName]]
   unset_dont_touch $held
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net $name -buffer_cell $::clock_pad_cell \
+    set cell [expr {[$head getName] eq $name ? $::clock_pad_cell : $::clock_pad_chain_cell}]
+    insert_buffer -net [$head getName] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_pad_buffer -net_name ${name}_pad
+    set head [[[[$head getFirstOutput] getInst] findITerm A] getNet]
   }
   set_dont_touch $held
 }
@@ -101,23 +109,60 @@ for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
   detailed_placement
 }
 
-# Macro nets against the registers of their own tap as balanced: as many
-# pad buffers as fit whole under the aim, then a slower branch buffer for
-# what is left. None is padded past the aim, so that every macro stays
-# ahead of the registers that capture its data.
-for {set pass 1} {$pass <= $clock_macro_passes} {incr pass} {
-  set insertion [insertions [concat $register_names $macro_names]]
-  set changed 0
-  foreach name $macro_names {
-    # the earliest register net of the same tap, free, gated or behind a copy
-    set tap [string range $name [string length clock_macro_] end]
-    set reference $target
-    dict for {other value} $insertion {
-      if {$other ne $name && [regexp "_${tap}(_free|_gated)?\$" $other] && $value < $reference} {
-        set reference $value
+# Macro nets against the registers that capture their read data: as many
+# pads as fit whole under the aim, then a slower branch buffer for what is
+# left. None is padded past the aim, so that every macro stays ahead of its
+# capture registers. The aim is set at the slow corner, where the read path
+# is tight. The timer gives the slow corner's arrival as the late one and
+# the fast corner's as the early one, and both are reported.
+set register_data_pins {}
+foreach pin [all_registers -data_pins] {
+  dict set register_data_pins [get_full_name $pin] 1
+}
+set capture_pins [dict create]
+foreach name $macro_names {
+  set pins [dict create]
+  foreach iterm [leaf_pins [$block findNet $name]] {
+    set macro [get_cells [[$iterm getInst] getName]]
+    foreach output [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] {
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {![dict exists $register_data_pins [get_full_name $load]]} {
+          continue
+        }
+        set register [get_cells -of_objects $load]
+        dict set pins [get_full_name $register] [get_pins -of_objects $register -filter "is_register_clock == 1"]
       }
     }
-    set lack [expr {$reference - $clock_macro_lead - [dict get $insertion $name]}]
+  }
+  dict set capture_pins $name [dict values $pins]
+}
+
+proc macro_leads {name} {
+  set macro_slow {}
+  set macro_fast {}
+  foreach iterm [leaf_pins [[ord::get_db_block] findNet $name]] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend macro_slow [get_property $pin arrival_max_rise]
+    lappend macro_fast [get_property $pin arrival_min_rise]
+  }
+  set capture_slow {}
+  set capture_fast {}
+  foreach pin [dict get $::capture_pins $name] {
+    lappend capture_slow [get_property $pin arrival_max_rise]
+    lappend capture_fast [get_property $pin arrival_min_rise]
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$capture_slow] - [tcl::mathfunc::max {*}$macro_slow]}] \
+    [expr {[tcl::mathfunc::min {*}$capture_fast] - [tcl::mathfunc::max {*}$macro_fast]}]]
+}
+
+for {set pass 1} {$pass <= $clock_macro_passes} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach name $macro_names {
+    if {[llength [dict get $capture_pins $name]] == 0} {
+      continue
+    }
+    set lack [expr {[lindex [macro_leads $name] 0] - $clock_macro_lead}]
     set branch [get_cells ${name}_buffer]
     if {$lack >= $clock_pad_delay} {
       set count [expr {int($lack / $clock_pad_delay)}]
@@ -136,6 +181,16 @@ for {set pass 1} {$pass <= $clock_macro_passes} {incr pass} {
     break
   }
   detailed_placement
+}
+estimate_parasitics -placement
+foreach name $macro_names {
+  if {[llength [dict get $capture_pins $name]] == 0} {
+    puts "clock balance: $name has no capture registers"
+    continue
+  }
+  lassign [macro_leads $name] lead_slow lead_fast
+  puts [format "clock balance: %s ahead of its %d capture registers by %.3f ns slow, %.3f ns fast" \
+    $name [llength [dict get $capture_pins $name]] $lead_slow $lead_fast]
 }
 puts "clock balance: $padded buffers at the roots of leaf nets"
 

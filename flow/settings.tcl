@@ -99,4 +99,7 @@ set clock_pad_least 0.065
 set clock_wire_resistance 6.5e-4
 set clock_wire_capacitance 1.7e-4
 set clock_pad_cell sg13g2_buf_8
-set clock_pad_delay 0.10
+# A pad that drives only the next pad is a buf_1, at about a sixth of a
+# buf_8's clock power.
+set clock_pad_chain_cell sg13g2_buf_1
+set clock_pad_delay 0.11
