@@ -84,7 +84,9 @@ set clock_gate_leaf_cell sg13g2_buf_4
 set clock_gate_spread 80.0
 set clock_free_cell sg13g2_buf_8
 set clock_macro_cell sg13g2_buf_8
-set clock_macro_lead 0.05
+# The lead is measured without derate, and the 5% derate below the tap
+# takes about 0.06 ns of it on the read path at the slow corner.
+set clock_macro_lead 0.10
 set clock_macro_step 0.07
 set clock_macro_slow_cell sg13g2_buf_4
 set clock_macro_passes 8
