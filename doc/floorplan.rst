@@ -296,8 +296,8 @@ spacing and are routed on Metal4 and Metal5, and their cells are placed
 firm and kept from repair. The picture of the trunk and the tap regions is
 ``runs/clock_tree.png``.
 
-The routed trunk reaches the taps within 83 ps at the slow corner (1.044 to
-1.127 ns) and 51 ps at the fast one (layout-8-r14), against the plan's
+The routed trunk reaches the taps within 84 ps at the slow corner (1.059 to
+1.143 ns) and 53 ps at the fast one (layout-8-r15), against the plan's
 50 ps. The feet and the far corners of the north band come last, because
 their lowest trunk nodes drive the longest wires. The leaf nets' balance
 takes up the difference, so the registers' spread does not depend on it.
@@ -372,7 +372,7 @@ the 150 ps clock slew limit (layout-8-r13). A gate whose registers span
 more than 80 um (width plus height, a free cluster's span) is therefore
 copied, with its clock, enable and test enable, once for each group of its
 registers that fits that span, each copy with its own buffer at the
-group's middle. On layout-8-r14 the 1,310 gates of synthesis take 1,102
+group's middle. On layout-8-r15 the 1,310 gates of synthesis take 1,102
 copies. The inferred gates of a tap
 hang on a branch of their own that starts with an ``sg13g2_buf_8``, and the
 free branch beside them starts with an ``sg13g2_buf_1``, whose delay
@@ -395,36 +395,45 @@ Balance
 Insertion is equalized per leaf net, not per tap. After the tree, each leaf
 net's mean register arrival is read on estimated wires, through the tree
 buffers, the inferred gates and their buffers, and a net that is clocked
-early gets ``sg13g2_buf_8`` buffers at its root, one for every 0.10 ns (the
-delay of a pad buffer on layout-8-r12) that it lacks against the latest net
-of the first pass. A gated branch carries a gate and its buffer more than a
-free one, about 0.36 ns at the slow corner, so the gated branches set the
-target and the free branches take most of the pads. The macro branches are
-balanced after the register nets, against the earliest register net of
-their own tap less 0.05 ns: as many pad buffers as fit whole under that aim,
-then an ``sg13g2_buf_4`` in place of the branch's ``sg13g2_buf_8`` for what
-is left, so that no macro is padded past its registers. On layout-8-r14 the
-balance placed 566 buffers.
+early gets pad buffers at its root, one for every 0.11 ns that it lacks
+against the latest net of the first pass. The first pad of a net is an
+``sg13g2_buf_8`` and drives the net's loads. Every later pad is added at
+the head of the chain, where it drives a single pad input, and is an
+``sg13g2_buf_1`` (0.108 ns routed at the slow corner, 0.045 ns at the fast
+one), at about a sixth of a ``sg13g2_buf_8``'s clock power. A gated branch
+carries a gate and its buffer more than a free one, about 0.36 ns at the
+slow corner, so the gated branches set the target and the free branches
+take most of the pads.
+
+The macro branches are balanced after the register nets, against the clock
+pins of their capture registers, the registers whose data pins the macros'
+read data drive. Each macro net aims 0.10 ns ahead of the earliest of them
+at the slow corner: as many pads as fit whole under that aim, then an
+``sg13g2_buf_4`` in place of the branch's ``sg13g2_buf_8`` for what is left,
+so that no macro is padded past its registers. The lead is measured without
+derate, and the 5% derate below the tap takes about 0.06 ns of it on the
+read path. The fast corner is reported but not aimed at, because the read
+path keeps more than 4 ns of setup slack there. On layout-8-r15 the balance
+placed 553 pads, 137 of them ``sg13g2_buf_8``.
 
 The estimates read clock wires at 0.65 ohm/um and 0.17 fF/um, the mean of
 the routed clock nets, because the platform's clock wire values put the
 trunk's taps 0.3 ns apart where routing put them 0.1 ns apart (runs
 tree-1).
 
-On layout-8-r14 the routed ``clk_core`` registers and macros are clocked
-2.172 to 2.414 ns after the pin at the slow corner (0.242 ns) and 0.934 to
-1.035 ns at the fast one (0.101 ns). The skew check gives each tap's gated
+On layout-8-r15 the routed ``clk_core`` registers and macros are clocked
+2.166 to 2.475 ns after the pin at the slow corner (0.309 ns) and 0.921 to
+1.066 ns at the fast one (0.145 ns). The skew check gives each tap's gated
 and free registers apart: in the 40 taps that hold both, the gated mean
-lies between 0.105 ns before and 0.067 ns after the free mean at the slow
-corner (0.043 before to 0.036 after at the fast one). Every macro is
+lies between 0.091 ns before and 0.103 ns after the free mean at the slow
+corner (0.032 before to 0.057 after at the fast one). Every macro is
 clocked ahead of its pair's earliest capture register (``make
-layout-skew``), by 36 ps or more at the slow corner; at the fast corner the
-lead shrinks with the delays, to 0 ps at the tightest pair. Hold on the
-6,911 paths from a free register into a gated one is +0.345 ns at the slow
-corner and +0.110 ns at the fast one. The clock network holds 6,780
-buffers, the 45 unit gate copies and 2,412 inferred gates and copies on
-9,239 nets with 494,259 um of wire. The table of every tap (``make
-layout-taps``) follows.
+layout-skew``), by 69 ps or more at the slow corner and 23 ps or more at
+the fast one. Hold on the 6,911 paths from a free register into a gated
+one is +0.354 ns at the slow corner and +0.109 ns at the fast one. The
+clock network holds 6,767 buffers, the 45 unit gate copies and 2,412
+inferred gates and copies on 9,226 nets with 491,090 um of routed wire.
+The table of every tap (``make layout-taps``) follows.
 
 .. include:: clock_taps.rst
 
@@ -435,7 +444,7 @@ uncertainty and about 0.32 ns of setup at the capture scan flop, a capture
 register at the pins keeps about 0.45 ns for wire and clock skew, about
 0.39 ns after the derate on the tree below the channel tap, so no logic may
 stand between the macro and its capture register. The macro branch clocks
-the macro 36 ps or more ahead of its pair's earliest capture register at the
+the macro 69 ps or more ahead of its pair's earliest capture register at the
 slow corner, which that path gains. At the fast corner the same path takes
 1.88 to 1.94 ns.
 

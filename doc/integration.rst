@@ -218,7 +218,7 @@ round keeps its cells and wires as built. Its top is a designed trunk from
 the pin to one tap a region (Floorplan, clocking and power, section
 Clocking), and the regions are balanced against each other inside the
 block, so the chip balances the block as one latency. The insertion delay
-of each region on the routed base (layout-8-r14, ``make layout-taps``),
+of each region on the routed base (layout-8-r15, ``make layout-taps``),
 with the registers behind clock gates counted at their own clock pins, is:
 
 .. list-table::
@@ -230,39 +230,39 @@ with the registers behind clock gates counted at their own clock pins, is:
      - fast corner, mean (range)
    * - north band (fabric port registers, fetch unit)
      - 6,158
-     - 2.297 ns (2.220 to 2.378)
-     - 0.987 ns (0.953 to 1.024)
+     - 2.309 ns (2.220 to 2.407)
+     - 0.992 ns (0.945 to 1.042)
    * - centre column
      - 8,505
-     - 2.321 ns (2.230 to 2.414)
-     - 0.992 ns (0.943 to 1.035)
+     - 2.352 ns (2.245 to 2.475)
+     - 1.007 ns (0.954 to 1.066)
    * - pin channels and the status map's channel, macros included
      - 904
-     - 2.289 ns (2.172 to 2.377)
-     - 0.973 ns (0.934 to 1.007)
+     - 2.333 ns (2.166 to 2.430)
+     - 0.995 ns (0.921 to 1.032)
    * - open tops of the columns (scheduler port registers in the west)
      - 1,199
-     - 2.298 ns (2.238 to 2.366)
-     - 0.987 ns (0.966 to 1.010)
+     - 2.300 ns (2.233 to 2.373)
+     - 0.986 ns (0.961 to 1.014)
    * - feet of the columns
      - 1,893
-     - 2.306 ns (2.232 to 2.388)
-     - 0.987 ns (0.950 to 1.024)
+     - 2.326 ns (2.210 to 2.403)
+     - 1.005 ns (0.959 to 1.034)
    * - south band between the feet (APB side of ``clk_core``)
      - 895
-     - 2.322 ns (2.264 to 2.377)
-     - 0.996 ns (0.963 to 1.020)
+     - 2.333 ns (2.289 to 2.395)
+     - 1.007 ns (0.984 to 1.029)
    * - all ``clk_core`` registers and macros
      - 19,554
-     - 2.309 ns (2.172 to 2.414)
-     - 0.989 ns (0.934 to 1.035)
+     - 2.331 ns (2.166 to 2.475)
+     - 1.000 ns (0.921 to 1.066)
 
-``clk_apb`` arrives at 0.90 ns at the slow corner and 0.37 ns at the fast
-one, within 0.017 ns. The port register skew is 0.085 ns at the
-slow corner in both revisions, and sign-off's mean ``clk_core`` arrival at
-the registers is 2.14 ns at the slow corner, 1.37 ns at the typical and
-0.95 ns at the fast corner (``clk_apb`` 0.87, 0.54 and 0.36 ns), in runs
-signoff-8-5 and signoff-eco-4.
+``clk_apb`` arrives at 0.996 ns at the slow corner and 0.414 ns at the
+fast one, within 0.025 ns. The port register skew is 0.081 ns at the slow
+corner in both revisions, and sign-off's mean ``clk_core`` arrival at the
+registers is 2.19 ns at the slow corner, 1.41 ns at the typical and
+0.97 ns at the fast corner (``clk_apb`` 0.95, 0.60 and 0.40 ns), in runs
+signoff-8-7 and signoff-eco-7.
 
 Resets
 ------
