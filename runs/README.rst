@@ -554,6 +554,103 @@ fan-out wire estimate.
      - not routed
      - not measured
 
+   * - layout-8-t15
+     - balance pads after a net's first as ``sg13g2_buf_1``, macro nets aimed at their capture registers at both corners (0.05 ns slow, 0.025 ns fast), placement of layout-8-r14: spread 0.384 ns slow, macros 46 ps or more ahead fast, 144.76 mW by the power check alone; not kept (``layout-8-r15.rst``)
+     - +0.010
+     - 0.0
+     - +0.094
+     - 1,011 (route closes)
+     - 0
+     - not measured
+   * - layout-8-t16
+     - t15 with the pad delays measured (0.11 ns slow, 0.045 ns fast) and a fast aim of 0.02 ns: spread 0.388 ns slow, macros 18 ps or more ahead fast; not kept
+     - +0.040
+     - 0.0
+     - +0.101
+     - 874 (route closes)
+     - 0
+     - not measured
+   * - layout-8-t17
+     - macro nets aimed 0.05 ns ahead of their capture registers at the slow corner alone: spread 0.265 ns slow, macros 7 ps or more ahead fast, read path +0.411 ns at 6.666 ns, 144.86 mW by the power check alone; not kept
+     - +0.088
+     - 0.0
+     - +0.107
+     - 783 (route closes)
+     - 0
+     - not measured
+   * - layout-8-r15
+     - t17 with the macro aim at 0.10 ns (commit ``dd3002e``): spread 0.309 ns slow, 0.145 ns fast, macros 69 ps or more ahead slow and 23 ps fast, hold into gated registers +0.109 ns
+     - +0.059
+     - 0.0
+     - +0.107
+     - 897 (route closes)
+     - 0
+     - 3,496,054
+   * - signoff-8-7
+     - whole sign-off of layout-8-r15 (commit ``dd3002e``, ``--record``), ``clk_core`` at 6.666 ns: SIGNOFF PASS, 144.8 mW (``layout-8-r15.rst``)
+     - +0.362 at 6.666
+     - 0.0
+     - +0.107
+     - 897 (route closes)
+     - 0
+     - 3,496,054
+   * - eco-round1 on layout-8-r15
+     - ECO round 1 on layout-8-r15 aimed at 0.3 ns, 54 cells resized, every clock net's wires as in the base (flow's extraction at 6.45 ns, ``layout-8-r15.rst``)
+     - +0.234
+     - 0.0
+     - +0.107
+     - none
+     - 0
+     - 3,496,241
+   * - signoff-eco-7
+     - whole sign-off of that round (commit ``dd3002e``, ``--record``), ``clk_core`` at 6.45 ns: SIGNOFF PASS, 149.6 mW (``layout-8-r15.rst``)
+     - +0.272
+     - 0.0
+     - +0.107
+     - none
+     - 0
+     - 3,496,241
+   * - drc-extra-1.4
+     - the kit's extra DRC rules on release 1.4's base GDS (``drc-extra-1.4.rst``): no marker, 78 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,496,054
+   * - drc-extra-1.4-eco
+     - the kit's extra DRC rules on release 1.4's 155 MHz revision GDS (``drc-extra-1.4.rst``): no marker, 84 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,496,241
+   * - release-1.4-killed
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``78b458b``: base SIGNOFF PASS, the 155 MHz revision's run stopped by the out-of-memory killer beside the extra DRC run; not counted (``release-1.4.rst``)
+     - +0.362 at 6.666
+     - 0.0
+     - +0.107
+     - 897 (route closes)
+     - 0
+     - 3,496,054
+   * - release-1.4-base
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``78b458b``, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-7, 144.8 mW (``release-1.4.rst``)
+     - +0.362 at 6.666
+     - 0.0
+     - +0.107
+     - 897 (route closes)
+     - 0
+     - 3,496,054
+   * - release-1.4-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-7; own checks passed except utilization at start (listed miss)
+     - +0.272
+     - 0.0
+     - +0.107
+     - none
+     - 0
+     - 3,496,241
+
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
 congestion report, and whether the route closes. Hold before the clock tree
@@ -571,4 +668,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3) and ``release-1.3.rst`` (the release run of the gated design). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4) and ``release-1.4.rst`` (its release run). The layout-r6 placement is that of layout-r5.

@@ -66,21 +66,22 @@ Layout-8-r15 is t18 rebuilt by ``make signoff`` from committed files.
 
 .. table:: Trials on the placement of layout-8-r14 (routed; slack at 6.45 ns unless marked)
 
-   ====================================  ===========  ===========  ===========  ===========  ===========
-   figure                                layout-8-r14  t15          t16          t17          t18 (r15)
-   ====================================  ===========  ===========  ===========  ===========  ===========
-   macro aim, slow / fast (ns)           0.05 / none  0.05 / 0.025 0.05 / 0.02  0.05 / none  0.10 / none
-   aim taken against                     tap's nets   capture pins capture pins capture pins capture pins
-   pads, buf_8 + buf_1                   566 + 0      137 + 403    137 + 414    137 + 419    137 + 416
-   global route WNS (ns)                 +0.277       +0.187       +0.106       +0.147       +0.246
-   routed WNS (ns)                       +0.160       +0.010       +0.040       +0.088       +0.059
-   routed hold (ns)                      +0.110       +0.094       +0.101       +0.107       +0.107
-   spread, slow / fast (ns)              0.242/0.101  0.384/0.169  0.388/0.181  0.265/0.126  0.309/0.145
-   macro lead, least slow / fast (ps)    36 / 0       107 / 46     65 / 18      34 / 7       69 / 23
-   read path at 6.666 ns (ns)            +0.529       +0.481       +0.464       +0.411       +0.476
-   macro inputs at 6.666 ns (ns)         +0.376       +0.264       +0.353       +0.362       +0.306
-   power check alone (mW)                148.54       144.76       not run      144.86       see below
-   ====================================  ===========  ===========  ===========  ===========  ===========
+   ==================================  =============  =============  =============  =============  =============
+   figure                              layout-8-r14   t15            t16            t17            t18 (r15)
+   ==================================  =============  =============  =============  =============  =============
+   macro aim, slow / fast (ns)         0.05 / none    0.05 / 0.025   0.05 / 0.02    0.05 / none    0.10 / none
+   aim taken against                   tap's nets     capture pins   capture pins   capture pins   capture pins
+   pads, buf_8 + buf_1                 566 + 0        137 + 403      137 + 414      137 + 419      137 + 416
+   global route WNS (ns)               +0.277         +0.187         +0.106         +0.147         +0.246
+   routed WNS (ns)                     +0.160         +0.010         +0.040         +0.088         +0.059
+   routed hold (ns)                    +0.110         +0.094         +0.101         +0.107         +0.107
+   overflow, summed                    706            1,011          874            783            897
+   spread, slow / fast (ns)            0.242 / 0.101  0.384 / 0.169  0.388 / 0.181  0.265 / 0.126  0.309 / 0.145
+   macro lead, least slow / fast (ps)  36 / 0         107 / 46       65 / 18        34 / 7         69 / 23
+   read path at 6.666 ns (ns)          +0.529         +0.481         +0.464         +0.411         +0.476
+   macro inputs at 6.666 ns (ns)       +0.376         +0.264         +0.353         +0.362         +0.306
+   power, sign-off (mW)                148.54         144.76         not run        144.86         144.82
+   ==================================  =============  =============  =============  =============  =============
 
 The routed WNS of every trial is set by logic paths that the ECO round can
 repair (``u_predict.difference[69]``, behind a repair inverter that drives
@@ -134,4 +135,6 @@ The power by kind of both runs, against release 1.3, is in the README's
 targets section (``scripts/power_groups.py``). The clock tree buffers
 account for 3.83 mW of the 3.72 mW saved in the base, the repair's other
 logic takes back 0.18 mW. The drop rose from 0.146% to 0.180% of a rail,
-well under the 3% limit, and was not looked into further.
+well under the 3% limit, and was not looked into further. Setup in shift
+fell from +0.679 to +0.441 ns and stays positive; its paths were not read
+either.

@@ -15,51 +15,64 @@ and, after one ECO round, the 155 MHz revision.
 
 ## Targets
 
-Figures come from the whole sign-off runs of layout-8-r14, the restacked
+Figures come from the whole sign-off runs of layout-8-r15, the restacked
 floorplan with the designed clock tree and register clock gates inferred
 by synthesis (records in `runs/`), on the RTL frozen at `1108ff8`: run
-signoff-8-6 for the base (commit `f5dbf52`) and signoff-eco-6 for the
-155 MHz revision (commit `b227912`), recorded in `runs/signoff.csv`. The
-release run of release 1.3 (commit `3a84d43`, `runs/release-1.3.rst`)
-repeated every one of them at the release bars.
+signoff-8-7 for the base and signoff-eco-7 for the 155 MHz revision, both
+from commit `dd3002e` and recorded in `runs/signoff.csv`. The release run
+of release 1.4 (commit `78b458b`, `runs/release-1.4.rst`) repeated every
+one of them at the release bars.
 
-| target | limit | base, 150 MHz (signoff-8-6) | 155 MHz revision (signoff-eco-6) |
+| target | limit | base, 150 MHz (signoff-8-7) | 155 MHz revision (signoff-eco-7) |
 |---|---|---|---|
-| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.412 ns at 6.666 ns | +0.291 ns at 6.45 ns (at least +0.108 ns held) |
-| setup in shift (40 ns) | slack >= 0 | +0.679 ns | +0.679 ns |
-| hold, fast corner, 0.05 ns uncertainty, both modes | slack >= 0 | +0.110 ns | +0.110 ns |
+| setup, `clk_core` at the revision's period, slow corner, 5% OCV, 0.2 ns uncertainty | slack >= 0 | +0.362 ns at 6.666 ns | +0.272 ns at 6.45 ns (at least +0.108 ns held) |
+| setup in shift (40 ns) | slack >= 0 | +0.441 ns | +0.438 ns |
+| hold, fast corner, 0.05 ns uncertainty, both modes | slack >= 0 | +0.107 ns | +0.107 ns |
 | port budgets: fabric 4.2 ns, scheduler 2.9 ns, APB 9 ns | met | met (slack check, 39 of 39 items) | met (slack check, 39 of 39 items) |
-| port register skew, `clk_core`, slow | 0.5 ns | 0.101 ns | 0.101 ns |
-| `clk_core` registers and macros, spread of arrival, slow / fast (own check) | 0.4 ns, and every macro before its pair's first capture register | 0.242 / 0.101 ns (2.172 to 2.414 ns slow); macros ahead by 36 ps or more slow, 0 ps or more fast | same tree |
-| hold from a free register into a gated one, fast (own check) | slack >= 0 | +0.110 ns (6,911 paths) | same tree |
-| clock slew at register pins, typical | 150 ps | 59.0 ps | 59.0 ps |
+| port register skew, `clk_core`, slow | 0.5 ns | 0.081 ns | 0.081 ns |
+| `clk_core` registers and macros, spread of arrival, slow / fast (own check) | 0.4 ns, and every macro before its pair's first capture register | 0.309 / 0.145 ns (2.166 to 2.475 ns slow); macros ahead by 69 ps or more slow, 23 ps or more fast | same tree |
+| hold from a free register into a gated one, fast (own check) | slack >= 0 | +0.109 ns (6,911 paths) | same tree |
+| clock slew at register pins, typical | 150 ps | 62.5 ps | 62.5 ps |
 | slew, capacitance, fanout | none over | none over (19 of 19 items) | none over (19 of 19 items) |
-| utilization | 62% at start, 72% routed | 59.1% at start (missed, see Open), 70.1% routed | the base's cells |
+| utilization | 62% at start, 72% routed | 59.1% at start (missed, see Open), 69.9% routed | the base's cells |
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
-| static IR drop a rail | 3% | 0.146% | 0.151% |
-| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.3) | clean; the extra rules clean too (drc-extra-1.3-eco) |
+| static IR drop a rail | 3% | 0.180% | 0.186% |
+| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.4) | clean; the extra rules clean too (drc-extra-1.4-eco) |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
-| winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.474 ns routed at 6.45 ns (layout-8-r14) | same RTL and layout |
-| cells | at most 200,000 in the limits; planned about 100,000 | 91,013 synthesized, 116,949 placed | same |
+| winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.404 ns routed at 6.45 ns (layout-8-r15) | same RTL and layout |
+| cells | at most 200,000 in the limits; planned about 100,000 | 91,013 synthesized, 116,956 placed | same |
 | coverage, lines and branches | 90% | 100%, 99.7% | same RTL and bench |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench |
-| power, workload, typical corner | at most 158 mW (base, project goal) | 148.5 mW | 153.4 mW at 6.45 ns |
-| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: 21 cells resized (0.02%), none added or removed, no register moved, every clock net's wires as in the base |
+| power, workload, typical corner | at most 158 mW (base, project goal) | 144.8 mW | 149.6 mW at 6.45 ns |
+| ECO rounds | at most 5% of instances, no flop moved over 20 um, clock wires as in the base | | 1 round: 54 cells resized (0.05%), none added or removed, no register moved, every clock net's wires as in the base |
 
 Power by kind at the workload (sign-off's instance table, grouped by
-`scripts/power_groups.py`), against release 1.2:
+`scripts/power_groups.py`), for the base at 150 MHz:
 
-| kind | release 1.2 base (signoff-8-5) | base (signoff-8-6) | release 1.2 at 155 MHz (signoff-eco-4) | 155 MHz (signoff-eco-6) |
-|---|---|---|---|---|
-| registers | 110.996 mW | 62.756 mW | 114.686 mW | 64.827 mW |
-| clock tree buffers | 58.009 mW | 52.467 mW | 59.938 mW | 54.209 mW |
-| unit clock gate copies | 0.224 mW | 0.216 mW | 0.231 mW | 0.223 mW |
-| inferred clock gates and copies | 0 mW | 6.046 mW | 0 mW | 6.248 mW |
-| macros | 17.498 mW | 17.490 mW | 18.057 mW | 18.049 mW |
-| hold and delay cells | 0.286 mW | 0.379 mW | 0.295 mW | 0.391 mW |
-| other logic | 10.443 mW | 9.183 mW | 10.783 mW | 9.483 mW |
-| total | 197.455 mW | 148.537 mW | 203.990 mW | 153.432 mW |
+| kind | release 1.2 (signoff-8-5) | release 1.3 (signoff-8-6) | release 1.4 (signoff-8-7) |
+|---|---|---|---|
+| registers | 110.996 mW | 62.756 mW | 62.743 mW |
+| clock tree buffers | 58.009 mW | 52.467 mW | 48.635 mW |
+| unit clock gate copies | 0.224 mW | 0.216 mW | 0.179 mW |
+| inferred clock gates and copies | 0 mW | 6.046 mW | 6.047 mW |
+| macros | 17.498 mW | 17.490 mW | 17.496 mW |
+| hold and delay cells | 0.286 mW | 0.379 mW | 0.359 mW |
+| other logic | 10.443 mW | 9.183 mW | 9.363 mW |
+| total | 197.455 mW | 148.537 mW | 144.822 mW |
+
+and for the 155 MHz revision at 6.45 ns:
+
+| kind | release 1.2 (signoff-eco-4) | release 1.3 (signoff-eco-6) | release 1.4 (signoff-eco-7) |
+|---|---|---|---|
+| registers | 114.686 mW | 64.827 mW | 64.814 mW |
+| clock tree buffers | 59.938 mW | 54.209 mW | 50.250 mW |
+| unit clock gate copies | 0.231 mW | 0.223 mW | 0.185 mW |
+| inferred clock gates and copies | 0 mW | 6.248 mW | 6.249 mW |
+| macros | 18.057 mW | 18.049 mW | 18.055 mW |
+| hold and delay cells | 0.295 mW | 0.391 mW | 0.370 mW |
+| other logic | 10.783 mW | 9.483 mW | 9.672 mW |
+| total | 203.990 mW | 153.432 mW | 149.596 mW |
 
 The 158 mW goal follows the estimate made from the measured duties before
 the first layout (`runs/power-estimate.rst`: 156.4 mW reachable with the
@@ -67,40 +80,52 @@ cell table's clock energy). Sign-off's power check counts a register's clock
 energy about twice as the table gives it, which is why the measured saving
 exceeds the estimate.
 
-Against release 1.2, register clock gating gives:
+Against release 1.2, register clock gating (release 1.3) and the balance's
+lighter pads and macro aim (release 1.4) give:
 
-| figure | release 1.2 (layout-8-r10) | layout-8-r14 |
-|---|---|---|
-| power, workload, base / revision | 197.5 / 204.0 mW | 148.5 / 153.4 mW |
-| setup, base at 6.666 ns | +0.330 ns | +0.412 ns |
-| setup, 155 MHz revision at 6.45 ns | +0.206 ns | +0.291 ns |
-| hold, fast corner | +0.109 ns | +0.110 ns |
-| `clk_core` spread, slow / fast | 0.307 / 0.135 ns | 0.242 / 0.101 ns |
-| gated against free registers of a tap, mean, slow | no inferred gates | 0.105 ns before to 0.067 ns after |
-| port register skew, `clk_core`, slow | 0.085 ns | 0.101 ns |
-| clock buffers | 4,985 | 6,780 (566 of them balance pads, 1,310 behind inferred gates) |
-| clock gates | 46 unit gate copies | 45 unit gate copies, 1,310 inferred gates and 1,102 copies of them |
-| clock nets, wire | 5,033 nets, 417,396 um | 9,239 nets, 494,259 um |
-| utilization, start / routed | 62.0% / 71.4% | 59.1% / 70.1% |
-| cells, synthesized / placed | 113,146 / 133,927 | 91,013 / 116,949 |
-| static drop, base / revision | 0.188% / 0.195% | 0.146% / 0.151% |
+| figure | release 1.2 (layout-8-r10) | release 1.3 (layout-8-r14) | release 1.4 (layout-8-r15) |
+|---|---|---|---|
+| power, workload, base / revision | 197.5 / 204.0 mW | 148.5 / 153.4 mW | 144.8 / 149.6 mW |
+| setup, base at 6.666 ns | +0.330 ns | +0.412 ns | +0.362 ns |
+| setup, 155 MHz revision at 6.45 ns | +0.206 ns | +0.291 ns | +0.272 ns |
+| hold, fast corner | +0.109 ns | +0.110 ns | +0.107 ns |
+| `clk_core` spread, slow / fast | 0.307 / 0.135 ns | 0.242 / 0.101 ns | 0.309 / 0.145 ns |
+| least macro lead over its capture registers, slow / fast | 35 / 0 ps | 36 / 0 ps | 69 / 23 ps |
+| gated against free registers of a tap, mean, slow | no inferred gates | 0.105 ns before to 0.067 ns after | 0.091 ns before to 0.103 ns after |
+| port register skew, `clk_core`, slow | 0.085 ns | 0.101 ns | 0.081 ns |
+| clock buffers | 4,985 | 6,780 (566 balance pads, all `sg13g2_buf_8`) | 6,767 (553 balance pads, 416 of them `sg13g2_buf_1`) |
+| clock gates | 46 unit gate copies | 45 unit gate copies, 1,310 inferred gates and 1,102 copies of them | the same |
+| clock nets, routed wire of the DEF | 5,033 nets | 9,239 nets, 487,987 um | 9,226 nets, 491,090 um |
+| utilization, start / routed | 62.0% / 71.4% | 59.1% / 70.1% | 59.1% / 69.9% |
+| cells, synthesized / placed | 113,146 / 133,927 | 91,013 / 116,949 | 91,013 / 116,956 |
+| static drop, base / revision | 0.188% / 0.195% | 0.146% / 0.151% | 0.180% / 0.186% |
+| ECO round 1 | 4 cells resized | 21 cells resized | 54 cells resized |
 
 ## Releases
 
+Release 1.4 is commit `78b458b`, the same gated design with the clock
+balance's later pads as `sg13g2_buf_1` and each macro branch aimed ahead of
+its own capture registers (layout-8-r15), and is the current release. A
+fresh clone of it beside the project, with empty build and home folders,
+rebuilt synthesis, the base layout and the ECO round with `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4` in 106 minutes, one configuration
+after the other beside the extra DRC runs, and both
+configurations printed `SIGNOFF PASS` at the release bars (lock compared,
+figures held to the record, nothing open): 30 checks for the base
+and 31 for the 155 MHz revision (`runs/release-1.4.rst`). Its figures
+are those of the tables here: setup +0.362 ns at 6.666 ns and +0.272 ns at
+6.45 ns, hold +0.107 ns, 144.8 mW (goal 158 mW) and 149.6 mW, drop 0.180%
+and 0.186%. Every own check passed in the same run but utilization at
+start, the listed miss under Open, on which `make` ended with an error.
+
 Release 1.3 is commit `3a84d43`, register clock gating on the frozen RTL
-(layout-8-r14), and is the current release. A fresh clone of it beside the
-project, with empty build and home folders, rebuilt synthesis, the base
-layout and the ECO round with `make -j2 signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=4` in 51 minutes, and both configurations printed `SIGNOFF
-PASS` at the release bars (lock compared, figures held to the record,
-nothing open): 30 checks for the base and 31 for the 155 MHz revision
-(`runs/release-1.3.rst`). Its figures are those of the tables here: setup
-+0.412 ns at 6.666 ns and +0.291 ns at 6.45 ns, hold +0.110 ns, 148.5 mW
-(goal 158 mW) and 153.4 mW, drop 0.146% and 0.151%. Every own check passed
-in the same run but one: utilization at start, 59.1% against 62%, the
-listed miss under Open, on which `make` ended with an error. The kit's
-extra DRC rules ran clean on the GDS of both revisions
-(`runs/drc-extra-1.3.rst`).
+(layout-8-r14). From a fresh clone, `make -j2 signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4` printed `SIGNOFF PASS` at the
+release bars for both revisions in 51 minutes (`runs/release-1.3.rst`):
+setup +0.412 ns at 6.666 ns and +0.291 ns at 6.45 ns, hold +0.110 ns,
+148.5 mW and 153.4 mW, drop 0.146% and 0.151%, every own check passing but
+utilization at start. The kit's extra DRC rules ran clean on the GDS of
+both revisions (`runs/drc-extra-1.3.rst`).
 
 Release 1.2 is commit `1eedeca`, the designed clock tree on the restacked
 floorplan (layout-8-r10). A fresh clone of it, with an empty build folder,
@@ -153,29 +178,32 @@ were restacked for that core at commit `f61ecf6`. The clock tree was
 designed on that floorplan from commit `5d8ed8d` on (layout-8-r6 to r10,
 `runs/clock-tree.rst`), and register clock gates were added on the same
 RTL, outline, macros, pins and grid from commit `c3b2277` on (layout-8-r11
-to r14, `runs/gating-8.rst`).
+to r14, `runs/gating-8.rst`). The clock balance's pads and macro aim were
+changed on the same placement from commit `cd1a14d` on (layout-8-r15,
+`runs/layout-8-r15.rst`).
 
 Closed:
 
-- Release 1.3 (commit `3a84d43`): both revisions print `SIGNOFF PASS` at
+- Release 1.4 (commit `78b458b`): both revisions print `SIGNOFF PASS` at
   the release bars from a clean clone, and every own check passes in the
   same run but utilization at start, which is open (below,
-  `runs/release-1.3.rst`).
-- The base revision at 150 MHz: whole run signoff-8-6 of layout-8-r14
-  printed `SIGNOFF PASS`.
+  `runs/release-1.4.rst`).
+- The base revision at 150 MHz: whole run signoff-8-7 of layout-8-r15
+  printed `SIGNOFF PASS` (`runs/layout-8-r15.rst`).
 - The 155 MHz revision: ECO round 1 on the routed base, aimed at 0.3 ns on
-  the flow's extraction, resized 21 cells (0.02%), moved no register and
-  left every clock net's wires as they were; whole run signoff-eco-6 of
-  `signoff/alghero_ec_eco.toml` printed `SIGNOFF PASS` with +0.291 ns at
-  6.45 ns (`runs/eco-round1.rst`, `runs/signoff-gated.rst`).
-- Power: 148.5 mW for the base at the workload, against the goal of
+  the flow's extraction, resized 54 cells (0.05%), moved no register and
+  left every clock net's wires as they were; whole run signoff-eco-7 of
+  `signoff/alghero_ec_eco.toml` printed `SIGNOFF PASS` with +0.272 ns at
+  6.45 ns (`runs/layout-8-r15.rst`).
+- Power: 144.8 mW for the base at the workload, against the goal of
   158 mW, in the project's own sign-off configuration.
 - Register clock gating (design review G1 to G4): 1,310 gates inferred by
   synthesis from enables of 2 to 8 registers, each test enable on
   `scan_mode`, checked after synthesis (`scripts/clock_gates.py`), proved
-  with the gates as enables (`make equiv`; the routed base with its 1,102
-  gate copies too, `make equiv-layout`, EQUIVALENT with `scan_en` and
-  `scan_mode` held at 0), enables known after reset on
+  with the gates as enables (`make equiv`; the routed base of
+  layout-8-r15 with its 1,102 gate copies too, `make equiv-layout`,
+  EQUIVALENT with `scan_en` and `scan_mode` held at 0), enables known
+  after reset on
   the synthesized netlist (`scripts/gate_xcheck.py`, 1,313 gates), and no
   gate output unknown after any edge of the whole workload
   (`scripts/gate_duty.py`, in CI too); in
@@ -184,19 +212,20 @@ Closed:
   in each tap beside a matched free branch. The reference is the clocking
   section of `doc/floorplan.rst`; each region's insertion delay is in
   `doc/integration.rst`.
-- The project's own checks on layout-8-r14: clock skew with the macro rule
+- The project's own checks on layout-8-r15: clock skew with the macro rule
   and the gated and free registers of each tap (`make layout-skew`),
   scan shift through all 16 chains on both netlists (`SCAN PASS`), the
   four-state reset check (`XCHECK PASS`), the ECO limits with every clock
   net's wires, the ECO round's equivalence, and the winner loop's stage
-  slacks (+0.474 ns routed), all in run signoff-8-6's make run
-  (`runs/signoff-gated.rst`).
-- The kit's extra DRC rules: no marker on release 1.3's base GDS (862
-  rules, 71 minutes) nor on its 155 MHz revision's (74 minutes,
-  `runs/drc-extra-1.3.rst`), nor on release 1.2's base GDS (140 minutes,
-  `runs/drc-extra-1.2.rst`).
+  slacks (+0.404 ns routed), all in run signoff-8-7's make run
+  (`runs/layout-8-r15.rst`).
+- The kit's extra DRC rules: no marker on release 1.4's base GDS (862
+  rules, 78 minutes) nor on its 155 MHz revision's (84 minutes,
+  `runs/drc-extra-1.4.rst`), nor on either revision of release 1.3
+  (`runs/drc-extra-1.3.rst`) or on release 1.2's base GDS
+  (`runs/drc-extra-1.2.rst`).
 - The views of both revisions (`make views views-check`), rebuilt from
-  layout-8-r14 and its ECO round and read back without an error or
+  layout-8-r15 and its ECO round and read back without an error or
   warning.
 - CI from a clean clone with an empty home folder and no environment but
   `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `3a84d43` took
@@ -212,18 +241,16 @@ Open:
   fixed at RTL freeze, and clock gating took the enable multiplexers and
   their buffer trees out (91,013 synthesized cells, against 113,146). The
   utilization check fails on it, CI lists it as a known miss, and in the
-  release run of release 1.3 it is the one own check that failed, so
-  `make signoff` ends with an error. Reaching 62% would need a smaller
-  outline, which the requirement fixes at RTL freeze, or added cells, which
-  would be padding; neither was done.
-- The macro-before-capture rule passes with nothing in hand at the fast
-  corner: the tightest pair's macros lead its earliest capture register by
-  0 ps there (36 ps or more at the slow corner; the release run's skew
-  check read 0.000 ns for the `u_window.g_chroma[2,3]` pair). The balance
-  sets the lead on slow-corner estimates, and it shrinks with the delays.
-- The balance pads 566 leaf net roots with `sg13g2_buf_8`, about 10.8 uW
-  each at the workload, because a gated branch carries a gate and its
-  buffer more than a free one. A slower, lower-power pad cell is untried.
+  release runs of releases 1.3 and 1.4 it is the one own check that
+  failed, so `make signoff` ends with an error. Reaching 62% would need a
+  smaller outline, which the requirement fixes at RTL freeze, or added
+  cells, which would be padding; neither was done. With this netlist the
+  two utilization targets also pull against each other: the layout adds
+  cells and buffers worth 10.8 points of the present core (59.1% at start,
+  69.9% routed on layout-8-r15), so an outline sized for 62% at start would
+  route at about 73.3%, over the 72% limit, unless the layout grew less.
+  That figure is an estimate from the present layout's growth; no layout
+  was run on a smaller outline.
 - The registers behind the three unit gates and the 20 register words of
   `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
   was derived from a trial netlist's duties (vK). Rerun on the final
@@ -236,12 +263,12 @@ Open:
   on any gate whose output is unknown after a clock edge, and found none;
   an enable that is unknown only while the clock is high, when the gate's
   latch is closed, is not seen by either.
-- The trunk reaches its taps within 83 ps at the slow corner, against the
-  plan's 50 ps; the leaf balance takes up the difference.
+- The trunk reaches its taps within 84 ps at the slow corner (layout-8-r15),
+  against the plan's 50 ps; the leaf balance takes up the difference.
 - `clk_apb`'s 58 registers are not all in the south band as the plan has
   them: the placer drew some of the APB bridge's registers up the centre
   column toward the register file. Their own small tree spreads them over
-  0.028 ns at the slow corner.
+  0.025 ns at the slow corner.
 - Two mutants survive the mutant check: one bit of the predict unit's pass
   edges and the refill unit's `held_channel` load. Property proofs show that
   neither changes an output (`runs/mutants-pace.rst`), but the check's own
@@ -249,8 +276,9 @@ Open:
 - The winner-loop cycle check runs as its own script with a checker bound
   to the predict unit, because the sign-off bench may not reach inside the
   design.
-- Sign-off's rtl check is not a full proof on 443 of 63,114 compare points;
-  the project's own proof covers their logic, not each point.
+- Sign-off's rtl check is not a full proof on 191 of 63,114 compare points
+  in the release run of release 1.4 (443 in that of release 1.3); the
+  project's own proof covers their logic, not each point.
 - The block is flat, so there is no hierarchy and no flat-timing script.
 
 ## Using the repository
