@@ -228,10 +228,11 @@ Closed:
   layout-8-r15 and its ECO round and read back without an error or
   warning.
 - CI from a clean clone with an empty home folder and no environment but
-  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `3a84d43` took
-  17.5 minutes (1,051 s) alone on the machine, against the aim of 30,
-  and ended `20 passed, 0 failed, 1 listed misses (utilization)`; at
-  commit `cd96460`, beside other runs, it took 20.5 minutes.
+  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `e680db6` (the flow of
+  release 1.4) took 20 minutes (1,199 s), its first six minutes beside the
+  end of the release run, against the aim of 30, and ended `20 passed, 0
+  failed, 1 listed misses (utilization)`. At commit `3a84d43` it took
+  17.5 minutes alone on the machine.
 
 Open:
 
