@@ -269,6 +269,8 @@ module sequencer (
   logic         own_spatial;
   logic         own_current;
   logic         own_capture;
+  logic         build_spatial;
+  logic         capture_temporal;
   logic [18:0]  own_captured;
   logic [3:0]   previous_side;
   logic         decide_temporal;
@@ -277,8 +279,11 @@ module sequencer (
 
   // The next block's side next to this one takes the vector as soon as it
   // is known, which keeps the select off the path into the candidate unit.
-  assign own_capture = middle_state == MiddleDecide;
-  assign own_captured = decide_temporal ? {1'b1, best_y, best_x} : 19'd0;
+  // A block that goes to the spatial fill without candidates is captured as
+  // it leaves the build.
+  assign own_capture = middle_state == MiddleDecide || build_spatial;
+  assign capture_temporal = decide_temporal && !build_spatial;
+  assign own_captured = capture_temporal ? {1'b1, best_y, best_x} : 19'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -291,7 +296,7 @@ module sequencer (
 
   always_ff @(posedge clk) begin
     if (own_capture) begin
-      own_spatial <= !decide_temporal;
+      own_spatial <= !capture_temporal;
       own_vector <= own_captured;
     end
   end
@@ -706,6 +711,7 @@ module sequencer (
                   || (result_seen_cost == best_cost && result_seen_index < best_index);
   assign final_result = result_seen && results_seen + 4'd1 == jobs_issued;
   assign decide_temporal = jobs_issued != 4'd0 && best_cost <= limit;
+  assign build_spatial = middle_state == MiddleBuild && list_done && adjoining_empty && middle_available != 4'd0;
 
   // next block's median with this block's winner entered twice
   always_comb begin
@@ -786,7 +792,7 @@ module sequencer (
           if (list_done) begin
             middle_avoid_valid <= 1'b1;
             walk_index <= next_kept(keep, 4'd0, !median_sent);
-            if (adjoining_empty && middle_available != 4'd0)
+            if (build_spatial)
               middle_state <= MiddleSpatial;
             else
               middle_state <= MiddleLoad;
