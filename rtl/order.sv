@@ -57,7 +57,8 @@ module order (
     OFFER,
     HANDOUT,
     WAIT_LAST,
-    NONE
+    NONE,
+    WAIT_SENT
   } state_t;
 
   localparam logic [1:0] LOST = 2'd1;
@@ -68,7 +69,9 @@ module order (
   logic                   head_pop;
   logic [29:0]            head;
   logic                   intake_accept;
-  logic                   intake_closed;
+  logic [1:0]             pictures_closed;
+  logic [1:0]             port_closes;
+  logic                   port_interleave;
   logic                   port_open;
   logic [2:0]             port_channel;
   logic [3:0]             port_slot;
@@ -177,24 +180,23 @@ module order (
 
   // descriptor port
   assign port_transfer = desc_valid & desc_ready;
-  assign port_cut = port_transfer & (desc_data[31] | (port_open & (desc_data[28:22] != {port_slot, port_channel})));
+  assign port_interleave = port_open & (desc_data[28:22] != {port_slot, port_channel});
+  assign port_cut = port_transfer & (desc_data[31] | port_interleave);
+  assign port_closes = {port_transfer & desc_data[31] & port_interleave, port_cut & ~(desc_data[31] & port_interleave)};
   assign clear_finish = (state == CLEAR) & map_grant & (clear_word == 8'hFF);
-  assign intake_accept = enable & ~stop & ~port_cut & (~intake_closed | clear_finish);
+  assign intake_accept = enable & ~stop & ~port_cut & ((pictures_closed == 2'd0) | (clear_finish & (pictures_closed == 2'd1)));
 
-  // the last descriptor of a picture, or one that interleaves, closes the
-  // intake until the picture is concealed and the map cleared
+  // The last descriptor of a picture, or one that interleaves, closes the
+  // intake until the picture is concealed and the map cleared. One that
+  // interleaves and is last closes two pictures, so the intake counts them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      intake_closed <= 1'b1;
+      pictures_closed <= 2'd1;
       port_open <= 1'b0;
       port_channel <= '0;
       port_slot <= '0;
     end else begin
-      if (port_cut) begin
-        intake_closed <= 1'b1;
-      end else if (clear_finish) begin
-        intake_closed <= 1'b0;
-      end
+      pictures_closed <= pictures_closed + port_closes - 2'(clear_finish);
       if (port_transfer) begin
         port_open <= ~desc_data[31];
         port_channel <= desc_data[24:22];
@@ -586,13 +588,20 @@ module order (
 
         WAIT_LAST: begin
           if (done_fire & done_last) begin
+            state <= WAIT_SENT;
+          end
+        end
+
+        // the map is cleared once the last completion has left at cpl_ready
+        WAIT_SENT: begin
+          if (~cpl_valid) begin
             state <= CLEAR;
           end
         end
 
         default: begin
           if (none_fire) begin
-            state <= CLEAR;
+            state <= WAIT_SENT;
           end
         end
       endcase
