@@ -26,10 +26,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_cells $bridge.u_sync_a
 set_max_delay -ignore_clock_latency -from [get_cells $bridge.read_data_held*] -to [get_ports apb_prdata*] 20.0
 set_false_path -hold -from [get_cells $bridge.read_data_held*] -to [get_ports apb_prdata*]
 
-# The core reset clears the core-running synchronizer at once, so that the
-# bridge answers with PSLVERR while the core is in reset.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $bridge.u_sync_core_running.*] 6.0
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells $bridge.u_sync_core_running.*]
+# The core reset clears the first stage of the core-running synchronizer at
+# once, so that a core reset of any length is seen on the APB side.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $bridge.core_running_stage*] 6.0
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells $bridge.core_running_stage*]
 
 # registered interrupt level into the APB synchronizer
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $bridge.u_sync_irq.stage*] 6.0

@@ -33,9 +33,13 @@ module apb_bridge (
   logic        acknowledge_apb;
   logic        request_core;
   logic        request_previous;
+  logic        core_running_stage;
   logic        core_running;
   logic        irq_apb;
   logic        start;
+  logic        access_cut;
+  logic        response_ready;
+  logic        response_error;
   logic        read_data_enable;
   logic [31:0] read_data_held;
 
@@ -49,13 +53,24 @@ module apb_bridge (
     .q(acknowledge_apb)
   );
 
-  // the core reset clears this chain at once, so even a short core reset is seen
-  sync_bit u_sync_core_running (
-    .clk(clk_apb),
-    .rst_n(rst_n),
-    .d(1'b1),
-    .q(core_running)
-  );
+  // The core reset clears the first stage at once, so even a short core reset
+  // is seen. The second stage is reset with the APB side alone, so that the
+  // reset reaches the APB logic only at a clk_apb edge.
+  always_ff @(posedge clk_apb or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running_stage <= 1'b0;
+    end else begin
+      core_running_stage <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_apb or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= core_running_stage;
+    end
+  end
 
   sync_bit u_sync_irq (
     .clk(clk_apb),
@@ -67,19 +82,26 @@ module apb_bridge (
   // apb side
   // the acknowledge synchronizer resets high, so no access starts before the
   // core has dropped an acknowledge left over from an access cut by rst_apb_n
-  assign start = (state == IDLE) & apb_psel & ~apb_pready & ~acknowledge_apb;
+  assign start = (state == IDLE) & apb_psel & ~response_ready & ~acknowledge_apb;
+
+  // An access cut by a core reset ends in the cycle in which the synchronizer
+  // shows the reset, without a registered response, so that it waits no
+  // longer than one cleared before the access phase.
+  assign access_cut = (state == WAIT_ACK) & ~core_running;
+  assign apb_pready = response_ready | access_cut;
+  assign apb_pslverr = response_error | access_cut;
 
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       state <= IDLE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
       read_data_enable <= 1'b0;
       apb_irq <= 1'b0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
       read_data_enable <= 1'b0;
       apb_irq <= irq_apb;
       case (state)
@@ -89,20 +111,18 @@ module apb_bridge (
               request <= 1'b1;
               state <= WAIT_ACK;
             end else begin
-              apb_pready <= 1'b1;
-              apb_pslverr <= 1'b1;
+              response_ready <= 1'b1;
+              response_error <= 1'b1;
             end
           end
         end
         WAIT_ACK: begin
           if (!core_running) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
             state <= WAIT_RELEASE;
           end else if (acknowledge_apb) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            response_ready <= 1'b1;
             read_data_enable <= 1'b1;
             state <= WAIT_RELEASE;
           end
@@ -128,14 +148,17 @@ module apb_bridge (
   assign apb_prdata = read_data_held & {32{read_data_enable}};
 
   // core side
-  sync_bit u_sync_request (
+  // The request synchronizer resets high, so that a request still high when
+  // the core reset ends is ignored until it falls.
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_request (
     .clk(clk),
     .rst_n(rst_n),
     .d(request),
     .q(request_core)
   );
 
-  // a request still high when the core reset ends is ignored until it falls
   assign access = request_core & ~request_previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
