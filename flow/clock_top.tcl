@@ -94,13 +94,20 @@ add_grid north [list $core_x0 $stack_top $core_x1 $core_y1] {*}$clock_grid_north
 add_grid south [list $west_inner $core_y0 $east_inner $stack_bottom] {*}$clock_grid_south
 
 # New cells and nets. A cell never takes the name of a net, which a netlist
-# can't hold.
+# can't hold. A cell at the centre of registers by the core's edge is kept
+# inside it, or its clock pin would lie in no region.
+proc place_inside {inst x y} {
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {min(max(round($x / 0.48) * 0.48, $::core_x0), $::core_x1 - $width)}]
+  set y [expr {min(max(round($y / 3.78) * 3.78, $::core_y0), $::core_y1 - $height)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
 proc make_cell {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set x [expr {round($x / 0.48) * 0.48}]
-  set y [expr {round($y / 3.78) * 3.78}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  place_inside $inst $x $y
   $inst setPlacementStatus PLACED
   return $inst
 }
@@ -163,8 +170,7 @@ foreach gate $inferred {
     if {$copy == 0} {
       set driver $gate
       set driver_output $output
-      $gate setLocation [ord::microns_to_dbu [expr {round($x / 0.48) * 0.48}]] \
-        [ord::microns_to_dbu [expr {round($y / 3.78) * 3.78}]]
+      place_inside $gate $x $y
     } else {
       set driver [make_cell $clock_gate_cell "[$gate getName]_copy$copy" $x $y]
       foreach pin {CLK GATE SCE} {
