@@ -122,9 +122,9 @@ AXI4 master
 
 The port uses one ID, 16-byte beats, INCR bursts and all write strobes, so
 those signals are not ports. ``AxCACHE`` is 0b0011, ``AxPROT`` and ``AxQOS``
-are zero. Bursts never cross a 4 KB boundary. Up to 64 reads and two
-macroblocks' writes are outstanding. Read data must return in order. Any
-response other than OKAY is an error (see Errors).
+are zero. Bursts never cross a 4 KB boundary. Up to 64 read bursts of at most
+16 beats and two macroblocks' writes are outstanding. Read data must return in
+order. Any response other than OKAY is an error (see Errors).
 
 The fabric must reset this port with ``rst_core_n`` as its ARESETn, so that a
 core reset drops the port's outstanding transactions.
@@ -165,7 +165,8 @@ Descriptors and completions
      - last completion of the picture
 
 Completions leave in concealment order, one per concealed macroblock. A
-picture's descriptors must arrive back to back. ``desc_ready`` is high only
+picture's descriptors must arrive with no descriptor of another picture between
+them; gaps are allowed. ``desc_ready`` is high only
 while ENABLE is set, STOP is clear, the core is out of reset and no picture is
 being concealed or cleared, so the next picture, which may use this one as
 its reference, is accepted only after this one's last completion.
@@ -223,8 +224,12 @@ about two core and three APB cycles after PENABLE.
      - the bit stays set
    * - a counter read in the cycle the counter steps
      - the value before or after the step (order free)
-   * - a write to PICTURE_SIZE, THRESHOLD or the registers of a channel while STATUS.IDLE is low
+   * - a write to PICTURE_SIZE or the registers of a channel while a picture is open or concealed, stopped or not
+     - not allowed; the outcome for the picture is undefined
+   * - a write to THRESHOLD while STATUS.IDLE is low
      - not allowed; the outcome for the picture in progress is undefined
+   * - a write to THRESHOLD while stopped, once IDLE is high
+     - applies to the macroblocks taken after STOP is cleared
    * - ENABLE cleared while a picture is open or concealed
      - the picture is finished; only new descriptors are refused
    * - STOP set
@@ -233,8 +238,12 @@ about two core and three APB cycles after PENABLE.
 Every macroblock that the block has taken when STOP is written is finished.
 This includes the next macroblock, which the block can take while the one
 before it is still in its candidate passes, so completions can still follow
-the write of STOP. STATUS.CONCEALING stays high while the block is stopped in
-mid-picture.
+the write of STOP. Once STOP has taken effect in the core, at most ten
+completions can follow: one for each of the sequencer's three stages, four for
+macroblocks whose writes are in flight or whose completions wait in the
+sequencer, two queued in the completion buffer, and one for the macroblock that
+the order unit was offering when STOP was set. STATUS.CONCEALING stays high
+while the block is stopped in mid-picture.
 
 Errors
 ------
@@ -245,15 +254,15 @@ Errors
    * - event
      - effect
    * - descriptor with ``first >= W*H``
-     - marks nothing, DESC_RANGE
+     - marks nothing, DESC_RANGE, whatever its count
    * - another channel or slot before the last flag
      - closes the open picture, DESC_INTERLEAVE, opens the next one
    * - picture with ``SLOT_COUNT < 2`` or slot not below ``SLOT_COUNT``
-     - marks nothing, DESC_SLOT, one "none" completion
+     - marks nothing, DESC_SLOT, one "none" completion, and its descriptors set no DESC_RANGE
    * - read error on a vector beat
      - that neighbour counts as intra, VECTOR_READ_ERROR
    * - read error on a luma edge beat
-     - that edge is dropped from the match and the fill, EDGE_READ_ERROR
+     - that edge is dropped from the match and the luma fill, and the chroma fill uses that side's chroma edge as read, EDGE_READ_ERROR
    * - read error on a chroma edge beat
      - that chroma edge is dropped from the chroma fill, EDGE_READ_ERROR
    * - read error on a refill beat

@@ -50,7 +50,7 @@ A vector record holds four 32-bit little-endian words for the 8x8 blocks
 top-left, top-right, bottom-left and bottom-right, at byte offsets 0, 4, 8 and
 12. Each word has the quarter-pel horizontal component in ``[14:0]``, the
 vertical component in ``[29:15]`` (both two's complement), bit 30 zero and the
-inter flag in bit 31. A record whose inter flag is clear is intra, and its
+inter flag in bit 31. A word whose inter flag is clear is intra, and its
 vector is ignored.
 
 The reference picture of slot ``s`` is slot ``(s - 1) mod SLOT_COUNT`` of the
@@ -70,7 +70,8 @@ sent and the status map has been cleared.
 
 * A descriptor marks macroblocks ``first`` to ``first + count - 1`` as lost,
   clipped at ``W*H - 1``.
-* A descriptor with ``first >= W*H`` marks nothing and sets ``DESC_RANGE``.
+* A descriptor with ``first >= W*H`` marks nothing and sets ``DESC_RANGE``,
+  whatever its count.
 * A count of zero marks nothing and sets no error.
 * A descriptor of another channel or slot while a picture is open closes the
   open picture as if it had carried the last flag and sets
@@ -109,9 +110,10 @@ while ``n`` is in progress.
 Candidates
 ----------
 
-The candidate list of a macroblock is built from its available neighbours
-whose records are inter. Each such neighbour contributes its two 8x8 vectors
-that adjoin the lost block:
+The candidate list of a macroblock is built from its available neighbours.
+Each neighbour has two 8x8 vectors that adjoin the lost block. Each word has
+its own inter flag, and a neighbour contributes each adjoining word whose flag
+is set:
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +129,8 @@ that adjoin the lost block:
    * - below
      - top-left, top-right
 
-A vector is taken only if its own inter flag is set. Taken in the order left,
-above, right, below, these form the list ``A`` of up to eight adjoining
-vectors. The list of candidates is then:
+Taken in the order left, above, right, below, these form the list ``A`` of up
+to eight adjoining vectors. The list of candidates is then:
 
 1. the median of ``A``: for each component separately, the element at index
    ``(|A| - 1) >> 1`` of the sorted components (the lower median);
@@ -218,7 +219,8 @@ A concealed macroblock writes its 16 luma tiles, 8 chroma tiles and its vector
 record into its own slot. The macroblock then becomes available to its
 neighbours with the values written. Its completion follows the write
 responses. A write error sets ``WRITE_ERROR``, is counted and changes nothing
-else.
+else. The macroblock still counts as recovered, and a later neighbour takes its
+edges and vector from the edge cache while it is there and from memory after.
 
 Units
 -----
@@ -342,8 +344,10 @@ vector of the last 32 recovered macroblocks, tagged by channel, slot and
 macroblock number. The luma edges of a recovered neighbour come from the cache
 when it is there, and from memory otherwise. Because at most two macroblocks'
 writes are in flight, a block that has left the cache has been written, and no
-read overtakes a write. Chroma edges, used by the spatial fill alone, are read
-from memory once the writes in flight have completed.
+edge or vector read overtakes a write. A refill still running after a picture's
+last completion can read a slot that the next picture writes. Its data are not
+used, because the next picture reloads its window. Chroma edges, used by the
+spatial fill alone, are read from memory once the writes in flight have completed.
 
 Throughput
 ----------
@@ -358,7 +362,9 @@ read latency 40 cycles) measures the time from the first completion to the
 last, divided by 89, against a target of 920 cycles a macroblock.
 
 Eight channels losing half of each 1,620-macroblock picture at 25 pictures a
-second need 162,000 macroblocks a second, 926 cycles each at 150 MHz.
+second need 162,000 macroblocks a second, 926 cycles each at 150 MHz. The figure
+holds for losses in runs of adjacent macroblocks, such as slices. Scattered
+lone macroblocks each need a whole window reload and take longer.
 
 Clocks and resets
 -----------------

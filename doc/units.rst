@@ -92,7 +92,8 @@ Register map
 ------------
 
 APB3, 12-bit byte addresses, 32-bit registers. Unmapped addresses read zero,
-ignore writes and complete without error.
+ignore writes and complete without error. Bits that the map does not list read
+as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,11 @@ set. With STOP set, the block finishes the macroblocks that the
 sequencer has taken, starts no other and accepts no descriptor. The counters
 wrap.
 
+PICTURE_OPEN falls and CONCEALING rises once the closing descriptor's run has
+been marked, eight macroblocks a cycle, after the descriptors ahead of it.
+CONCEALING is high from a picture's close until its status map has been
+cleared after its last completion; STOP does not hold it.
+
 Configuration buses
 -------------------
 
@@ -217,7 +223,8 @@ bits 3 to 6, ``count_read_error``, ``count_write_error`` and ``busy`` (its
 ``apb_paddr[11:2]`` and ignores the two low bits. The bridge sees the core reset
 through a two-flop synchronizer in ``clk_apb``, so an access that starts within
 two ``clk_apb`` cycles after the core reset ends can still complete with
-PSLVERR.
+PSLVERR. A request still high when the core reset ends starts no access in the
+core.
 
 order to sequencer
 ------------------
@@ -245,8 +252,9 @@ order to sequencer
 ``done_valid``/``done_ready`` from the sequencer reports a finished macroblock
 (its write responses have arrived) with ``done_number[10:0]``,
 ``done_channel[2:0]``, ``done_spatial`` and ``done_last``. The order unit
-writes its status, sends the completion and, after the last one, clears the
-maps. The order unit sends the "none" completion itself.
+writes its status and sends the completion, and once the last one has been
+taken at ``cpl_ready`` it clears the maps. The order unit sends the "none"
+completion itself.
 
 ``mb_valid`` stays high until ``mb_ready`` and does not rise while STOP is
 set. At a width of 45 the next macroblock is offered about 65 cycles after the
@@ -254,8 +262,10 @@ previous one was taken. ``done_ready`` is high while a picture is being
 concealed and the completion skid buffer has room. A done with
 ``done_spatial`` writes the status map in its own cycle. ``desc_ready`` falls
 in the cycle after a descriptor with the last flag, or one of another channel
-or slot, is taken, and rises again once the picture is concealed and the status
-map cleared (256 cycles).
+or slot, is taken, and rises again once the picture's last completion has been
+taken at ``cpl_ready`` and its status map cleared (256 cycles). A descriptor of
+another channel or slot that carries the last flag closes two pictures, and
+``desc_ready`` then stays low until both have been cleared.
 
 sequencer to fetch
 ------------------
