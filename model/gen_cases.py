@@ -36,6 +36,9 @@ FIGURE = 0x0C
 CHECK_WRITES = 0x0D
 WAIT_STATUS = 0x0E
 QUIET = 0x0F
+# 0x10 is the pace check of the directed cases
+FLAT = 0x11
+RECORD = 0x12
 
 # SET parameters
 READ_LATENCY = 0
@@ -111,6 +114,24 @@ class Case:
         for slot in slots:
             self.op(FILL, channel, slot)
             self.model.fill(channel, slot)
+
+    def fill_flat(self, channel, slot, luma, chroma, record):
+        self.op(FLAT, channel | slot << 4 | luma << 8 | chroma << 16, record)
+        width, height = self.model.picture_size()
+        layout = m.Layout(self.model.registers, channel, slot)
+        for ty in range(8 * height):
+            for tx in range(2 * width):
+                self.model.memory.write_beat(layout.luma_tile(tx, ty), bytes([luma] * 16))
+        for ty in range(4 * height):
+            for tx in range(2 * width):
+                self.model.memory.write_beat(layout.chroma_tile(tx, ty), bytes([chroma] * 16))
+        for mb in range(width * height):
+            self.model.memory.write_beat(layout.record(mb), record.to_bytes(4, "little") * 4)
+
+    def set_record(self, channel, slot, mb, record):
+        self.op(RECORD, channel | slot << 4 | mb << 8, record)
+        layout = m.Layout(self.model.registers, channel, slot)
+        self.model.memory.write_beat(layout.record(mb), record.to_bytes(4, "little") * 4)
 
     def descriptor(self, first, count, channel, slot, last=False):
         word = descriptor_word(first, count, channel, slot, last)
@@ -192,6 +213,10 @@ class Case:
                 best = min((c for c in decision["costs"] if c is not None), default=None)
                 kind = "spatial" if decision["spatial"] else "temporal"
                 out.write(f"{decision['channel']} {decision['mb']} {kind} {winner} {best} {costs}\n")
+
+
+# inter, vector (8, 4) quarter samples, in every word
+FLAT_RECORD = m.encode_vector(8, 4)
 
 
 def common_setup(case, width, height, threshold=0x10, latency=20, pressure=0):
@@ -322,6 +347,23 @@ def scene_cut():
     case.channel(7, 2)
     case.fill(7, 0, 1)
     case.picture(7, 1, [(16 + 5, 1), (16 + 13, 1)])
+    case.settle()
+    # A block with available neighbours but only intra records is filled spatially with no decision, right
+    # after a temporal block of another picture. Its right neighbour must be matched against the flat values
+    # written, where that other block's edges would lose the match.
+    case.size(9, 7)
+    case.write(m.THRESHOLD, 16)
+    case.channel(0, 2)
+    case.channel(1, 2)
+    case.fill(1, 0, 1)
+    case.picture(1, 1, [(40, 1)])
+    case.settle()
+    case.write(m.THRESHOLD, 0)
+    for slot in (0, 1):
+        case.fill_flat(0, slot, 100, 128, FLAT_RECORD)
+    for mb in (20, 28, 38):
+        case.set_record(0, 1, mb, 0)
+    case.picture(0, 1, [(29, 2)])
     case.wait_completions()
     case.finish()
 
@@ -336,6 +378,11 @@ def scene_cut():
              if a["spatial"] and a["costs"] and not b["spatial"]
              and a["channel"] == b["channel"] and abs(a["mb"] - b["mb"]) == 1]
     assert mixed, "a block over the threshold followed by a temporal neighbour"
+    before, spatial, after = decisions[-3:]
+    assert before["channel"] == 1 and before["mb"] == 40 and not before["spatial"]
+    assert spatial["mb"] == 29 and spatial["spatial"] and not spatial["candidates"] and len(spatial["available"]) == 3
+    assert after["mb"] == 30 and after["winner"] == (8, 4) and after["costs"][0] == 0
+    assert case.model.completions[-2:] == [0x401D, 0x801E]
     return case
 
 
