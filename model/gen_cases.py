@@ -39,6 +39,7 @@ QUIET = 0x0F
 # 0x10 is the pace check of the directed cases
 FLAT = 0x11
 RECORD = 0x12
+STEADY_STATUS = 0x13
 
 # SET parameters
 READ_LATENCY = 0
@@ -153,6 +154,9 @@ class Case:
 
     def wait_status(self, mask, value):
         self.op(WAIT_STATUS, mask, value)
+
+    def steady_status(self, mask, value, cycles):
+        self.op(STEADY_STATUS, mask | value << 8, cycles)
 
     def quiet(self, cycles):
         self.op(QUIET, 0, cycles)
@@ -549,6 +553,10 @@ def error_case():
     return case
 
 
+# long enough for the held picture's other blocks and a map clear
+HELD_CYCLES = 3000
+
+
 def descriptors():
     case = Case("descriptors")
     width, height = 6, 4
@@ -584,7 +592,30 @@ def descriptors():
     case.op(WAIT_CYCLES, 0, 1500)
     case.set(HOLD_COMPLETIONS, 0)
     case.wait_completions()
+
+    # an interleaving descriptor with the last flag closes two pictures, and a third waits for both
+    case.settle()
+    case.channel(0, 3)
+    case.fill(0, 2)
+    case.descriptor(2, 3, 0, 2)
+    case.descriptor(10, 4, 0, 0, last=True)
+    case.descriptor(16, 1, 0, 1, last=True)
+    case.wait_completions()
+    interleaved = case.model.completions[-8:]
+
+    # the last completions held at the port, first alone and then with the next picture offered
+    for runs in ([(19, 3, 0, 2)], [(7, 3, 0, 1), (14, 1, 0, 0)]):
+        taken = len(case.model.completions) + 1
+        for first, count, channel, slot in runs:
+            case.descriptor(first, count, channel, slot, last=True)
+        case.op(WAIT_COMPLETIONS, 0, taken)
+        case.set(HOLD_COMPLETIONS, 1)
+        case.steady_status(IDLE | PICTURE_OPEN | CONCEALING, CONCEALING, HELD_CYCLES)
+        case.set(HOLD_COMPLETIONS, 0)
+        case.wait_completions()
     case.finish()
+    assert interleaved == [0x0002, 0x0003, 0x8004, 0x000A, 0x000B, 0x000D, 0x800C, 0x8010], interleaved
+    assert case.model.completions[-7:] == [0x0013, 0x0014, 0x8015, 0x0007, 0x0008, 0x8009, 0x800E]
     return case
 
 
