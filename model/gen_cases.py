@@ -40,6 +40,7 @@ QUIET = 0x0F
 FLAT = 0x11
 RECORD = 0x12
 STEADY_STATUS = 0x13
+CUT_WRITE = 0x14
 
 # SET parameters
 READ_LATENCY = 0
@@ -157,6 +158,11 @@ class Case:
 
     def steady_status(self, mask, value, cycles):
         self.op(STEADY_STATUS, mask | value << 8, cycles)
+
+    def cut_write(self, address, data, delay_ns, width_ns):
+        """A register write cut by a core reset of width_ns, delay_ns after the write's setup edge."""
+        self.op(CUT_WRITE, address | round(10 * delay_ns) << 12 | round(10 * width_ns) << 18, data)
+        self.model.core_reset()
 
     def quiet(self, cycles):
         self.op(QUIET, 0, cycles)
@@ -621,6 +627,9 @@ def descriptors():
 
 def core_reset():
     case = Case("core_reset")
+    # a write to THRESHOLD cut by a reset shorter than a core cycle
+    case.cut_write(m.THRESHOLD, 0x20, 0.6, 0.8)
+    case.read(m.THRESHOLD)
     width = 10
     common_setup(case, width, 6, latency=40)
     case.channel(1, 2)
