@@ -591,7 +591,8 @@ def descriptors():
     case.wait_status(IDLE | PICTURE_OPEN | CONCEALING, PICTURE_OPEN)
     case.descriptor(9, 1, 1, 1, last=True)
     case.wait_completions()
-    # three empty pictures against a closed completion port, so that the third finds both skid entries full
+    # three empty pictures against a closed completion port: the second and third wait at the descriptor port
+    # until the completion before them has been taken
     case.set(HOLD_COMPLETIONS, 1)
     for _ in range(3):
         case.descriptor(0, 0, 1, 1, last=True)
