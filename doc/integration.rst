@@ -218,7 +218,7 @@ round keeps its cells and wires as built. Its top is a designed trunk from
 the pin to one tap a region (Floorplan, clocking and power, section
 Clocking), and the regions are balanced against each other inside the
 block, so the chip balances the block as one latency. The insertion delay
-of each region on the routed base (layout-8-r15, ``make layout-taps``),
+of each region on the routed base (layout-8-r16, ``make layout-taps``),
 with the registers behind clock gates counted at their own clock pins, is:
 
 .. list-table::
@@ -229,40 +229,40 @@ with the registers behind clock gates counted at their own clock pins, is:
      - slow corner, mean (range)
      - fast corner, mean (range)
    * - north band (fabric port registers, fetch unit)
-     - 6,158
-     - 2.309 ns (2.220 to 2.407)
-     - 0.992 ns (0.945 to 1.042)
+     - 6,232
+     - 2.488 ns (2.426 to 2.580)
+     - 1.071 ns (1.039 to 1.113)
    * - centre column
-     - 8,505
-     - 2.352 ns (2.245 to 2.475)
-     - 1.007 ns (0.954 to 1.066)
+     - 8,404
+     - 2.523 ns (2.426 to 2.650)
+     - 1.079 ns (1.036 to 1.124)
    * - pin channels and the status map's channel, macros included
-     - 904
-     - 2.333 ns (2.166 to 2.430)
-     - 0.995 ns (0.921 to 1.032)
+     - 909
+     - 2.483 ns (2.304 to 2.536)
+     - 1.055 ns (0.979 to 1.084)
    * - open tops of the columns (scheduler port registers in the west)
-     - 1,199
-     - 2.300 ns (2.233 to 2.373)
-     - 0.986 ns (0.961 to 1.014)
+     - 1,133
+     - 2.486 ns (2.432 to 2.578)
+     - 1.066 ns (1.034 to 1.104)
    * - feet of the columns
-     - 1,893
-     - 2.326 ns (2.210 to 2.403)
-     - 1.005 ns (0.959 to 1.034)
+     - 1,909
+     - 2.543 ns (2.345 to 2.678)
+     - 1.099 ns (1.012 to 1.162)
    * - south band between the feet (APB side of ``clk_core``)
-     - 895
-     - 2.333 ns (2.289 to 2.395)
-     - 1.007 ns (0.984 to 1.029)
+     - 968
+     - 2.522 ns (2.442 to 2.604)
+     - 1.084 ns (1.049 to 1.127)
    * - all ``clk_core`` registers and macros
-     - 19,554
-     - 2.331 ns (2.166 to 2.475)
-     - 1.000 ns (0.921 to 1.066)
+     - 19,555
+     - 2.510 ns (2.304 to 2.678)
+     - 1.077 ns (0.979 to 1.162)
 
-``clk_apb`` arrives at 0.996 ns at the slow corner and 0.414 ns at the
-fast one, within 0.025 ns. The port register skew is 0.081 ns at the slow
+``clk_apb`` arrives at 1.119 ns at the slow corner and 0.451 ns at the
+fast one, within 0.038 ns. The port register skew is 0.097 ns at the slow
 corner in both revisions, and sign-off's mean ``clk_core`` arrival at the
-registers is 2.19 ns at the slow corner, 1.41 ns at the typical and
-0.97 ns at the fast corner (``clk_apb`` 0.95, 0.60 and 0.40 ns), in runs
-signoff-8-7 and signoff-eco-7.
+port registers is 2.36 ns at the slow corner, 1.51 ns at the typical and
+1.04 ns at the fast corner (``clk_apb`` 1.07, 0.66 and 0.43 ns), in runs
+signoff-8-8 and signoff-eco-8.
 
 Resets
 ------

@@ -14,11 +14,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Setup on the extracted wires of the routed base, by sizing, buffering,
-# cloning and pin swaps only. The base meets 6.45 ns by +0.059 ns on the
-# flow's extraction, and the round aims at 0.3 ns. The paths that stay
-# under the aim are the edge cache's macro inputs, which pass through the
-# delay cells of the macro's input hold, and the window's read paths, which
-# hold nothing but the macro and its capture register.
+# cloning and pin swaps only. The base meets 6.45 ns by +0.164 ns on the
+# flow's extraction, and the round aims at 0.3 ns. The edge cache's macro
+# inputs, which pass through the delay cells of the macro's input hold, are
+# the worst paths of the base.
 repair_timing -setup -setup_margin 0.3 -sequence {size buffer unbuffer swap clone} -skip_last_gasp
 
 legalize_changes $cells_before

@@ -650,6 +650,46 @@ fan-out wire estimate.
      - none
      - 0
      - 3,496,241
+   * - layout-8-r16-stop
+     - the mended RTL, resynthesized (commit ``b9e20e1``), layout-8-r15's flow: stopped at the clock tree stage on an inferred gate moved over the core's east edge (``layout-8-r16.rst``)
+     - +0.266 (placed)
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - layout-8-r16
+     - the same with the clock top keeping moved cells inside the core (commit ``f77b3c6``): spread 0.373 ns slow, 0.183 ns fast, macros 80 ps or more ahead slow and 26 ps fast, 791 balance pads
+     - +0.164
+     - 0.0
+     - +0.064
+     - 2,288 in the report's first 1,000 markers (route closes)
+     - 0
+     - 3,498,235
+   * - signoff-8-8
+     - whole sign-off of layout-8-r16 (commit ``a336908``, ``--record``), ``clk_core`` at 6.666 ns: SIGNOFF PASS, 145.4 mW (``layout-8-r16.rst``)
+     - +0.381 at 6.666
+     - 0.0
+     - +0.082
+     - 2,288 in the report's first 1,000 markers (route closes)
+     - 0
+     - 3,498,235
+   * - eco-round1 on layout-8-r16
+     - ECO round 1 on layout-8-r16 aimed at 0.3 ns, 11 cells resized, every clock net's wires as in the base (flow's extraction at 6.45 ns, ``layout-8-r16.rst``)
+     - +0.334
+     - 0.0
+     - +0.085
+     - none
+     - 0
+     - not measured
+   * - signoff-eco-8
+     - whole sign-off of that round (commit ``a336908``, ``--record``), ``clk_core`` at 6.45 ns: SIGNOFF PASS, 150.2 mW (``layout-8-r16.rst``)
+     - +0.342
+     - 0.0
+     - +0.082
+     - none
+     - 0
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -668,4 +708,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4) and ``release-1.4.rst`` (its release run). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run) and ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL). The layout-r6 placement is that of layout-r5.
