@@ -690,6 +690,46 @@ fan-out wire estimate.
      - none
      - 0
      - not measured
+   * - release-1.5-killed
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone at ``a7f1fe7`` beside both extra DRC runs: both configurations' sign-off runs stopped by the out-of-memory killer; not counted (``release-1.5.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - not measured
+     - not measured
+   * - release-1.5-base
+     - the same command again, beside one extra DRC run at a time, base: SIGNOFF PASS at the release bars, figures equal to signoff-8-8, 145.4 mW (``release-1.5.rst``)
+     - +0.381 at 6.666
+     - 0.0
+     - +0.082
+     - 2,288 in the report's first 1,000 markers (route closes)
+     - 0
+     - 3,498,235
+   * - release-1.5-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS at the release bars, figures equal to signoff-eco-8; own checks passed except utilization at start (listed miss)
+     - +0.342
+     - 0.0
+     - +0.082
+     - none
+     - 0
+     - not measured
+   * - drc-extra-1.5
+     - the kit's extra DRC rules on release 1.5's base GDS (``drc-extra-1.5.rst``): no marker, 60 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 3,498,235
+   * - drc-extra-1.5-eco
+     - the kit's extra DRC rules on release 1.5's 155 MHz revision GDS (``drc-extra-1.5.rst``): no marker, 60 minutes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -708,4 +748,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run) and ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run), ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL), ``release-1.5.rst`` (its release run) and ``drc-extra-1.5.rst`` (the extra DRC rules on release 1.5). The layout-r6 placement is that of layout-r5.

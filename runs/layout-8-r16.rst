@@ -119,5 +119,8 @@ Power rose by 0.56 mW and the spread stays inside the check's bound and the
 plan's 0.4 ns. Why the gated branches of this netlist came out later was
 not investigated.
 
-Not run on this layout at the time of this record: the kit's extra DRC
-rules and the views, which the release record covers.
+The views of both revisions were rebuilt from this layout and read back
+without an error or warning (``make views views-check``), and ``make
+equiv-layout`` proved the routed netlist equal to the RTL (``EQUIVALENT``,
+with ``scan_en`` and ``scan_mode`` held at 0). The kit's extra DRC rules
+and the release run are in ``drc-extra-1.5.rst`` and ``release-1.5.rst``.

@@ -22,9 +22,9 @@ in `runs/`): run signoff-8-8 for the base and signoff-eco-8 for the 155 MHz
 revision, both from commit `a336908` and recorded in `runs/signoff.csv`.
 Coverage and mutants are those of the testbench with the cases of the
 four mended faults (commit `c53f81e`, `signoff run --only
-design,bench,coverage,mutants`). No release run of layout-8-r16 is
-recorded yet. The current release, 1.4, holds the RTL before the mends
-(Releases).
+design,bench,coverage,mutants`). The release run of release 1.5 (commit
+`a7f1fe7`, `runs/release-1.5.rst`) repeated every one of them at the
+release bars.
 
 | target | limit | base, 150 MHz (signoff-8-8) | 155 MHz revision (signoff-eco-8) |
 |---|---|---|---|
@@ -41,7 +41,7 @@ recorded yet. The current release, 1.4, holds the RTL before the mends
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
 | static IR drop a rail | 3% | 0.129% | 0.133% |
-| DRC (kit deck), LVS | clean | clean | clean |
+| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.5) | clean; the extra rules clean too (drc-extra-1.5-eco) |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
 | winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.543 ns routed at 6.45 ns (layout-8-r16) | same RTL and layout |
 | cells | at most 200,000 in the limits; planned about 100,000 | 91,417 synthesized, 117,335 placed | same |
@@ -107,9 +107,26 @@ lighter pads and macro aim (release 1.4) and the mended RTL laid out again
 
 ## Releases
 
+Release 1.5 is commit `a7f1fe7`, the gated design laid out again from the
+RTL with four faults mended and the testbench cases of those faults
+(layout-8-r16), and is the current release. A fresh clone of it beside the
+project, with empty build and home folders, rebuilt synthesis, the base
+layout and the ECO round with `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4` in 77 minutes, one configuration after the other beside one
+extra DRC run at a time, and both configurations printed `SIGNOFF PASS` at
+the release bars (lock compared, figures held to the record, nothing open):
+30 checks for the base and 31 for the 155 MHz revision
+(`runs/release-1.5.rst`). Its figures are those of the tables here: setup
++0.381 ns at 6.666 ns and +0.342 ns at 6.45 ns, hold +0.082 ns, 145.4 mW
+(goal 158 mW) and 150.2 mW, drop 0.129% and 0.133%. Every own check passed
+in the same run but utilization at start, the listed miss under Open, on
+which `make` ended with an error. A first release run of the commit beside
+both extra DRC runs lost its sign-off runs to the out-of-memory killer and
+is not counted.
+
 Release 1.4 is commit `78b458b`, the same gated design with the clock
 balance's later pads as `sg13g2_buf_1` and each macro branch aimed ahead of
-its own capture registers (layout-8-r15), and is the current release. A
+its own capture registers (layout-8-r15), on the RTL before the mends. A
 fresh clone of it beside the project, with empty build and home folders,
 rebuilt synthesis, the base layout and the ECO round with `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4` in 106 minutes, one configuration
@@ -212,9 +229,10 @@ Closed:
   6.45 ns (`runs/layout-8-r16.rst`).
 - Power: 145.4 mW for the base at the workload, against the goal of
   158 mW, in the project's own sign-off configuration.
-- Release 1.4 (commit `78b458b`, the RTL before the mends): both revisions
-  printed `SIGNOFF PASS` at the release bars from a clean clone
-  (`runs/release-1.4.rst`).
+- Release 1.5 (commit `a7f1fe7`): both revisions print `SIGNOFF PASS` at
+  the release bars from a clean clone, and every own check passes in the
+  same run but utilization at start, which is open (below,
+  `runs/release-1.5.rst`).
 - Register clock gating (design review G1 to G4): 1,311 gates inferred by
   synthesis from enables of 2 to 8 registers, each test enable on
   `scan_mode`, checked after synthesis (`scripts/clock_gates.py`), proved
@@ -234,26 +252,23 @@ Closed:
   net's wires, the ECO round's equivalence, and the winner loop's stage
   slacks (+0.543 ns routed), all in run signoff-8-8's make run
   (`runs/layout-8-r16.rst`).
-- The kit's extra DRC rules, on earlier layouts: no marker on release 1.4's base GDS (862
-  rules, 78 minutes) nor on its 155 MHz revision's (84 minutes,
-  `runs/drc-extra-1.4.rst`), nor on either revision of release 1.3
-  (`runs/drc-extra-1.3.rst`) or on release 1.2's base GDS
+- The kit's extra DRC rules: no marker on either revision of release 1.5
+  (862 rules, 60 minutes each, `runs/drc-extra-1.5.rst`), nor on either
+  revision of releases 1.4 and 1.3 (`runs/drc-extra-1.4.rst`,
+  `runs/drc-extra-1.3.rst`) or on release 1.2's base GDS
   (`runs/drc-extra-1.2.rst`).
 - The views of both revisions (`make views views-check`), rebuilt from
   layout-8-r16 and its ECO round at commit `c53f81e` and read back without
   an error or warning: 546 pins, 19,613 registers and 2 clocks under each
   mode's SDC.
 - CI from a clean clone with an empty home folder and no environment but
-  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `e680db6` (the flow of
-  release 1.4) took 20 minutes (1,199 s), its first six minutes beside the
-  end of the release run, against the aim of 30, and ended `20 passed, 0
-  failed, 1 listed misses (utilization)`. At commit `3a84d43` it took
-  17.5 minutes alone on the machine.
+  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `a7f1fe7` (release 1.5)
+  took 18 minutes (1,089 s) beside the extra DRC run of the 155 MHz
+  revision, against the aim of 30, and ended `20 passed, 0 failed, 1
+  listed misses (utilization)`.
 
 Open:
 
-- Layout-8-r16 has no release run yet, and the kit's extra DRC rules have
-  not been run on its GDS.
 - The density rules, which need fill, have not been run on any GDS; fill
   is left to the chip.
 - Utilization at start is 59.1%, against the 62% target: the outline was
@@ -274,7 +289,7 @@ Open:
   `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
   was derived from a trial netlist's duties (vK). Rerun on the final
   netlist's measured duties (run estimate-final), the estimate finds every
-  one of its 1,310 gates worth its cost and no further word to leave
+  one of the 1,310 gates of the netlist before the mends worth its cost and no further word to leave
   ungated, but the 20 listed words have no gate in that netlist, so they
   are not judged again.
 - The four-state gate check runs the reset bench, which only resets and
