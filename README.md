@@ -289,8 +289,8 @@ Open:
   `power/ungated.txt` stay ungated (`runs/power-estimate.rst`). The list
   was derived from a trial netlist's duties (vK). Rerun on the final
   netlist's measured duties (run estimate-final), the estimate finds every
-  one of the 1,310 gates of the netlist before the mends worth its cost and no further word to leave
-  ungated, but the 20 listed words have no gate in that netlist, so they
+  one of the 1,310 gates of the netlist before the mends worth its cost and
+  no further word to leave ungated, but the 20 listed words have no gate in that netlist, so they
   are not judged again.
 - The four-state gate check runs the reset bench, which only resets and
   idles. Under traffic, the workload run of `scripts/gate_duty.py` fails
