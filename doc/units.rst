@@ -221,10 +221,17 @@ bits 3 to 6, ``count_read_error``, ``count_write_error`` and ``busy`` (its
 ``fetch_busy``). The sequencer drives
 ``count_temporal`` and ``count_spatial``. The register file decodes
 ``apb_paddr[11:2]`` and ignores the two low bits. The bridge sees the core reset
-through a two-flop synchronizer in ``clk_apb``, so an access that starts within
-two ``clk_apb`` cycles after the core reset ends can still complete with
-PSLVERR. A request still high when the core reset ends starts no access in the
-core.
+through a two-flop synchronizer in ``clk_apb``, whose first flop the reset
+clears at once. An access whose setup phase starts before the bridge sees the
+core running again, within two ``clk_apb`` cycles after the reset ends, completes
+with PSLVERR. After every core reset that it sees, and after its own reset, the
+bridge sends the core a token, a request whose held bundle carries no access.
+The core performs no access until it has taken a token after its reset ends, and
+the bridge starts no access until a token sent after the reset has been
+acknowledged, which takes about six ``clk_apb`` cycles. An access that arrives
+meanwhile waits for the token. A request raised before the bridge saw a core
+reset is therefore never performed after that reset, and the bridge answers it
+with PSLVERR, as it does an access during which it sees the core in reset.
 
 order to sequencer
 ------------------

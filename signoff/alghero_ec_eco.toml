@@ -97,12 +97,12 @@ reason = "Descriptor bits 30 and 29 are ignored."
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regfile.u_apb_bridge.request", "u_regfile.u_apb_bridge.acknowledge", "u_regfile.irq_level"]
-reason = "The bridge's four-phase request and acknowledge and the registered interrupt level each enter a two-stage sync_bit. The core reset sets the request synchronizer and clears the acknowledge, so a request still high when the reset ends starts no access, and the APB side returns to idle once the acknowledge has fallen."
+reason = "The bridge's four-phase request and acknowledge and the registered interrupt level each enter a two-stage sync_bit. The core reset sets the request synchronizer and clears the acknowledge, so a request still high when the reset ends is not taken. After the reset the core performs no access until it has taken a token, a request that the APB side sends only after it has seen the reset, so a request raised before then is never performed and is answered with PSLVERR."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.u_apb_bridge.access_*"]
-reason = "Address, direction and write data load only where an access starts while the APB side sees the core running, and are held from before the request rises until the acknowledge returns. The core reads them only in the cycle after its request synchronizer shows the request rising, which a request left high across a core reset never does."
+reason = "The token mark, address, direction and write data load only where a token or an access starts while the APB side sees the core running, and are held from before the request rises until the acknowledge returns. The core reads them only in the cycle after its request synchronizer shows the request rising, which a request left high across a core reset never does."
 
 [[crossing]]
 scheme = "qualified"
@@ -121,7 +121,7 @@ scheme = "reset"
 from = ["u_reset_sync_core.released"]
 to = ["u_regfile.u_apb_bridge.core_running_stage"]
 modes = ["func"]
-reason = "The synchronized core reset clears only the first stage of the APB side's core-running synchronizer. Its second stage is reset with the APB side, so the APB logic sees a core reset of any length at a clk_apb edge, and accesses during the reset end with PSLVERR."
+reason = "The synchronized core reset clears only the first stage of the APB side's core-running synchronizer. Its second stage is reset with the APB side, so the APB logic sees a core reset of any length at a clk_apb edge. Accesses during the reset end with PSLVERR, and no access starts after it until the core has acknowledged a token sent after the reset was seen."
 
 [[crossing]]
 scheme = "other"
