@@ -200,7 +200,10 @@ wrap.
 PICTURE_OPEN falls and CONCEALING rises once the closing descriptor's run has
 been marked, eight macroblocks a cycle, after the descriptors ahead of it.
 CONCEALING is high from a picture's close until its status map has been
-cleared after its last completion; STOP does not hold it.
+cleared after its last completion; STOP does not hold it. A picture is
+open from the cycle after its first descriptor is taken. Where that descriptor
+closed the picture before it, it waits in the intake, and PICTURE_OPEN rises in
+the cycle in which CONCEALING falls.
 
 Configuration buses
 -------------------

@@ -174,6 +174,7 @@ module order (
   logic [3:0][11:0]       around_mb;
   logic [3:0]             around_present;
   logic                   adjacent;
+  logic                   picture_taking;
   logic                   head_other;
   logic                   mark_done;
   logic                   closing;
@@ -448,6 +449,13 @@ module order (
     end
   end
 
+  // A descriptor waiting in the intake while the unit is idle counts as an open
+  // picture. A picture is then open from the cycle after its first descriptor
+  // is taken, or, where that descriptor closed the picture before it, from the
+  // cycle after that picture's map clear, with no cycle between in which
+  // neither picture_open nor concealing is high.
+  assign picture_open = picture_taking | ((state == IDLE) & head_valid);
+
   // a picture closes on its last descriptor or on one of another picture
   assign head_other = {head[28:25], head[24:22]} != {slot, channel};
   assign mark_done = (state == MARK) & map_grant & (mark_word == mark_word_last);
@@ -458,7 +466,7 @@ module order (
     if (!rst_n) begin
       state <= CLEAR;
       clear_word <= '0;
-      picture_open <= 1'b0;
+      picture_taking <= 1'b0;
       concealing <= 1'b0;
       error_set <= '0;
       channel <= '0;
@@ -491,7 +499,7 @@ module order (
             slot <= head[28:25];
             picture_bad <= head_bad;
             error_set[2] <= head_bad;
-            picture_open <= 1'b1;
+            picture_taking <= 1'b1;
             state <= DESC;
           end
         end
@@ -607,7 +615,7 @@ module order (
       endcase
 
       if (closing) begin
-        picture_open <= 1'b0;
+        picture_taking <= 1'b0;
         concealing <= 1'b1;
         initial_scan <= 1'b1;
         scan_capture <= 1'b0;
