@@ -41,6 +41,7 @@ FLAT = 0x11
 RECORD = 0x12
 STEADY_STATUS = 0x13
 CUT_WRITE = 0x14
+EARLY_CUT_WRITE = 0x15
 
 # SET parameters
 READ_LATENCY = 0
@@ -163,6 +164,17 @@ class Case:
         """A register write cut by a core reset of width_ns, delay_ns after the write's setup edge."""
         self.op(CUT_WRITE, address | round(10 * delay_ns) << 12 | round(10 * width_ns) << 18, data)
         self.model.core_reset()
+
+    def early_cut_write(self, address, data, delay_ns, width_ns):
+        """A register write after a core reset of width_ns that starts delay_ns after the clk_apb edge ahead of the
+        write's setup edge. The core may perform the write or refuse it, so the bench checks the register against
+        PSLVERR itself, and the script carries the reset value beside the data."""
+        self.model.core_reset()
+        reset_value = self.model.apb_read(address)
+        assert data < 1 << 16 and reset_value < 1 << 16 and data != reset_value
+        assert 0 < round(10 * delay_ns) < 64 and 0 < round(10 * width_ns) < 64
+        self.op(EARLY_CUT_WRITE, address | round(10 * delay_ns) << 12 | round(10 * width_ns) << 18,
+                reset_value << 16 | data)
 
     def quiet(self, cycles):
         self.op(QUIET, 0, cycles)
@@ -631,6 +643,11 @@ def core_reset():
     # a write to THRESHOLD cut by a reset shorter than a core cycle
     case.cut_write(m.THRESHOLD, 0x20, 0.6, 0.8)
     case.read(m.THRESHOLD)
+    # The same write after a short reset that ends before or just after PSEL rises. The outcome can hang on where
+    # the release falls against clk_core, so a grid of starts and widths is run.
+    for delay in (0.1, 0.7, 1.3, 1.9, 2.5, 3.1, 3.7, 4.3, 4.9, 5.5):
+        for width in (0.1, 0.8, 1.5, 2.2, 2.9, 3.6, 4.3, 5.0):
+            case.early_cut_write(m.THRESHOLD, 0x20, delay, width)
     width = 10
     common_setup(case, width, 6, latency=40)
     case.channel(1, 2)
