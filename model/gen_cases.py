@@ -42,6 +42,7 @@ RECORD = 0x12
 STEADY_STATUS = 0x13
 CUT_WRITE = 0x14
 EARLY_CUT_WRITE = 0x15
+HANDOVER_STATUS = 0x16
 
 # SET parameters
 READ_LATENCY = 0
@@ -574,6 +575,11 @@ def error_case():
 # long enough for the held picture's other blocks and a map clear
 HELD_CYCLES = 3000
 
+# The first STATUS read of a handover falls HANDOVER_GAP + shift core cycles after the descriptors are offered. Over
+# the shifts it falls 246 to 269 cycles after the first picture's last completion, around the end of its map clear.
+HANDOVER_GAP = 2058
+HANDOVER_SHIFTS = 24
+
 
 def descriptors():
     case = Case("descriptors")
@@ -584,6 +590,30 @@ def descriptors():
     case.fill(0, 0, 1)
     case.fill(1, 0, 1)
     case.enable()
+
+    # STATUS while a picture opened and closed by one descriptor waits in the intake for the map clear of the
+    # picture that it closed. Slot 2 is used so that the concealed blocks touch no picture of the cases below, and the
+    # slot counts are put back after. The first handover brings the block to the state that every later one starts
+    # from.
+    case.channel(0, 3)
+    case.channel(1, 3)
+    case.fill(0, 2)
+    case.fill(1, 2)
+    case.descriptor(14, 1, 0, 2)
+    case.descriptor(8, 1, 1, 2, last=True)
+    case.wait_completions()
+    for shift in range(HANDOVER_SHIFTS):
+        case.wait_status(IDLE, IDLE)
+        taken = len(case.model.completions)
+        case.op(HANDOVER_STATUS, shift | HANDOVER_GAP << 8, taken + 2)
+        case.descriptor(14, 1, 0, 2)
+        case.descriptor(8, 1, 1, 2, last=True)
+        assert len(case.model.completions) == taken + 2
+        case.wait_completions()
+    case.settle()
+    case.channel(0, 2)
+    case.channel(1, 2)
+
     # channel 0 is closed by channel 1's descriptor
     case.descriptor(2, 3, 0, 1)
     case.descriptor(7, 2, 1, 1, last=True)
