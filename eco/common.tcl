@@ -95,6 +95,7 @@ proc freeze_sequential_and_clocks {} {
       }
     }
   }
+  set ::clock_nets [dict keys $tree_nets]
   puts "eco: [llength $registers] registers, [dict size $tree_cells] clock tree cells and [dict size $tree_nets] clock nets kept"
 }
 
@@ -150,6 +151,128 @@ proc legalize_changes {cells_before} {
   }
   check_placement -verbose
   puts "eco: $changed new or resized cells legalized, [llength $held] cells held"
+}
+
+# Clock wiring on Metal1 and Metal2 and their vias, the layers from which
+# cell pins are reached, as x spans for each cell row.
+proc clock_wiring_by_row {} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set row_base [lindex [$row getOrigin] 1]
+  set pin_layers {Metal1 Metal2}
+  set spans [dict create]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach name $::clock_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $pin_layers} {
+        continue
+      }
+      set first [expr {([$shape yMin] - $row_base) / $row_height}]
+      set last [expr {([$shape yMax] - $row_base) / $row_height}]
+      for {set index $first} {$index <= $last} {incr index} {
+        dict lappend spans $index [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  return [list $row_base $row_height $spans]
+}
+
+# clock wiring within half a routing pitch of a cell of the given master at
+# the given origin
+proc clock_wiring_beside {wiring master location} {
+  lassign $wiring row_base row_height spans
+  lassign $location x y
+  set margin 240
+  set x0 [expr {$x - $margin}]
+  set x1 [expr {$x + [$master getWidth] + $margin}]
+  set first [expr {($y - $row_base) / $row_height}]
+  set last [expr {($y + [$master getHeight] - 1 - $row_base) / $row_height}]
+  set beside {}
+  for {set index $first} {$index <= $last} {incr index} {
+    if {![dict exists $spans $index]} {
+      continue
+    }
+    foreach span [dict get $spans $index] {
+      if {[lindex $span 0] <= $x1 && [lindex $span 1] >= $x0} {
+        lappend beside [list $index {*}$span]
+      }
+    }
+  }
+  return $beside
+}
+
+# The router moves clock wires to reach the pins of a cell that grew or
+# arrived beside them. A resized or moved cell that comes beside clock
+# wiring that it was not beside before goes back to its old size and place,
+# and a new buffer beside clock wiring is removed; the rest are legalized
+# again until none is left.
+proc keep_clear_of_clock_wiring {cells_before} {
+  set wiring [clock_wiring_by_row]
+  set db [ord::get_db]
+  set taken_back 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set resized {}
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {![dict exists $cells_before $name]} {
+        if {[llength [clock_wiring_beside $wiring $master [$inst getLocation]]] > 0} {
+          if {![regexp {_(buf|dlygate)} [$master getName]]} {
+            error "eco: new cell $name ([$master getName]) beside clock wiring is no buffer"
+          }
+          lappend added $name
+        }
+        continue
+      }
+      lassign [dict get $cells_before $name] old_name old_location old_orient
+      if {[$master getName] eq $old_name && [$inst getLocation] eq $old_location} {
+        continue
+      }
+      set old_master [$db findMaster $old_name]
+      set before [clock_wiring_beside $wiring $old_master $old_location]
+      foreach span [clock_wiring_beside $wiring $master [$inst getLocation]] {
+        if {$span ni $before} {
+          lappend resized [list $inst $old_master $old_location $old_orient]
+          break
+        }
+      }
+    }
+    if {[llength $resized] == 0 && [llength $added] == 0} {
+      break
+    }
+    foreach change $resized {
+      lassign $change inst old_master old_location old_orient
+      $inst swapMaster $old_master
+      $inst setLocation {*}$old_location
+      $inst setOrient $old_orient
+    }
+    if {[llength $added] > 0} {
+      remove_buffers {*}$added
+    }
+    incr taken_back [expr {[llength $resized] + [llength $added]}]
+    legalize_changes $cells_before
+  }
+  if {$pass == 4} {
+    error "eco: changes beside clock wiring still left after $pass passes"
+  }
+  puts "eco: $taken_back changes beside clock wiring taken back"
 }
 
 # Each net whose pins changed, or whose cells are new, resized or moved,

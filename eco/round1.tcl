@@ -14,13 +14,14 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Setup on the extracted wires of the routed base, by sizing, buffering,
-# cloning and pin swaps only. The base meets 6.45 ns by +0.164 ns on the
+# cloning and pin swaps only. The base meets 6.45 ns by +0.037 ns on the
 # flow's extraction, and the round aims at 0.3 ns. The edge cache's macro
 # inputs, which pass through the delay cells of the macro's input hold, are
 # the worst paths of the base.
 repair_timing -setup -setup_margin 0.3 -sequence {size buffer unbuffer swap clone} -skip_last_gasp
 
 legalize_changes $cells_before
+keep_clear_of_clock_wiring $cells_before
 destroy_changed_wires $cells_before $nets_before
 global_route -end_incremental
 finish_round
