@@ -296,8 +296,8 @@ spacing and are routed on Metal4 and Metal5, and their cells are placed
 firm and kept from repair. The picture of the trunk and the tap regions is
 ``runs/clock_tree.png``.
 
-The routed trunk reaches the taps within 88 ps at the slow corner (1.073 to
-1.161 ns) and 68 ps at the fast one (layout-8-r16), against the plan's
+The routed trunk reaches the taps within 84 ps at the slow corner (1.064 to
+1.148 ns) and 42 ps at the fast one (layout-8-r17), against the plan's
 50 ps. The feet and the far corners of the north band come last, because
 their lowest trunk nodes drive the longest wires. The leaf nets' balance
 takes up the difference, so the registers' spread does not depend on it.
@@ -372,7 +372,7 @@ the 150 ps clock slew limit (layout-8-r13). A gate whose registers span
 more than 80 um (width plus height, a free cluster's span) is therefore
 copied, with its clock, enable and test enable, once for each group of its
 registers that fits that span, each copy with its own buffer at the
-group's middle. On layout-8-r16 the 1,311 gates of synthesis take 1,124
+group's middle. On layout-8-r17 the 1,311 gates of synthesis take 1,089
 copies. The inferred gates of a tap
 hang on a branch of their own that starts with an ``sg13g2_buf_8``, and the
 free branch beside them starts with an ``sg13g2_buf_1``, whose delay
@@ -413,27 +413,27 @@ at the slow corner: as many pads as fit whole under that aim, then an
 so that no macro is padded past its registers. The lead is measured without
 derate, and the 5% derate below the tap takes about 0.06 ns of it on the
 read path. The fast corner is reported but not aimed at, because the read
-path keeps more than 4 ns of setup slack there. On layout-8-r16 the balance
-placed 791 pads, 143 of them ``sg13g2_buf_8``.
+path keeps more than 4 ns of setup slack there. On layout-8-r17 the balance
+placed 632 pads, 138 of them ``sg13g2_buf_8``.
 
 The estimates read clock wires at 0.65 ohm/um and 0.17 fF/um, the mean of
 the routed clock nets, because the platform's clock wire values put the
 trunk's taps 0.3 ns apart where routing put them 0.1 ns apart (runs
 tree-1).
 
-On layout-8-r16 the routed ``clk_core`` registers and macros are clocked
-2.304 to 2.678 ns after the pin at the slow corner (0.373 ns) and 0.979 to
-1.162 ns at the fast one (0.183 ns). The skew check gives each tap's gated
-and free registers apart: in the 43 taps that hold both, the gated mean
-lies between 0.086 ns before and 0.116 ns after the free mean at the slow
-corner (0.037 before to 0.056 after at the fast one). Every macro is
+On layout-8-r17 the routed ``clk_core`` registers and macros are clocked
+2.179 to 2.508 ns after the pin at the slow corner (0.330 ns) and 0.936 to
+1.086 ns at the fast one (0.151 ns). The skew check gives each tap's gated
+and free registers apart: in the 40 taps that hold both, the gated mean
+lies between 0.070 ns before and 0.091 ns after the free mean at the slow
+corner (0.024 before to 0.039 after at the fast one). Every macro is
 clocked ahead of its pair's earliest capture register (``make
-layout-skew``), by 80 ps or more at the slow corner and 26 ps or more at
-the fast one. Hold on the 6,854 paths from a free register into a gated
-one is +0.303 ns at the slow corner and +0.085 ns at the fast one. The
-clock network holds 6,941 buffers and 2,485 clock gates (the unit gate
-copies and the inferred gates and their copies) on 9,428 nets with
-501,496 um of routed wire.
+layout-skew``), by 66 ps or more at the slow corner and 25 ps or more at
+the fast one. Hold on the 6,940 paths from a free register into a gated
+one is +0.347 ns at the slow corner and +0.110 ns at the fast one. The
+clock network holds 6,663 buffers and 2,448 clock gates (the unit gate
+copies and the inferred gates and their copies) on 9,113 nets with
+492,545 um of routed wire.
 The table of every tap (``make layout-taps``) follows.
 
 .. include:: clock_taps.rst
@@ -502,7 +502,7 @@ register words in ``power/ungated.txt``, whose gates save nothing on the
 workload (the skid buffers of the fabric and scheduler ports, open on
 nearly every edge). That list is written by ``scripts/gating_estimate.py``
 from the measured duties. Synthesis then infers 1,311 gates over 9,139 of
-the 19,598 registers.
+the 19,602 registers.
 
 Synthesis needs the reset and scan ports timed as plain inputs. With the
 reset's exception of the sign-off constraints it takes every register

@@ -218,7 +218,7 @@ round keeps its cells and wires as built. Its top is a designed trunk from
 the pin to one tap a region (Floorplan, clocking and power, section
 Clocking), and the regions are balanced against each other inside the
 block, so the chip balances the block as one latency. The insertion delay
-of each region on the routed base (layout-8-r16, ``make layout-taps``),
+of each region on the routed base (layout-8-r17, ``make layout-taps``),
 with the registers behind clock gates counted at their own clock pins, is:
 
 .. list-table::
@@ -229,40 +229,40 @@ with the registers behind clock gates counted at their own clock pins, is:
      - slow corner, mean (range)
      - fast corner, mean (range)
    * - north band (fabric port registers, fetch unit)
-     - 6,232
-     - 2.488 ns (2.426 to 2.580)
-     - 1.071 ns (1.039 to 1.113)
+     - 6,241
+     - 2.372 ns (2.301 to 2.500)
+     - 1.027 ns (0.989 to 1.086)
    * - centre column
-     - 8,404
-     - 2.523 ns (2.426 to 2.650)
-     - 1.079 ns (1.036 to 1.124)
+     - 8,383
+     - 2.417 ns (2.331 to 2.508)
+     - 1.036 ns (0.996 to 1.086)
    * - pin channels and the status map's channel, macros included
-     - 909
-     - 2.483 ns (2.304 to 2.536)
-     - 1.055 ns (0.979 to 1.084)
+     - 906
+     - 2.380 ns (2.179 to 2.450)
+     - 1.018 ns (0.936 to 1.056)
    * - open tops of the columns (scheduler port registers in the west)
-     - 1,133
-     - 2.486 ns (2.432 to 2.578)
-     - 1.066 ns (1.034 to 1.104)
+     - 1,162
+     - 2.370 ns (2.343 to 2.425)
+     - 1.020 ns (1.005 to 1.046)
    * - feet of the columns
-     - 1,909
-     - 2.543 ns (2.345 to 2.678)
-     - 1.099 ns (1.012 to 1.162)
+     - 1,908
+     - 2.391 ns (2.239 to 2.487)
+     - 1.029 ns (0.967 to 1.074)
    * - south band between the feet (APB side of ``clk_core``)
-     - 968
-     - 2.522 ns (2.442 to 2.604)
-     - 1.084 ns (1.049 to 1.127)
+     - 956
+     - 2.421 ns (2.353 to 2.497)
+     - 1.042 ns (1.013 to 1.075)
    * - all ``clk_core`` registers and macros
-     - 19,555
-     - 2.510 ns (2.304 to 2.678)
-     - 1.077 ns (0.979 to 1.162)
+     - 19,556
+     - 2.396 ns (2.179 to 2.508)
+     - 1.031 ns (0.936 to 1.086)
 
-``clk_apb`` arrives at 1.119 ns at the slow corner and 0.451 ns at the
-fast one, within 0.038 ns. The port register skew is 0.097 ns at the slow
+``clk_apb`` arrives at 0.907 ns at the slow corner and 0.379 ns at the
+fast one, within 0.037 ns. The port register skew is 0.065 ns at the slow
 corner in both revisions, and sign-off's mean ``clk_core`` arrival at the
-port registers is 2.36 ns at the slow corner, 1.51 ns at the typical and
-1.04 ns at the fast corner (``clk_apb`` 1.07, 0.66 and 0.43 ns), in runs
-signoff-8-8 and signoff-eco-8.
+port registers is 2.25 ns at the slow corner, 1.45 ns at the typical and
+0.99 ns at the fast corner (``clk_apb`` 0.86, 0.54 and 0.36 ns), in runs
+signoff-8-9 and signoff-eco-9.
 
 Resets
 ------
@@ -287,6 +287,11 @@ chip therefore needs no timing relation between a reset and either clock.
    * - ``rst_apb_n`` alone
      - the APB bridge returns to idle and the configuration is kept.
        PREADY is low during the reset.
+
+After either reset the APB bridge exchanges a token with the core before it
+takes an access, which takes about six ``clk_apb`` cycles once the core
+runs. An access that starts meanwhile waits for it with PREADY low, and
+one during which the bridge sees the core in reset ends with PSLVERR.
 
 The fabric must reset the AXI4 port with ``rst_core_n`` as its ARESETn. A
 core reset in mid-picture drops that picture, and the frame scheduler must

@@ -730,6 +730,46 @@ fan-out wire estimate.
      - none
      - 0
      - not measured
+   * - layout-8-r17
+     - the RTL with the bridge token and the open picture in the intake, resynthesized (commit ``d6f2791``), layout-8-r16's flow: spread 0.330 ns slow, 0.151 ns fast, macros 66 ps or more ahead slow and 25 ps fast, 632 balance pads (``layout-8-r17.rst``)
+     - +0.037
+     - 0.0
+     - +0.070
+     - 493 in 390 markers (route closes)
+     - 0
+     - 3,495,305
+   * - signoff-8-9a
+     - whole sign-off of layout-8-r17 (commit ``d6f2791``, ``--record``), both configurations: SIGNOFF PASS; its make run failed the ECO limits on one clock net jogged by the router (``layout-8-r17.rst``), figures superseded by signoff-8-9
+     - +0.360 at 6.666
+     - 0.0
+     - +0.110
+     - 493 in 390 markers (route closes)
+     - 0
+     - 3,495,305
+   * - eco-round1 on layout-8-r17
+     - ECO round 1 aimed at 0.3 ns, taking back changes beside clock wiring (commit ``e87165e``): 20 cells resized, one taken back, every clock net's wires as in the base (flow's extraction at 6.45 ns)
+     - +0.304
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - not measured
+   * - signoff-8-9
+     - whole sign-off of layout-8-r17 (commit ``e87165e``, ``--record``), ``clk_core`` at 6.666 ns: SIGNOFF PASS, 143.7 mW (``layout-8-r17.rst``)
+     - +0.360 at 6.666
+     - 0.0
+     - +0.110
+     - 493 in 390 markers (route closes)
+     - 0
+     - 3,495,305
+   * - signoff-eco-9
+     - whole sign-off of that round (commit ``e87165e``, ``--record``), ``clk_core`` at 6.45 ns: SIGNOFF PASS, 148.5 mW (``layout-8-r17.rst``)
+     - +0.309
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -748,4 +788,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run), ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL), ``release-1.5.rst`` (its release run) and ``drc-extra-1.5.rst`` (the extra DRC rules on release 1.5). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run), ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL), ``release-1.5.rst`` (its release run), ``drc-extra-1.5.rst`` (the extra DRC rules on release 1.5) and ``layout-8-r17.rst`` (the layout and sign-off runs of the bridge token and the open picture in the intake). The layout-r6 placement is that of layout-r5.
