@@ -130,3 +130,6 @@ ahead of their capture registers, by 66 ps or more slow (``g_luma[2,3]``)
 and 25 ps or more fast (``g_luma[6,7]``). Why the gated branches of
 layout-8-r16's netlist came out later was not found, and this netlist no
 longer shows it.
+
+The release run and the kit's extra DRC rules are in ``release-1.6.rst``
+and ``drc-extra-1.6.rst``.

@@ -37,7 +37,7 @@ mended fault, and recorded in `runs/signoff.csv`.
 | die area | 5,098,134 um2, the fixed outline | 5,098,134 um2 | 5,098,134 um2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 used | same |
 | static IR drop a rail | 3% | 0.174% | 0.180% |
-| DRC (kit deck), LVS | clean | clean | clean |
+| DRC (kit deck), LVS | clean | clean; the extra rules clean too (drc-extra-1.6) | clean; the extra rules clean too (drc-extra-1.6-eco) |
 | throughput, workload | 920 cycles a macroblock | 297 | 297 (same RTL) |
 | winner loop, final cost to next window read, resident case | 6 cycles | 6; worst stage +0.304 ns routed at 6.45 ns (layout-8-r17) | same RTL and layout |
 | cells | at most 200,000 in the limits; planned about 100,000 | 91,465 synthesized, 117,296 placed | same |
@@ -49,7 +49,7 @@ mended fault, and recorded in `runs/signoff.csv`.
 Power by kind at the workload (sign-off's instance table, grouped by
 `scripts/power_groups.py`), for the base at 150 MHz:
 
-| kind | release 1.2 (signoff-8-5) | release 1.3 (signoff-8-6) | release 1.4 (signoff-8-7) | release 1.5 (signoff-8-8) | layout-8-r17 (signoff-8-9) |
+| kind | release 1.2 (signoff-8-5) | release 1.3 (signoff-8-6) | release 1.4 (signoff-8-7) | release 1.5 (signoff-8-8) | release 1.6 (signoff-8-9) |
 |---|---|---|---|---|---|
 | registers | 110.996 mW | 62.756 mW | 62.743 mW | 62.696 mW | 62.723 mW |
 | clock tree buffers | 58.009 mW | 52.467 mW | 48.635 mW | 49.012 mW | 47.696 mW |
@@ -62,7 +62,7 @@ Power by kind at the workload (sign-off's instance table, grouped by
 
 and for the 155 MHz revision at 6.45 ns:
 
-| kind | release 1.2 (signoff-eco-4) | release 1.3 (signoff-eco-6) | release 1.4 (signoff-eco-7) | release 1.5 (signoff-eco-8) | layout-8-r17 (signoff-eco-9) |
+| kind | release 1.2 (signoff-eco-4) | release 1.3 (signoff-eco-6) | release 1.4 (signoff-eco-7) | release 1.5 (signoff-eco-8) | release 1.6 (signoff-eco-9) |
 |---|---|---|---|---|---|
 | registers | 114.686 mW | 64.827 mW | 64.814 mW | 64.764 mW | 64.792 mW |
 | clock tree buffers | 59.938 mW | 54.209 mW | 50.250 mW | 50.640 mW | 49.280 mW |
@@ -81,9 +81,9 @@ exceeds the estimate.
 
 Against release 1.2, register clock gating (release 1.3), the balance's
 lighter pads and macro aim (release 1.4), the mended RTL laid out again
-(release 1.5) and the two later mends laid out again (layout-8-r17) give:
+(release 1.5) and the two later mends laid out again (release 1.6) give:
 
-| figure | release 1.2 (layout-8-r10) | release 1.3 (layout-8-r14) | release 1.4 (layout-8-r15) | release 1.5 (layout-8-r16) | layout-8-r17 |
+| figure | release 1.2 (layout-8-r10) | release 1.3 (layout-8-r14) | release 1.4 (layout-8-r15) | release 1.5 (layout-8-r16) | release 1.6 (layout-8-r17) |
 |---|---|---|---|---|---|
 | power, workload, base / revision | 197.5 / 204.0 mW | 148.5 / 153.4 mW | 144.8 / 149.6 mW | 145.4 / 150.2 mW | 143.7 / 148.5 mW |
 | setup, base at 6.666 ns | +0.330 ns | +0.412 ns | +0.362 ns | +0.381 ns | +0.360 ns |
@@ -103,9 +103,26 @@ lighter pads and macro aim (release 1.4), the mended RTL laid out again
 
 ## Releases
 
+Release 1.6 is commit `e974a77`, the gated design laid out again from the
+RTL with two more faults mended (the APB bridge's token after a core reset
+and the order unit's open picture in the intake), the testbench cases of
+both, and the ECO round that takes back changes beside clock wiring
+(layout-8-r17), and is the current release. A fresh clone of it beside the
+project, with empty build and home folders, rebuilt synthesis, the base
+layout and the ECO round with `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4` in 88 minutes, one configuration after the other beside one
+extra DRC run at a time, and both configurations printed `SIGNOFF PASS` at
+the release bars (lock compared, figures held to the record, nothing open):
+30 checks for the base and 31 for the 155 MHz revision
+(`runs/release-1.6.rst`). Its figures are those of the tables here: setup
++0.360 ns at 6.666 ns and +0.309 ns at 6.45 ns, hold +0.110 ns, 143.7 mW
+(goal 158 mW) and 148.5 mW, drop 0.174% and 0.180%. Every own check passed
+in the same run but utilization at start, the listed miss under Open, on
+which `make` ended with an error.
+
 Release 1.5 is commit `a7f1fe7`, the gated design laid out again from the
 RTL with four faults mended and the testbench cases of those faults
-(layout-8-r16), and is the current release. A fresh clone of it beside the
+(layout-8-r16). A fresh clone of it beside the
 project, with empty build and home folders, rebuilt synthesis, the base
 layout and the ECO round with `make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=4` in 77 minutes, one configuration after the other beside one
@@ -239,11 +256,10 @@ Closed:
   (`runs/layout-8-r17.rst`).
 - Power: 143.7 mW for the base at the workload, against the goal of
   158 mW, in the project's own sign-off configuration.
-- Release 1.5 (commit `a7f1fe7`): both revisions print `SIGNOFF PASS` at
+- Release 1.6 (commit `e974a77`): both revisions print `SIGNOFF PASS` at
   the release bars from a clean clone, and every own check passes in the
   same run but utilization at start, which is open (below,
-  `runs/release-1.5.rst`). It holds the four earlier mends, not the two
-  later ones.
+  `runs/release-1.6.rst`).
 - Register clock gating (design review G1 to G4): 1,311 gates inferred by
   synthesis from enables of 2 to 8 registers, each test enable on
   `scan_mode`, checked after synthesis (`scripts/clock_gates.py`), proved
@@ -263,9 +279,10 @@ Closed:
   net's wires, the ECO round's equivalence, and the winner loop's stage
   slacks (+0.304 ns routed), all in run signoff-8-9's make run
   (`runs/layout-8-r17.rst`).
-- The kit's extra DRC rules: no marker on either revision of release 1.5
-  (862 rules, 60 minutes each, `runs/drc-extra-1.5.rst`), nor on either
-  revision of releases 1.4 and 1.3 (`runs/drc-extra-1.4.rst`,
+- The kit's extra DRC rules: no marker on either revision of release 1.6
+  (862 rules, 65 and 68 minutes, `runs/drc-extra-1.6.rst`), nor on either
+  revision of releases 1.5, 1.4 and 1.3 (`runs/drc-extra-1.5.rst`,
+  `runs/drc-extra-1.4.rst`,
   `runs/drc-extra-1.3.rst`) or on release 1.2's base GDS
   (`runs/drc-extra-1.2.rst`).
 - The views of both revisions (`make views views-check`), rebuilt from
@@ -273,8 +290,8 @@ Closed:
   an error or warning: 546 pins, 19,617 registers and 2 clocks under each
   mode's SDC.
 - CI from a clean clone with an empty home folder and no environment but
-  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `a7f1fe7` (release 1.5)
-  took 18 minutes (1,089 s) beside the extra DRC run of the 155 MHz
+  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `e974a77` (release 1.6)
+  took 18 minutes (1,095 s) beside the extra DRC run of the 155 MHz
   revision, against the aim of 30, and ended `20 passed, 0 failed, 1
   listed misses (utilization)`.
 
