@@ -289,9 +289,10 @@ chip therefore needs no timing relation between a reset and either clock.
        PREADY is low during the reset.
 
 After either reset the APB bridge exchanges a token with the core before it
-takes an access, which takes about six ``clk_apb`` cycles once the core
-runs. An access that starts meanwhile waits for it with PREADY low, and
-one during which the bridge sees the core in reset ends with PSLVERR.
+takes an access, so the first access after a reset waits longer than any
+other (Alghero-EC interface, section Registers, gives the figure). An access
+that starts meanwhile waits for the token with PREADY low, and one during
+which the bridge sees the core in reset ends with PSLVERR.
 
 The fabric must reset the AXI4 port with ``rst_core_n`` as its ARESETn. A
 core reset in mid-picture drops that picture, and the frame scheduler must
@@ -315,11 +316,12 @@ ports with ``scan_en`` and ``scan_mode`` at 1, and holds the resets steady.
    * - 0 to 14
      - 1,302 or 1,303
    * - 15
-     - 58
+     - 61
 
-The lengths are those that the base layout stitched (runs layout-8-r5 and layout-8-r10, the same placement flow). The
-ECO rounds neither add nor remove a flip-flop, so the chains are the same
-in both revisions.
+The lengths are those that run layout-8-r17 stitched: chains 0, 3, 7 and 11
+hold 1,302 flip-flops, chains 1, 2, 4 to 6, 8 to 10 and 12 to 14 hold 1,303,
+and chain 15 holds every ``clk_apb`` flip-flop. The ECO rounds neither add
+nor remove a flip-flop, so the chains are the same in both revisions.
 
 East edge
 ---------

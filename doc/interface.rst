@@ -213,7 +213,9 @@ Registers
 The register map, reset values and fields are in the unit interfaces document
 (section Register map). All registers live in ``clk_core``. An APB access is
 carried into ``clk_core`` by a request and acknowledge pair, so PREADY rises
-about two core and three APB cycles after PENABLE.
+about two core and three APB cycles after PENABLE. The first access after
+either reset also waits for the bridge's token exchange with the core, so its
+PREADY can rise up to about 13 ``clk_apb`` cycles after PENABLE.
 
 .. list-table:: where two requests meet on one register
    :header-rows: 1
@@ -224,7 +226,7 @@ about two core and three APB cycles after PENABLE.
      - the bit stays set
    * - a counter read in the cycle the counter steps
      - the value before or after the step (order free)
-   * - a write to PICTURE_SIZE or the registers of a channel while a picture is open or concealed, stopped or not
+   * - a write to PICTURE_SIZE or the registers of a channel while STATUS.IDLE is low, or while a picture is open or concealed, stopped or not
      - not allowed; the outcome for the picture is undefined
    * - a write to THRESHOLD while STATUS.IDLE is low
      - not allowed; the outcome for the picture in progress is undefined

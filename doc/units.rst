@@ -231,10 +231,12 @@ with PSLVERR. After every core reset that it sees, and after its own reset, the
 bridge sends the core a token, a request whose held bundle carries no access.
 The core performs no access until it has taken a token after its reset ends, and
 the bridge starts no access until a token sent after the reset has been
-acknowledged, which takes about six ``clk_apb`` cycles. An access that arrives
-meanwhile waits for the token. A request raised before the bridge saw a core
-reset is therefore never performed after that reset, and the bridge answers it
-with PSLVERR, as it does an access during which it sees the core in reset.
+acknowledged. An access that arrives meanwhile waits for the token, so the
+first access after either reset waits longer than any other (Alghero-EC
+interface, section Registers, gives the figure at the ports). A request raised
+before the bridge saw a core reset is therefore never performed after that
+reset, and the bridge answers it with PSLVERR, as it does an access during
+which it sees the core in reset.
 
 order to sequencer
 ------------------
