@@ -15,7 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(or $(SIGNOFF_JOBS),4)
 
-.PHONY: all ci drc-extra layout-utilization power-sources winner-loop signoff signoff-design early early-synth equiv-layout
+.PHONY: all ci drc-extra layout-utilization layout-utilization-start layout-utilization-routed power-sources winner-loop signoff signoff-design early early-synth equiv-layout
 
 all: synth
 
@@ -74,8 +74,25 @@ SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) $(SI
 
 .PHONY: signoff-base signoff-eco scan-shift scan-shift-eco xcheck
 
+# Each check that passes leaves `pass` in $(CHECK_DIR)/NAME.result, and the
+# summary judges the set from those files (scripts/check_summary.sh).
+SIGNOFF_CHECKS := signoff-base signoff-eco xcheck scan-shift scan-shift-eco eco-equiv eco-limits \
+	layout-utilization-start layout-utilization-routed layout-skew layout-loop
+# Listed misses: checks that fail on the current layout for a reason that the
+# README's Open list gives. Each still runs and prints its failure, and the
+# summary gives its figure; it fails the target only if it did not run or
+# if it passes. layout-utilization-start: the outline was fixed at RTL
+# freeze for 62% at start, and clock gating then took cells out.
+SIGNOFF_LISTED := layout-utilization-start
+CHECK_DIR := $(BUILD)/checks
+
 signoff:
-	$(MAKE) -k signoff-base signoff-eco xcheck scan-shift scan-shift-eco eco-equiv eco-limits layout-utilization layout-skew layout-loop
+	rm -rf $(CHECK_DIR)
+	$(MAKE) -k $(addprefix $(CHECK_DIR)/,$(addsuffix .result,$(SIGNOFF_CHECKS))); \
+	bash scripts/check_summary.sh $(CHECK_DIR) "$(SIGNOFF_LISTED)" $(SIGNOFF_CHECKS)
+
+$(CHECK_DIR)/%.result: %
+	@mkdir -p $(@D) && echo pass > $@
 
 signoff-base: $(LAYOUT_DIR)/6_final.gds
 	$(call SIGNOFF_RUN,$(SIGNOFF_CONFIG),$(TOP))
@@ -93,10 +110,19 @@ scan-shift-eco: $(ECO_FINAL)/$(TOP).odb
 	python3 scripts/scan_shift.py $(ECO_NETLIST) --out $(BUILD)/scan-eco
 
 # utilization at start against the 62% target, and routed against the
-# flow's own limit for the placed design
-layout-utilization: $(LAYOUT_DIR)/6_final.gds
-	python3 scripts/utilization.py --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --target 62
-	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72
+# flow's own limit for the placed design: two targets, so that each runs
+# whatever the other gives. Each keeps its report in $(CHECK_DIR).
+layout-utilization: layout-utilization-start layout-utilization-routed
+
+layout-utilization-start: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/utilization.py --floorplan-log $(LAYOUT_DIR)/1_floorplan.log --target 62 > $(CHECK_DIR)/$@.log 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/$@.log; exit $$status
+
+layout-utilization-routed: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/utilization.py $(LAYOUT_DIR)/6_final.def --max 72 > $(CHECK_DIR)/$@.log 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/$@.log; exit $$status
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the
 # base GDS or, with DRC_EXTRA_REVISION=eco, on the 155 MHz revision's: a

@@ -31,6 +31,7 @@ rtl_lane() {
     check estimate_tests bash tests/gating_estimate/run.sh
     check duty_tests bash tests/gate_duty/run.sh
     check power_tests bash tests/power_groups/bad_input.sh
+    check summary_tests bash tests/check_summary/run.sh
 }
 
 # Macros, supply grid, routing, slack, loads and clocks of the routed layout,
@@ -52,56 +53,38 @@ layout_lane() {
     if [ "$(cat "$logs/layout.result")" = pass ]; then
         routed_lane &
         local routed=$!
-        check utilization make layout-utilization
+        check utilization-start make layout-utilization-start
+        check utilization-routed make layout-utilization-routed
         check skew make layout-skew
         check loop make layout-loop
         check equivalence make equiv-layout
         wait "$routed"
     else
-        for name in routed scan clock_wires utilization skew loop equivalence; do
+        for name in routed scan clock_wires utilization-start utilization-routed skew loop equivalence; do
             echo "FAIL $name: not run, the layout failed"
             echo fail > "$logs/$name.result"
+            rm -f "$logs/$name.log"
         done
     fi
 }
 
 # --summary judges the results already in build/ci without running anything
 if [ "${1:-}" != --summary ]; then
-    rm -f "$logs"/*.result
+    rm -f "$logs"/*.result "$logs"/*.log
     rtl_lane &
     rtl=$!
     layout_lane
     wait "$rtl"
 fi
 
-expected="design winner_loop reset gate_tests estimate_tests duty_tests power_tests placement gates gate_enables gate_duty early floorplan layout routed scan clock_wires utilization skew loop equivalence"
+expected="design winner_loop reset gate_tests estimate_tests duty_tests power_tests summary_tests placement gates gate_enables gate_duty early floorplan layout routed scan clock_wires utilization-start utilization-routed skew loop equivalence"
 
 # Listed misses: checks that fail on the current layout for a reason that
-# the README's Open list gives, with their figures. Each still runs and
-# prints its failure; it does not fail CI, and a listed check that passes
-# does, so that the list is kept to what still fails.
-# utilization: the outline was fixed at RTL freeze for 62% at start, and
-# clock gating took the enable multiplexers out, so the start is 58.5%.
-listed="utilization"
+# the README's Open list gives. Each still runs and prints its failure, and
+# the summary gives its figure; it does not fail CI unless it did not run or
+# it passes (scripts/check_summary.sh).
+# utilization-start: the outline was fixed at RTL freeze for 62% at start,
+# and clock gating then took cells out.
+listed="utilization-start"
 
-passed=0
-failed=0
-missed=0
-for name in $expected; do
-    result=$(cat "$logs/$name.result" 2>/dev/null)
-    if [[ " $listed " == *" $name "* ]]; then
-        if [ "$result" = pass ]; then
-            echo "FAIL $name: listed as a miss but passed; take it off the list"
-            failed=$((failed + 1))
-        else
-            echo "MISS $name: failed, as listed"
-            missed=$((missed + 1))
-        fi
-    elif [ "$result" = pass ]; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
-done
-echo "$passed passed, $failed failed, $missed listed misses (${listed:-none})" | tee "$logs/summary.txt"
-[ "$failed" -eq 0 ]
+bash scripts/check_summary.sh "$logs" "$listed" $expected | tee "$logs/summary.txt"

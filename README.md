@@ -302,9 +302,12 @@ Open:
 - Utilization at start is 59.2%, against the 62% target: the outline was
   fixed at RTL freeze, and clock gating took the enable multiplexers and
   their buffer trees out (91,465 synthesized cells, against 113,146). The
-  utilization check fails on it, CI lists it as a known miss, and in the
-  release runs of releases 1.3 to 1.5 and in run signoff-8-9's make run it
-  is the one own check that failed, so `make signoff` ends with an error.
+  check of utilization at start (`make layout-utilization-start`) fails on
+  it. `make signoff` and CI list it as a miss: it still runs and prints its
+  failure, their summaries give its figure on a `MISS` line, and neither
+  fails on it unless it did not run or it passes
+  (`scripts/check_summary.sh`). The routed limit (at most 72%) is a check
+  of its own (`make layout-utilization-routed`) and must pass.
   Reaching 62% would need a smaller outline, which the requirement fixes at
   RTL freeze, or added cells, which would be padding; neither was done.
   With this netlist the two utilization targets also pull against each
@@ -368,15 +371,15 @@ Open:
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the gate, estimate, duty and power-table tests, the check of the synthesized netlist's clock gates, of their enables after reset and of their outputs through the workload, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, in three lanes side by side; it ends with `N passed, N failed` |
+| `bash .ci/run` | the test command: `make ci`, which runs sign-off's lock, design, bench and mutant checks, the winner-loop and reset checks, the gate, estimate, duty and power-table tests, the check of the synthesized netlist's clock gates, of their enables after reset and of their outputs through the workload, the layout through detailed routing, `signoff run --early` on the placed DEF, the floorplan and scan check, sign-off's routed checks, scan shift, utilization, skew, the winner loop's slacks and the equivalence of the routed netlist with the RTL, and the test of the summary that judges them, in three lanes side by side; it ends with `N passed, N failed, N listed misses (...)`, and fails on any failed check but a listed miss that ran and gave its figure |
 | `make synth` | synthesis to `build/synth/alghero_ec.v` |
 | `make layout` | floorplan, scan, placement, clock tree, routing and GDS in `build/layout/` |
 | `make eco` | the 155 MHz revision: copies the routed base and applies the ECO rounds of `eco/` in `build/eco/` |
 | `make views`, `make views-check` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of each mode for both revisions in `build/views/base` and `build/views/eco`, and their read-back |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or routed netlist with the RTL |
-| `make signoff` | rebuilds both revisions and runs both sign-off configurations and the project's own checks (scan shift, four-state reset check, ECO limits and equivalence, utilization, clock skew, winner loop slack); `SIGNOFF_FLAGS=--release` holds both to the release bars, and `-j2` runs the two configurations side by side |
+| `make signoff` | rebuilds both revisions and runs both sign-off configurations and the project's own checks (scan shift, four-state reset check, ECO limits and equivalence, utilization at start and routed, clock skew, winner loop slack), then judges them all in one summary like CI's, with the same listed miss; `SIGNOFF_FLAGS=--release` holds both to the release bars, and `-j2` runs the two configurations side by side |
 | `make drc-extra`, `make power-sources` | the kit's extra DRC rules on the base GDS, or on the 155 MHz revision's with `DRC_EXTRA_REVISION=eco` (`DRC_EXTRA_PATIENCE` multiplies the command's time-outs); the drop check's feed points written from the routed grid |
-| `make winner-loop`, `make layout-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop cycle check, the winner loop's stage slacks placed and routed, utilization at start and routed, clock skew and insertion delay with the macro clock pins and the port register groups |
+| `make winner-loop`, `make layout-loop`, `make layout-utilization`, `make layout-skew` | the winner-loop cycle check, the winner loop's stage slacks placed and routed, utilization at start and routed (also alone, `layout-utilization-start` and `layout-utilization-routed`), clock skew and insertion delay with the macro clock pins and the port register groups |
 | `make layout-taps` | insertion delay and skew of every clock tap at both corners, and the tap table of `doc/clock_taps.rst` |
 | `python3 scripts/clock_picture.py REPORT DEF PNG` | the clock tree's trunk, taps and tap regions over the floorplan, from the clock tree stage's `4_clock_top.txt` |
 | `python3 scripts/region_density.py DEF` | each unit's cell area and each floorplan region's density |
@@ -385,6 +388,7 @@ Open:
 | `python3 scripts/clock_gates.py NETLIST --bound 8` | the check after synthesis: fails with no inferred clock gate, a gate over the bound, a test enable off `scan_mode` or a synchronizer behind a gate (`tests/clock_gates/run.sh`) |
 | `python3 scripts/gate_duty.py NETLIST`, `python3 scripts/gate_xcheck.py NETLIST` | each clock gate's duty on the workload; every gate's enable known after reset in the four-state reset run |
 | `python3 scripts/power_groups.py TABLE`, `python3 scripts/gating_estimate.py` | sign-off's instance power by kind and unit; the reachable power of clock gating from duties and cell tables, and the list of enables left ungated (`power/ungated.txt`) |
+| `bash scripts/check_summary.sh DIR LISTED NAME...` | judges a set of checks from their result files and logs, as `make signoff` and CI do: a listed miss counts only when it ran and gave a `FAIL` line, and fails if it passes (`tests/check_summary/run.sh` shows it failing on each broken set) |
 | `python3 scripts/eco_limits.py` | instances changed, register movement and every clock net's wires and pins of the ECO rounds against the base; `tests/eco_limits/clock_wire_mutant.sh` shows it failing on a moved clock wire |
 
 `build/` is scratch and can be a link to a cache folder. The project needs
