@@ -67,7 +67,8 @@ equiv-layout: $(SYNTH_NETLIST)
 
 # From a clean checkout: synthesis, the base layout and the ECO rounds, the
 # whole sign-off of both revisions, then the project's own checks. Every
-# step runs even when one before it fails, and any failure fails the target.
+# step runs even when one before it fails, and any failure but a listed
+# miss (below) fails the target.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 # SIGNOFF_FLAGS=--release holds both configurations to the release bars.
 SIGNOFF_RUN = signoff run $(1) -D build=$(BUILD) -j $(or $(SIGNOFF_JOBS),4) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2)
