@@ -802,6 +802,22 @@ fan-out wire estimate.
      - none
      - 0
      - not measured
+   * - make-signoff-1-base
+     - ``make -j2 signoff`` from a clean clone at ``d91ff80``, judged by one summary, base: SIGNOFF PASS, figures equal to signoff-8-9, 143.7 mW; make exited with 0 (``make-signoff-1.rst``)
+     - +0.360 at 6.666
+     - 0.0
+     - +0.110
+     - 493 in 390 markers (route closes)
+     - 0
+     - 3,495,305
+   * - make-signoff-1-eco
+     - the same run, 155 MHz revision: SIGNOFF PASS, figures equal to signoff-eco-9; summary 10 passed, 0 failed, 1 listed miss (utilization at start, 59.2%), routed utilization 69.9% by its own check
+     - +0.309
+     - 0.0
+     - +0.110
+     - none
+     - 0
+     - not measured
 
 Layout rows give the cell and macro area of the stage. Overflow is the
 demand over the adjusted capacity of global routing, summed over its
@@ -820,4 +836,4 @@ repair), ``signoff-base.rst`` (the whole sign-off runs at 32), ``layout-8.rst`` 
 layout of the resized design), ``eco-round0.rst`` and ``eco-round1.rst``
 (the 155 MHz revision) ``signoff-8.rst`` (the whole sign-off runs at 8) and ``signoff-eco.rst``
 (the whole sign-off runs of the 155 MHz revision), ``release-1.0.rst`` (the clean
-rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run), ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL), ``release-1.5.rst`` (its release run), ``drc-extra-1.5.rst`` (the extra DRC rules on release 1.5) ``layout-8-r17.rst`` (the layout and sign-off runs of the bridge token and the open picture in the intake), ``release-1.6.rst`` (its release run) and ``drc-extra-1.6.rst`` (the extra DRC rules on release 1.6). The layout-r6 placement is that of layout-r5.
+rebuilds and the release runs of release 1.0), ``release-1.1.rst`` (the release run of the restacked floorplan), ``clock-tree.rst`` (the designed clock tree's trials and layouts), ``equiv-8.rst`` (the equivalence runs of the designed tree's base), ``release-1.2.rst`` (the release run of the designed tree), ``mutants-pace.rst`` (the mutant survivors), ``power-1.2.rst`` (release 1.2's power by kind and unit), ``power-estimate.rst`` (the gating estimate from measured duties), ``gating-8.rst`` (the clock gating trials and layouts), ``signoff-gated.rst`` and ``power-8-r14.rst`` (the sign-off runs of the gated layout) ``drc-extra-1.2.rst`` and ``drc-extra-1.3.rst`` (the extra DRC rules on releases 1.2 and 1.3), ``release-1.3.rst`` (the release run of the gated design), ``layout-8-r15.rst`` (the balance pads and macro aim, and the sign-off runs of layout-8-r15), ``drc-extra-1.4.rst`` (the extra DRC rules on release 1.4), ``release-1.4.rst`` (its release run), ``layout-8-r16.rst`` (the layout and sign-off runs of the mended RTL), ``release-1.5.rst`` (its release run), ``drc-extra-1.5.rst`` (the extra DRC rules on release 1.5) ``layout-8-r17.rst`` (the layout and sign-off runs of the bridge token and the open picture in the intake), ``release-1.6.rst`` (its release run) ``drc-extra-1.6.rst`` (the extra DRC rules on release 1.6) and ``make-signoff-1.rst`` (the whole make run judged by one summary). The layout-r6 placement is that of layout-r5.

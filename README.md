@@ -276,9 +276,16 @@ Closed:
   and the gated and free registers of each tap (`make layout-skew`),
   scan shift through all 16 chains on both netlists (`SCAN PASS`), the
   four-state reset check (`XCHECK PASS`), the ECO limits with every clock
-  net's wires, the ECO round's equivalence, and the winner loop's stage
-  slacks (+0.304 ns routed), all in run signoff-8-9's make run
-  (`runs/layout-8-r17.rst`).
+  net's wires, the ECO round's equivalence, the winner loop's stage
+  slacks (+0.304 ns routed) and routed utilization (69.9% against 72%),
+  all in run make-signoff-1 (`runs/make-signoff-1.rst`).
+- `make -j2 signoff` from a clean clone at commit `d91ff80`, with empty
+  build and home folders (run make-signoff-1, 54 minutes): both revisions
+  print `SIGNOFF PASS` with the figures of signoff-8-9 and signoff-eco-9,
+  and the summary ends `10 passed, 0 failed, 1 listed misses
+  (layout-utilization-start)` with the miss's figure, 59.2% against 62%;
+  `make` exits with 0 (`runs/make-signoff-1.rst`). That run did not use
+  the release bars.
 - The kit's extra DRC rules: no marker on either revision of release 1.6
   (862 rules, 65 and 68 minutes, `runs/drc-extra-1.6.rst`), nor on either
   revision of releases 1.5, 1.4 and 1.3 (`runs/drc-extra-1.5.rst`,
@@ -290,10 +297,10 @@ Closed:
   an error or warning: 546 pins, 19,617 registers and 2 clocks under each
   mode's SDC.
 - CI from a clean clone with an empty home folder and no environment but
-  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `e974a77` (release 1.6)
-  took 18 minutes (1,095 s) beside the extra DRC run of the 155 MHz
-  revision, against the aim of 30, and ended `20 passed, 0 failed, 1
-  listed misses (utilization)`.
+  `PATH` and `PDK_ROOT`: `bash .ci/run` at commit `85bacc1` took 20 minutes
+  (1,220 s) alone on the machine, against the aim of 30, and ended `22
+  passed, 0 failed, 1 listed misses (utilization-start)`, the miss given
+  with its figure, 59.2% against 62%.
 
 Open:
 
